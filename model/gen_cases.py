@@ -1,0 +1,227 @@
+import random
+import sys
+from pathlib import Path
+
+import casefile
+import join
+import perf
+
+CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+PIPES = casefile.PIPES
+KEY_MAX = join.KEY_LIMIT - 1
+
+WORKLOAD_KEYS = 4096
+WORKLOAD_MATCH_FRACTION = 0.15
+WORKLOAD_MULTIPLICITY = (2, 5)
+WORKLOAD_LEAD_KEYS = 256
+WORKLOAD_WINDOW_MARGIN = 64
+
+
+def balanced_job(rng, keys_per_side, match_fraction, multiplicity, base, lead):
+    # A opens with keys of its own, so that B runs ahead in key space and keeps a steady backlog in its banks
+    a_keys = []
+    b_keys = []
+    key = base
+    while len(a_keys) < lead:
+        key += rng.randint(1, 64)
+        a_keys.extend([key] * rng.randint(*multiplicity))
+    lead = len(a_keys)
+
+    # then each value is shared or goes to the side that is behind, so both sides keep the same pace
+    while len(a_keys) - lead < keys_per_side or len(b_keys) < keys_per_side:
+        key += rng.randint(1, 64)
+        if rng.random() < match_fraction:
+            a_keys.extend([key] * rng.randint(*multiplicity))
+            b_keys.extend([key] * rng.randint(*multiplicity))
+        elif len(a_keys) - lead < len(b_keys) or (len(a_keys) - lead == len(b_keys) and rng.random() < 0.5):
+            a_keys.extend([key] * rng.randint(*multiplicity))
+        else:
+            b_keys.extend([key] * rng.randint(*multiplicity))
+    return a_keys, b_keys
+
+
+def sorted_sample(rng, count, low, high):
+    return sorted(rng.sample(range(low, high), count))
+
+
+def with_duplicates(rng, values, low, high):
+    keys = []
+    for value in values:
+        keys.extend([value] * rng.randint(low, high))
+    return keys
+
+
+def workload_case():
+    jobs = []
+    for pipe in range(PIPES):
+        rng = random.Random(1000 + pipe)
+        jobs.append([balanced_job(rng, WORKLOAD_KEYS, WORKLOAD_MATCH_FRACTION, WORKLOAD_MULTIPLICITY, rng.randrange(1 << 28), WORKLOAD_LEAD_KEYS)])
+    return jobs
+
+
+def mixed_jobs(rng):
+    values = sorted_sample(rng, 60, 1, 400)
+    a_values = [value for value in values if rng.random() < 0.7]
+    b_values = [value for value in values if rng.random() < 0.7]
+    heavy = (with_duplicates(rng, a_values, 1, 9), with_duplicates(rng, b_values, 1, 9))
+
+    values = sorted_sample(rng, 70, 1000, 1300)
+    distinct = ([value for value in values if rng.random() < 0.6], [value for value in values if rng.random() < 0.6])
+
+    equal = ([7] * 30, [7] * 13)
+    extremes = ([0, 0, 5, KEY_MAX, KEY_MAX], [0, KEY_MAX])
+    empty_a = ([], [1, 2, 3])
+    empty_b = ([4, 5, 5], [])
+    both_empty = ([], [])
+    one_key_match = ([9], [9])
+    one_key_miss = ([9], [10])
+    full_beats = ([20, 21, 22, 23, 24, 25, 26, 27], [21, 23, 25, 27])
+    ranges_one_and_three = ([30, 31, 31, 32, 33, 34], [30, 31, 32, 32, 32, 40, 41])
+    ranges_two_and_one = ([50, 51, 51, 51, 51], [51])
+    column_boundary = ([51, 51, 60], [51, 60, 60])
+
+    jobs = [heavy, distinct, equal, extremes, empty_a, empty_b, both_empty, one_key_match, one_key_miss,
+            full_beats, ranges_one_and_three, ranges_two_and_one, column_boundary]
+    rng.shuffle(jobs)
+    return jobs
+
+
+def mixed_case():
+    return [mixed_jobs(random.Random(2000 + pipe)) for pipe in range(PIPES)]
+
+
+def matchall_jobs(pipe):
+    base = 1 + 1000 * pipe
+    pairs = [value for value in range(base, base + 150) for _ in range(2)]
+    distinct = list(range(base, base + 300))
+    triples = [value for value in range(base, base + 60) for _ in range(3)]
+    return [(pairs, list(pairs)), (distinct, list(distinct)), (triples, list(triples))]
+
+
+def matchall_case():
+    return [matchall_jobs(pipe) for pipe in range(PIPES)]
+
+
+def onepipe_case():
+    jobs = []
+    for pipe in range(PIPES):
+        if pipe == 2:
+            distinct = list(range(100, 700))
+            pairs = [value for value in range(100, 300) for _ in range(2)]
+            jobs.append([(distinct, list(distinct)), (pairs, list(pairs))])
+        else:
+            evens = list(range(100, 1300, 2))
+            odds = list(range(101, 1301, 2))
+            jobs.append([(evens, odds), (odds[:200], evens[:200])])
+    return jobs
+
+
+def oneside_jobs(rng):
+    jobs = []
+    for index in range(96):
+        base = 10 * index
+        if index % 3 == 0:
+            a_keys = [base]
+        elif index % 3 == 1:
+            a_keys = [base, base + 1, base + 2, base + 3, base + 4]
+        else:
+            a_keys = [base, base + 1, base + 2, base + 3, base + 4, base + 5, base + 6, base + 7]
+        b_keys = [base if rng.random() < 0.5 else base + 9]
+        jobs.append((a_keys, b_keys))
+    return jobs
+
+
+def oneside_case():
+    return [oneside_jobs(random.Random(3000 + pipe)) for pipe in range(PIPES)]
+
+
+def short_jobs(rng):
+    jobs = []
+    for _ in range(6):
+        a_keys = sorted(rng.randrange(40) for _ in range(rng.randint(1, 24)))
+        b_keys = sorted(rng.randrange(40) for _ in range(rng.randint(1, 24)))
+        jobs.append((a_keys, b_keys))
+    return jobs
+
+
+def short_case():
+    return [short_jobs(random.Random(4000 + pipe)) for pipe in range(PIPES)]
+
+
+def unsorted_case():
+    jobs = []
+    for pipe in range(PIPES):
+        rng = random.Random(5000 + pipe)
+        normal = (with_duplicates(rng, sorted_sample(rng, 40, 0, 200), 1, 3), with_duplicates(rng, sorted_sample(rng, 40, 0, 200), 1, 3))
+        if pipe == 1:
+            # disjoint sides, so the job gives no tuple whatever the merge order
+            odd = list(range(101, 161, 2))
+            out_of_order = odd[:12] + [odd[3]] + odd[12:]
+            even = list(range(100, 160, 2))
+            jobs.append([(out_of_order, even), normal])
+        else:
+            jobs.append([normal, (list(normal[1]), list(normal[0]))])
+    return jobs
+
+
+CASES = {
+    "workload": workload_case,
+    "mixed": mixed_case,
+    "matchall": matchall_case,
+    "onepipe": onepipe_case,
+    "oneside": oneside_case,
+    "short": short_case,
+    "unsorted": unsorted_case,
+}
+
+
+def expected_entries(jobs):
+    entries = []
+    for a_keys, b_keys in jobs:
+        if join.column_errors(a_keys) or join.column_errors(b_keys):
+            entries.append(join.JOB_END)
+        else:
+            entries.extend(join.pipe_entries([(a_keys, b_keys)]))
+    return entries
+
+
+def figures_for(name, run):
+    if name == "workload":
+        start = WORKLOAD_WINDOW_MARGIN
+        end = min(min(beats) for beats in run.side_beats) - WORKLOAD_WINDOW_MARGIN
+    else:
+        start = 0
+        end = run.last_accept_cycle
+    rate = run.keys_per_pipe_per_cycle_x1000(start, end)
+    return [rate, run.refill_latency_max, start, end]
+
+
+def write_case(name, jobs):
+    folder = CASES_FOLDER / name
+    folder.mkdir(parents=True, exist_ok=True)
+    run = perf.simulate(jobs)
+    for pipe in range(PIPES):
+        casefile.write_beats(folder / f"a_p{pipe}.hex", [a_keys for a_keys, _ in jobs[pipe]])
+        casefile.write_beats(folder / f"b_p{pipe}.hex", [b_keys for _, b_keys in jobs[pipe]])
+        comments = []
+        for number, (a_keys, b_keys) in enumerate(jobs[pipe]):
+            if join.column_errors(a_keys) or join.column_errors(b_keys):
+                comments.append(f"job {number} has a column out of order and sides without a common key: only its job-end marker")
+        casefile.write_results(folder / f"r_p{pipe}.hex", expected_entries(jobs[pipe]), comments)
+    figures = figures_for(name, run)
+    casefile.write_figures(folder / "figures.hex", figures)
+    return run, figures
+
+
+def main():
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        jobs = CASES[name]()
+        run, figures = write_case(name, jobs)
+        beats = sum(sum(beats) for beats in run.side_beats)
+        entries = sum(len(expected_entries(pipe_jobs)) for pipe_jobs in jobs)
+        print(f"{name}: beats {beats}, entries {entries}, cycles {run.last_result_cycle}, figures {figures[:4]}")
+
+
+if __name__ == "__main__":
+    main()
