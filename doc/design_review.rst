@@ -1,0 +1,150 @@
+=======================
+Kaval-SMJ design review
+=======================
+
+The architecture was reviewed before any design work, from the customer's
+requirements and the architecture plan alone. The review worked concrete cases
+through the plan and recomputed its budgets, and it kept only faults that it
+could show with a failing case. Findings R1 to R9 come from that review and
+were fixed in the plan before the design started. Findings D1 and D2 were made
+during the design, changed the architecture and were handled in the same way.
+Any later change of the architecture is reviewed and recorded here likewise.
+
+The runs named below belong to the top-level testbench, except the route check
+of R9. This table names the run that covers each finding and does not record
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Column ends were written as markers into all four banks, so a last beat
+       could need two or three writes to one bank in a cycle through a single
+       write port. A credit reserved only one entry a bank, so 64 one-key
+       columns on A, with B held back, needed 128 entries in a 64-entry bank
+       and overwrote unread entries.
+     - High
+     - No markers in the banks. A column-end FIFO of entry counts per side,
+       with the marker presented by each bank's read side. A two-entry write
+       buffer per bank. A credit reserves two entries in every bank and one
+       column-end FIFO slot.
+     - Run ``oneside`` (A columns of one, five and eight keys back to back
+       while B is held back), and the queue's assertions against a
+       write-buffer overflow or an overwrite of an unread entry.
+   * - R2
+     - A MAX entity whose two heads were both end markers still took one of
+       them and dequeued it while other banks held keys (A = {10},
+       B = {10 to 50}, next job waiting). The next job then merged into this
+       one, or the merger waited on an empty bank. Two markers with equal key
+       fields also made a false match.
+     - High
+     - Such an entity passes an empty slot, which sorts last, and dequeues
+       nothing. The job ends when all eight heads are markers, and the match
+       stage forgets its last slot at a job end.
+     - Run ``mixed`` (entry counts that are not multiples of four, one side
+       empty, back-to-back jobs), checked against the reference model.
+   * - R3
+     - An output FIFO of eight tuples, stalled from registered occupancy,
+       overflowed with A = B = {1, 1, 2, 2, ...}. Every merged pair matched,
+       and the five or more stages between a merger decision and the FIFO
+       write held up to ten tuples that the stall could not stop.
+     - High
+     - The FIFO's room signal keeps space for every entry in flight between a
+       merger advance and the FIFO write. The specification states the rule
+       and an assertion checks for overflow.
+     - Run ``matchall`` (every key matches, ``res_tready`` low for long
+       stretches) with the FIFO overflow assertion.
+   * - R4
+     - After power-up the ring reset cleared the pipe enable, and the pipe's
+       clock gate took its enable from unreset flops on the gated clock. No
+       pipe register was clocked during the reset, and with the enable
+       registered behind the gate the gate could never open again.
+     - High
+     - The gate's enable is ``en`` or ``rst`` or busy. ``en`` and ``rst`` come
+       from pin registers on the ungated clock, and busy only from registers
+       that are reset.
+     - Run ``enable`` (each pipe disabled through a core reset and enabled
+       again from a four-state start), and the gate-level simulation from
+       random and all-ones starts.
+   * - R5
+     - A core reset alone in mid-traffic left a sender holding 20 credits,
+       which then also received the 64 initial credits and overran the
+       queue. A low credit line looked like ordinary back-pressure.
+     - Medium
+     - ``a_ready`` and ``b_ready`` per lane, low while the lane's logic is in
+       reset. The sender clears its credit count while they are low.
+     - Run ``core_reset`` (core reset alone in mid-traffic, then a beat in the
+       first cycle after the reset ends).
+   * - R6
+     - With a toggle handshake for the snapshot, the domain that was reset
+       alone came up out of phase and took the other side's level for a new
+       request or acknowledge. A ring read in the first cycle after the reset
+       took counter words while they changed.
+     - Medium
+     - A four-phase level handshake that is idle on both sides after reset.
+       The ring treats the snapshot words as invalid until its own request has
+       been acknowledged.
+     - Runs ``core_reset`` and ``ring_reset`` (each reset alone in the middle
+       of a snapshot, then a ring read in the first cycle after it ends).
+   * - R7
+     - With registered valid and ready at the pipe's result port, the
+       collector took two tuples and the pipe, which saw ready a cycle late,
+       still showed them, so they were taken twice. Waiting out the round trip
+       instead gave two tuples in three cycles.
+     - Medium
+     - The pipe's result port is a pull port (``res_avail``, ``res_pop`` and
+       the data a fixed number of cycles later), and the top reserves buffer
+       room for every pop in flight.
+     - Run ``onepipe`` (results from one pipe only), checking the count and
+       order of its tuples and the output rate.
+   * - R8
+     - A throughput target of 7.6 keys a cycle does not scale with P, since
+       the ceiling is 4.0 at P = 2. At P = 4, with two keys a value and jobs of
+       64 keys, the merger gives 128 / 17 = 7.53 keys a cycle before any stall.
+     - Medium
+     - The target is 95% of min(8, 2P). The workload has columns of at least
+       4,096 keys a side, at least three keys per value and at most 0.5
+       results per pipe per cycle. The locked goal is revised if P becomes 2.
+     - Run ``workload``, whose figures are compared with the reference
+       model's.
+   * - R9
+     - All 152 signal pins of a ``fakeregfile_32x46`` are on M4 along one
+       16.8 um edge and M1 to M4 are blocked over the macro, so in a 4 x 4
+       array 12 of the 16 macros of a queue faced a neighbour's blocked side.
+     - Medium
+     - Columns of four macros in face-to-face pairs across a pin channel of
+       about 6 um. The pipe side is derived again from the first floorplan.
+     - Global route of the pipe with no overflow at the macro channels, and
+       the committed layout picture.
+   * - D1
+     - With a bank rotation that runs on across columns, pairing A bank i with
+       B bank 3 - i is correct only while the two sides' start banks add up to
+       0 mod 4. If job 1 has one entry on each side, job 2 starts at bank 1 on
+       both. With A = {1, 2, 100, 101} and B = {3, 4, 102, 103} in job 2, the
+       MAX stage selects {1, 2, 100, 101} and dequeues 100 before 3.
+     - High
+     - The rotation restarts at bank 0 with every column, so both sides start
+       each job at bank 0. A bank's share of a column of n entries is
+       (n + 3 - b) >> 2.
+     - Run ``mixed``, whose jobs of one entry a side shift the start bank of
+       the jobs after them. The failing case itself is not yet one of its
+       jobs.
+   * - D2
+     - A job with no matches, such as A = {1, 2} and B = {3, 4}, gave no tuple
+       to carry the job-end flag, so its end was either not reported or
+       reported on a tuple of the next job.
+     - Medium
+     - The job-end marker is a result entry of its own, with zero data, zero
+       ``res_tkeep`` and the job-end bit in ``res_tuser``. A pop ends after a
+       marker, so a marker never shares a beat with the next job's entries.
+     - Run ``mixed`` (jobs without matches and empty columns), checked against
+       the reference model.
+
+Besides the findings, run ``errors`` covers unsorted keys and credit overrun,
+and a separate overflow testbench covers the overflow of the 24-bit row index.

@@ -1,0 +1,475 @@
+=======================
+Kaval-SMJ specification
+=======================
+
+Kaval-SMJ is a sort-merge join engine for a database query-offload
+accelerator. It takes two sorted columns of 32-bit keys, A and B, and reports
+every key that occurs in both, together with the range of row indices that the
+key occupies in each column. The block is built in ASAP7 for a core clock of
+1.1 GHz at the slow corner (909 ps at SS, 0.63 V, 100 C). Four identical join
+pipes, hardened as one partition, do the joining. The top distributes the
+input lanes to the pipes, collects their results into a shared buffer, sends
+them out on an AXI4-Stream port and serves the control and status registers on
+a register ring.
+
+The method follows "Accelerating the merge phase of sort-merge join"
+(Papaphilippou, Pirk, Luk), sections III-A to III-D, in ascending order and
+with 24-bit row indices. What is visible at the ports and registers is
+specified in the Kaval-SMJ interface document, and this document does not
+repeat it.
+
+Data flow
+=========
+
+Pipe k serves lane k of both key streams. A beat carries up to four keys, and
+a column ends with a beat that has ``last`` set. The n-th column of A and the
+n-th column of B of one lane form a job. Within a pipe, each side has a front
+end that turns keys into range entries and a queue of four banks that holds
+them. A merger takes the heads of both queues and puts them in key order, a
+match stage makes a result tuple wherever an A entry and a B entry have the
+same key, and an output FIFO holds the tuples until the top pulls them.
+
+::
+
+   A lane k --> front end A --> queue A --+
+                                          +--> merger --> match --> output FIFO --> pull port
+   B lane k --> front end B --> queue B --+
+
+   key streams --> input stage --> 4 pipes --> collector --> result buffer --> AXI4-Stream
+   register ring <--> ring node --> enables and snapshot requests to the core
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Top
+     - ``kaval_smj``
+     - 1
+     - 16,000
+     - 4 ``fakeram_256x128``
+   * - Partition
+     - ``smj_pipe``
+     - ``u_pipe0`` to ``u_pipe3``
+     - 27,000 each
+     - 32 ``fakeregfile_32x46`` each
+
+The block holds about 124,000 cells and 132 macros as placed. The cell counts
+are estimates until the first synthesis.
+
+The merge width P is the number of banks in each queue and of slots in the
+merger. It is planned at 4, and 2 is allowed. It is set once, at the first
+synthesis of the pipe, to the value whose cell count is nearest 27,000 a pipe.
+The package ``kaval_pkg`` holds it, and every width and count in this document
+is given for P = 4.
+
+The pipe
+========
+
+Every port of the pipe is registered at its pin, inputs on entry and outputs
+before they leave. The pipe has one clock and one synchronous reset ``rst``.
+The RTL modules of the pipe are ``smj_frontend`` (with ``smj_cogroup``,
+``smj_range`` and ``smj_compact``), ``smj_queue`` (with ``smj_bank`` and
+``smj_queue_mem``), ``smj_merger``, the match stage and the output FIFO.
+
+Front end
+---------
+
+Each side has a front end that never stalls. It has three pipeline stages
+after the pin register, so a beat's entries reach the queue inputs three cycles
+after the pin register holds the beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Function
+   * - Row index and co-grouping
+     - Each key gets a 24-bit row index that counts from 0 at the first key of
+       its column. An index past 2^24 - 1 wraps and raises the index error. A
+       key is flagged as a first occurrence when it differs from the key on its
+       left. Key 0 of a beat is compared with the last key of the previous
+       beat, and the first key of a column is always a first occurrence. A key
+       smaller than its left neighbour raises the order error (section III-A).
+   * - Range stage
+     - Each range ends one index before the start of the next, and the last
+       range of a column ends at the column's last index (section III-A,
+       Algorithm 1). The open range of a beat is held for the next beat. An
+       ordinary beat closes at most four ranges, and a last beat can close
+       five.
+   * - Compaction and rotation
+     - The closed ranges are packed in order (section III-B). The n-th entry of
+       a column, counted from the column's first entry, goes to bank n mod 4,
+       and the rotation starts again at bank 0 with every column. A fifth
+       entry uses the second input of its bank.
+
+A beat with no credit outstanding is dropped at the pin register, before the
+front end, and raises the credit error. A queue entry is 80 bits,
+{key[79:48], start[47:24], end[23:0]}, with an inclusive end.
+
+Queue write side
+----------------
+
+Each queue has four banks of 64 entries. A bank has a two-entry write buffer
+in front of its single write port. The buffer accepts up to two entries a
+cycle and writes one a cycle, and an entry can be written in the cycle in which
+it arrives. A bank reads an entry only from the cycle after it was written.
+
+Column ends are not stored in the banks. A column-end FIFO of 16 slots per
+side holds the entry count of each column. A bank owns the share
+(n + 3 - b) >> 2 of a column of n entries and presents the column's end marker
+at its head once it has delivered that share.
+
+Credits
+-------
+
+A credit lets the sender move one beat. Because the front end cannot stall,
+the space for a beat is reserved when its credit is issued. A beat adds at most
+two entries to any one bank, since five ranges over four banks put two in one
+bank. Any beat can end its column, so each beat also reserves one column-end
+FIFO slot. The credits that a side can issue are therefore the least of half
+the free entries of the fullest bank and the free column-end FIFO slots, less
+the credits outstanding and the beats still in the front end. A beat's
+reservation is released when its entries leave the front end.
+
+After a reset every bank has 64 free entries and the column-end FIFO has 16
+free slots, which gives min(64 / 2, 16) = 16 initial credits a side. Sixteen
+credits sustain one beat a cycle on a lane as long as the credit round trip,
+from the pipe's credit register through the top and the sender back to the
+pipe's pin register, stays within 16 cycles.
+
+Queue read side
+---------------
+
+Each bank reads ahead of its head. The read path is the read pointer, the
+registered read of the macros, the depth mux, the read register, a prefetch
+buffer of four entries and the head register. A read is issued whenever the
+bank holds an unread entry and the prefetch buffer has a slot for it that no
+read in flight has taken. The replacement of a dequeued head reaches the head register or the prefetch buffer four cycles
+after the dequeue, the macro read and its register included. The prefetch
+buffer covers those four cycles, so a bank sustains one dequeue a cycle.
+
+Each bank counts the entries that it has delivered in the current column. When
+the count reaches the bank's share and the column-end FIFO holds that column,
+the head shows the end marker instead of an entry. The largest
+dequeue-to-refill latency seen since reset is reported as ``stat_refill_max``.
+It counts only replacements that were already in the queue when the dequeue
+happened and saturates at 15.
+
+Merger
+------
+
+The merger is FLiMS for four slots (section III-C, Algorithm 2), in ascending
+order. Entity MAX i compares the head of A bank i with the head of B bank
+3 - i on the 33-bit value {marker, key}, passes the smaller with its source
+bit and dequeues it. A wins a tie. Because the marker is the most significant
+bit, a side that has finished its column is never taken while the other still
+has entries. A MAX entity whose two heads are both markers passes an empty
+slot, which sorts last, and dequeues nothing. A bitonic partial merger of four
+follows, with one compare-exchange level a cycle and two levels.
+
+The loop from the head registers through the compare, the select of 81 bits
+(the entry and its source bit) and the head update closes in one cycle. It is
+the pipe's critical loop.
+
+The merger's output leaves three cycles after the heads that it took, one
+cycle for the MAX stage and one for each level. The merger advances only when
+all eight heads are present and the output FIFO has room. Both conditions come from registers, never from the compare of the
+same cycle. When all eight heads are markers and the FIFO has room, the merger
+pops the markers from both queues, passes four empty slots and marks the cycle
+as the end of the job. A cycle in which the merger cannot advance while at
+least one head holds an entry counts as a stall.
+
+Match stage and output FIFO
+---------------------------
+
+The match stage compares neighbouring slots of the merger's output, and the
+first slot with the last valid slot of the previous cycle. That last slot is
+held across empty cycles and cleared at the end of a job. Equal keys from
+different sides make a tuple {key, A start, A end, B start, B end}. After
+co-grouping a key occurs at most once a side, so at most two tuples are made a
+cycle.
+
+A second compactor packs the tuples in order into the output FIFO, followed by
+the job-end marker when the job ends. A FIFO entry is an end flag and a
+128-bit tuple, which is zero for a marker. The FIFO's room signal to the merger
+keeps space for every entry that can be in flight between a merger advance and
+the FIFO write, and an assertion checks that the FIFO never overflows. The top
+takes entries through the pull port, two at a time.
+
+The top
+=======
+
+The RTL modules of the top are ``kaval_input_stage``, ``kaval_collector``,
+``kaval_result_buffer`` (with ``kaval_result_ram``), ``kaval_axis_out``,
+``kaval_pipe_counters``, ``kaval_snapshot`` and ``kaval_ring_node``, with the
+wrappers ``kaval_clock_gate``, ``kaval_sync`` and ``kaval_reset_sync``.
+
+Input stage
+   The port registers at the die edge take both 512-bit streams and their
+   controls. One further register stage carries each lane to its pipe. The
+   credit pulses of each pipe return through a register to the credit port
+   registers. ``a_ready`` and ``b_ready`` are registered from the synchronized
+   core reset.
+
+Collector
+   The collector makes at most one pop a cycle, in round-robin order among the
+   pipes whose ``res_avail``, less two for each pop to that pipe still in
+   flight, is at least one. It pops only while the result buffer has a free row
+   for every pop in flight and for the new one. The popped entries arrive a
+   fixed number of cycles later and are written as one row.
+
+Result buffer
+   The buffer is a FIFO of 512 rows of two tuples, 1,024 tuples in all. Even
+   rows are held in pair 0 and odd rows in pair 1. A pair is two
+   ``fakeram_256x128``, one for slot 0 and one for slot 1, each 256 rows deep.
+   Consecutive rows alternate between the pairs, so a read and a write
+   normally use different pairs. When they fall on the same pair in one cycle,
+   the read uses the macros and the row to be written waits in a one-row write
+   staging register, which writes it in the next cycle. The pipe number, the
+   slot 1 valid bit and the end flags of each row are kept in flops.
+
+AXI4-Stream output
+   An output register and a skid buffer drive the result port, so that
+   ``res_tready`` is registered at the die edge.
+
+Counters
+   Per pipe, the top counts accepted keys on each side, tuples, merger stall
+   cycles and jobs, keeps the largest refill latency and the sticky error
+   bits. It also keeps the high-water mark of the result buffer and a cycle
+   count. All of these are cleared by the core reset.
+
+Ring node and snapshot
+   The ring node runs on ``ring_clk``. It forwards flits and serves those
+   addressed to it from the registers. The per-pipe enables and the snapshot
+   request cross to the core, and the snapshot words, copied from the counters
+   in one core cycle, are read by the ring.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Wrapper
+     - Use
+   * - ``fakeregfile_32x46``
+     - 32 a pipe, 128 in all
+     - ``smj_queue_mem``
+     - Queue banks. Each bank is a 2 x 2 arrangement of four macros, two wide
+       (bits 45:0 and 91:46 of a 92-bit word, bits 91:80 masked off) and two
+       deep (entries 0 to 31 and 32 to 63). A depth mux follows the macros'
+       registered read data.
+   * - ``fakeram_256x128``
+     - 4
+     - ``kaval_result_ram``
+     - Result buffer, two ping-pong pairs.
+
+The memory release withdraws ``fakeregfile_64x64``, the shape that the queues
+were first planned on. The technology set-up removes that shape from the run's
+copy of the kit by script, and the build fails when any netlist instantiates
+it. The rebank is described in the Kaval-SMJ queue rebank note.
+
+The macros' Liberty is a single typical view (TT, 25 C, 0.7 V), so every timing
+figure through a macro is an estimate. The clock-to-output time of the
+``fakeregfile_32x46`` read data is 218 ps in that view.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Domain
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - The pipes, the input stage, the collector, the result buffer and the
+       counters.
+   * - ``ring_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+     - The ring node and its registers.
+
+The modes are functional (``func``) and scan shift (``shift``). Setup
+uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both modes.
+Hold is also checked at the fast corner. The OCV derate is 5%, and 10% on the
+macros because their Liberty has a typical view only.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are asynchronous
+and active low, and each passes through a ``kaval_reset_sync`` in its own
+domain, with asynchronous assertion and synchronous release. The core reset
+reaches each pipe as a registered synchronous reset ``rst``. All other
+registers have a synchronous reset or none, because ASAP7 has no scan flop with
+an asynchronous reset. Datapath registers have no reset, and valid bits,
+pointers, counters and state machines have one. A reset of one domain alone
+leaves the other running, with the behaviour given in the interface document.
+
+Clock gating
+------------
+
+Each pipe has one ``kaval_clock_gate`` (an ``ICGx1_ASAP7_75t_R``) at its clock
+root. Its enable is ``en_q | rst_q | busy_q``. ``en_q`` and ``rst_q`` are the
+pin registers of ``en`` and ``rst``, which sit on the ungated clock. ``busy_q``
+is a register on the gated clock with a reset, and it stays high while the
+pipe holds work or any event output is still high. The clock therefore runs
+through every reset and until the event outputs have returned to 0. The test
+enable is ``scan_en``, so the clock runs during shift. No other clock gate is
+used, and any gate that synthesis infers must use the same wrapper cell.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Method
+   * - Per-pipe enables
+     - Ring
+     - Core
+     - ``kaval_sync`` on each bit, since the enables are independent.
+   * - Snapshot request
+     - Ring
+     - Core
+     - ``kaval_sync``, four-phase level handshake.
+   * - Snapshot acknowledge, core in reset
+     - Core
+     - Ring
+     - ``kaval_sync``.
+   * - Snapshot words
+     - Core
+     - Ring
+     - Held stable in the core between captures and read by the ring only
+       after the acknowledge has been seen.
+   * - ``rst_n``, ``ring_rst_n``
+     - Pins
+     - Each domain
+     - ``kaval_reset_sync``.
+
+Scan
+----
+
+The block has 56 scan chains. Each pipe has 12, the top 7 on ``clk`` and one
+on ``ring_clk``. ``scan_en`` also drives the test enable of the pipe clock
+gates.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+   * - Insertion delay, from the top's ``clk`` pin to every flop and SRAM clock
+       pin, flat
+     - 595 ps, planned as 250 ps from the top's pin to a pipe's clock pin and
+       300 ps inside the pipe
+   * - Clock skew, flat
+     - 100 ps
+   * - Static IR drop per rail, with 1.2 mW per ``fakeregfile_32x46`` and 5 mW
+       per ``fakeram_256x128``
+     - 1.2% in a pipe and 0.8% in the top, which add up to the 2% of the
+       requirements
+   * - SLVT cells
+     - At most 35% of the cells at each level and flat. LVT is open.
+   * - Throughput in the sustained workload
+     - At least 95% of min(8, 2P) keys per pipe per cycle, 7.6 at P = 4 and
+       3.8 at P = 2, and equal to the reference model
+   * - Dequeue-to-refill latency
+     - At most 4 cycles, and equal to the reference model
+
+The insertion split leaves 45 ps of the 595 ps for the difference between the
+planned and the built trees. The project measures insertion delay, skew and the
+SLVT share with its own scripts on the flat timing and netlist.
+
+The sustained workload has columns of at least 4,096 keys a side, at least
+three keys per distinct value on average and at most 0.5 results per pipe per
+cycle. At three keys per value the two front ends deliver about 2.7 entries a
+cycle, which leaves the merger's four slots headroom. At 0.5 results per pipe
+the four pipes together fill the result port's two tuples a beat.
+
+Floorplan
+=========
+
+Pipe
+----
+
+The pipe is square, and its side follows from 53% utilization (cells and macros
+over the core area). The 32 macros take 32 x 6.08 um x 16.8 um = 3,269 um^2,
+and the side is planned at about 130 um until the first synthesis gives the
+cell area.
+
+All 152 signal pins of a ``fakeregfile_32x46`` are on M4 along its west
+16.8 um edge, and M1 to M4 are blocked over the macro. The macros therefore
+stand in columns of four, 67.2 um high, placed in face-to-face pairs
+(orientations N and FN) across a pin channel of about 6 um. Each column holds
+one bank, so that its depth mux and read register sit in the channel beside
+it. A queue's four columns take about 40 um of width. Queue A lies against the
+west edge and queue B against the east edge, with the merger, the match stage
+and the output FIFO between them and the front ends in the north band next to
+the input pins.
+
+The signal pins are on the north edge, the A and B lanes and credits on the
+west half and the result and status pins on the east half. The clock pin is at
+the middle of the south edge. Signals use M1 to M6. The power grid uses M1 to
+M6, with straps on M5 over the macros' M4 rails and pins on M6.
+
+Top
+---
+
+The top's outline is twice as wide as it is high. The four pipes form a 2 x 2
+cluster with channels of 12 um. ``u_pipe0`` (north-west) and ``u_pipe1``
+(north-east) are placed in orientation N, and ``u_pipe2`` (south-west) and
+``u_pipe3`` (south-east) in MX. Each pipe's signal pins then face a horizontal
+strip, the north strip for pipes 0 and 1 and the south strip for pipes 2 and 3,
+and each pipe's clock pin faces the middle channel, where the clock trunk runs.
+Each strip carries about 530 long signals, the east pipe's lanes and the west
+pipe's results, on M2, M4 and M6. The strip height is planned at 30 um and is
+set from global-route congestion.
+
+The input stage lies west of the cluster next to the input pins. The collector
+and the four result macros lie east of it, the macros in orientation N so that
+their pins, on their west edge, face the collector. The ring node lies along
+the south edge next to the ring pins. The outline's height is twice the pipe
+side, plus the middle channel, the two strips and the margins, about 344 um
+for a 130 um pipe, and its width twice that. Signals use M1 to M7. M8 and M9
+carry power only, and the top grid on M7 to M9 joins the pipes' M6 pins.
+
+Port budgets of the pipe
+------------------------
+
+Each pipe port runs between a register in the top and the pipe's pin register,
+so the whole path has one clock period less uncertainty. The pipe's input delay
+on a port is the top register's clock-to-output time and the wire from it to
+the pipe pin. Its output delay is the wire from the pin to the top register and
+that register's setup time. Both are taken from the top's placement, the worst
+of the four instances, and written in the pipe's sign-off configuration.
+
+Status
+======
+
+No figure in this document has been measured yet. The cell counts, the pipe
+side, the strip height and the outline are planned values until the first
+synthesis and floorplan. The stage counts of the front end, the merger and the
+bank read side and the prefetch depth are taken from the RTL as written. The
+depth of the output FIFO and its room threshold are set in the RTL of the
+output FIFO, which is not yet written, and are not given here.
