@@ -209,7 +209,9 @@ def write_case(name, jobs):
                 comments.append(f"job {number} has a column out of order and sides without a common key: only its job-end marker")
         casefile.write_results(folder / f"r_p{pipe}.hex", expected_entries(jobs[pipe]), comments)
     figures = figures_for(name, run)
-    casefile.write_figures(folder / "figures.hex", figures)
+    comments = ["keys per pipe per cycle x 1000, refill latency, first and last cycle of the window",
+                "for a run that sends every beat a credit allows and holds res_tready high"]
+    casefile.write_figures(folder / "figures.hex", figures, comments)
     return run, figures
 
 

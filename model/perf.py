@@ -16,6 +16,7 @@ PARAMETERS = {
     "marker_cycles": (2, "guess: column count into the column-end FIFO, then the head marker register"),
     "merger_to_fifo_cycles": (5, "guess: slot register, two merge levels, match, compactor"),
     "fifo_depth": (32, "guess"),
+    "out_room_reserve": (12, "two entries a cycle over merger_to_fifo_cycles + 1 cycles"),
     "pop_to_data_cycles": (2, "contract: pop at the pipe pins to data at the pipe pins"),
     "avail_cycles": (1, "guess: res_avail at the pipe pins to the collector"),
     "bank_depth": (64, "package"),
@@ -200,7 +201,7 @@ class PipeModel:
                     bank.memory.append((cycle, bank.write_buffer.popleft()))
 
     def out_room(self):
-        reserve = SLOTS_PER_POP * (parameter("merger_to_fifo_cycles", self.params) + 1)
+        reserve = parameter("out_room_reserve", self.params)
         return parameter("fifo_depth", self.params) - len(self.fifo) >= reserve
 
     def step_merger(self, cycle, out_room):
