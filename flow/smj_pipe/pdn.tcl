@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on m1 and m2, straps on m5 and m6, pins on m6 for the top
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# m5 straps over each register file join its m4 rails
+define_pdn_grid -name queue_macros -voltage_domains CORE -macro -cells $queue_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid queue_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.016 -offset 0.6
+add_pdn_connect -grid queue_macros -layers {M4 M5}
+add_pdn_connect -grid queue_macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn
