@@ -1,0 +1,1104 @@
+`timescale 1ns/1ps
+
+module kaval_smj_tb;
+
+  localparam int PIPES = 4;
+  localparam int LANE_DEPTH = 1 << 16;
+  localparam int RESULT_DEPTH = 1 << 16;
+  localparam int INITIAL_CREDITS = 16;
+  localparam logic [131:0] END_WORD = {132{1'b1}};
+  localparam logic [3:0] NODE_ID = 4'd9;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0001;
+  localparam logic [15:0] REG_SNAPSHOT = 16'h0002;
+  localparam logic [15:0] REG_ERRORS = 16'h0003;
+  localparam logic [15:0] REG_RESULT_HWM = 16'h0004;
+  localparam logic [15:0] REG_CYCLES = 16'h0005;
+  localparam logic [15:0] REG_PIPE_BASE = 16'h0008;
+  localparam int KEYS_A = 0;
+  localparam int KEYS_B = 1;
+  localparam int RESULTS = 2;
+  localparam int STALLS = 3;
+  localparam int REFILL_MAX = 4;
+  localparam int JOBS = 5;
+  localparam logic [31:0] ID_VALUE = 32'h4B53_4A01;
+
+  // clocks and resets
+  real period_ns;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  initial begin
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #0.3;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // design under test
+  logic [3:0]   a_valid;
+  logic [3:0]   a_last;
+  logic [11:0]  a_cnt;
+  logic [511:0] a_data;
+  logic [3:0]   a_credit;
+  logic [3:0]   a_ready;
+  logic [3:0]   b_valid;
+  logic [3:0]   b_last;
+  logic [11:0]  b_cnt;
+  logic [511:0] b_data;
+  logic [3:0]   b_credit;
+  logic [3:0]   b_ready;
+  logic [255:0] res_tdata;
+  logic         res_tvalid;
+  logic         res_tready;
+  logic [31:0]  res_tkeep;
+  logic         res_tlast;
+  logic [7:0]   res_tuser;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic [55:0]  scan_out;
+
+  kaval_smj dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .a_valid(a_valid),
+    .a_last(a_last),
+    .a_cnt(a_cnt),
+    .a_data(a_data),
+    .a_credit(a_credit),
+    .a_ready(a_ready),
+    .b_valid(b_valid),
+    .b_last(b_last),
+    .b_cnt(b_cnt),
+    .b_data(b_data),
+    .b_credit(b_credit),
+    .b_ready(b_ready),
+    .res_tdata(res_tdata),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .res_tkeep(res_tkeep),
+    .res_tlast(res_tlast),
+    .res_tuser(res_tuser),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_node_id(NODE_ID),
+    .scan_en(1'b0),
+    .scan_in(56'd0),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  string test_name;
+  string case_name;
+  string case_dir;
+  logic [131:0] beats_a [0:PIPES*LANE_DEPTH-1];
+  logic [131:0] beats_b [0:PIPES*LANE_DEPTH-1];
+  logic [131:0] expected [0:PIPES*RESULT_DEPTH-1];
+  logic [31:0]  figures [0:7];
+  int lane_beats_a [PIPES];
+  int lane_beats_b [PIPES];
+  int keys_a [PIPES];
+  int keys_b [PIPES];
+  int expected_entries [PIPES];
+  int expected_tuples [PIPES];
+  int expected_jobs [PIPES];
+  logic [5:0] order_errors [PIPES];
+
+  // senders
+  logic [3:0]  hold_a;
+  logic [3:0]  hold_b;
+  logic        restart;
+  logic        junk;
+  logic [3:0]  rogue_a;
+  logic [31:0] index_a [PIPES];
+  logic [31:0] index_b [PIPES];
+  logic [3:0]  done_a;
+  logic [3:0]  done_b;
+  logic [31:0] credits_a [PIPES];
+  logic [31:0] credits_b [PIPES];
+  logic [31:0] pulses_a [PIPES];
+  logic [31:0] pulses_b [PIPES];
+  logic [31:0] sender_failures [2*PIPES];
+
+  for (genvar k = 0; k < PIPES; k++) begin : gen_lane
+    logic         send_valid_a;
+    logic [127:0] send_data_a;
+
+    kaval_smj_sender u_send_a (
+      .clk(clk),
+      .ready(a_ready[k]),
+      .credit(a_credit[k]),
+      .hold(hold_a[k]),
+      .restart(restart),
+      .junk(junk),
+      .beat(beats_a[k*LANE_DEPTH+int'(index_a[k])]),
+      .index(index_a[k]),
+      .done(done_a[k]),
+      .valid(send_valid_a),
+      .last(a_last[k]),
+      .cnt(a_cnt[3*k+:3]),
+      .data(send_data_a),
+      .credits(credits_a[k]),
+      .credit_pulses(pulses_a[k]),
+      .failures(sender_failures[k])
+    );
+
+    kaval_smj_sender u_send_b (
+      .clk(clk),
+      .ready(b_ready[k]),
+      .credit(b_credit[k]),
+      .hold(hold_b[k]),
+      .restart(restart),
+      .junk(junk),
+      .beat(beats_b[k*LANE_DEPTH+int'(index_b[k])]),
+      .index(index_b[k]),
+      .done(done_b[k]),
+      .valid(b_valid[k]),
+      .last(b_last[k]),
+      .cnt(b_cnt[3*k+:3]),
+      .data(b_data[128*k+:128]),
+      .credits(credits_b[k]),
+      .credit_pulses(pulses_b[k]),
+      .failures(sender_failures[PIPES+k])
+    );
+
+    // a beat without a credit, for the credit error
+    assign a_valid[k] = send_valid_a | rogue_a[k];
+    assign a_data[128*k+:128] = rogue_a[k] ? 128'h0000_0007 : send_data_a;
+  end
+
+  // bookkeeping
+  int failures;
+  int cycle;
+  bit counting;
+  int received [PIPES];
+  int tuples_seen [PIPES];
+  int jobs_seen [PIPES];
+  int beats_seen;
+  int last_result_cycle;
+  int first_result_cycle;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30) begin
+      $display("FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    end
+  endfunction
+
+  function automatic int total_failures();
+    int sum;
+    sum = failures;
+    for (int i = 0; i < 2 * PIPES; i++) begin
+      sum += int'(sender_failures[i]);
+    end
+    return sum;
+  endfunction
+
+  // case loading
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string path;
+    int count;
+    logic [31:0] previous;
+    bit first;
+
+    for (int i = 0; i < PIPES * LANE_DEPTH; i++) begin
+      beats_a[i] = END_WORD;
+      beats_b[i] = END_WORD;
+    end
+    for (int i = 0; i < PIPES * RESULT_DEPTH; i++) begin
+      expected[i] = END_WORD;
+    end
+
+    for (int p = 0; p < PIPES; p++) begin
+      path = $sformatf("%s/%s/a_p%0d.hex", case_dir, case_name, p);
+      if (file_exists(path)) $readmemh(path, beats_a, p * LANE_DEPTH);
+      else fail($sformatf("case: %s missing", path));
+      path = $sformatf("%s/%s/b_p%0d.hex", case_dir, case_name, p);
+      if (file_exists(path)) $readmemh(path, beats_b, p * LANE_DEPTH);
+      else fail($sformatf("case: %s missing", path));
+      path = $sformatf("%s/%s/r_p%0d.hex", case_dir, case_name, p);
+      if (file_exists(path)) $readmemh(path, expected, p * RESULT_DEPTH);
+      else fail($sformatf("case: %s missing", path));
+    end
+    path = $sformatf("%s/%s/figures.hex", case_dir, case_name);
+    if (file_exists(path)) $readmemh(path, figures);
+    else fail($sformatf("case: %s missing", path));
+
+    // totals and expected error bits from the case itself
+    for (int p = 0; p < PIPES; p++) begin
+      order_errors[p] = 6'd0;
+      for (int side = 0; side < 2; side++) begin
+        count = 0;
+        first = 1'b1;
+        previous = 32'd0;
+        while (count < LANE_DEPTH && (side == 0 ? beats_a[p*LANE_DEPTH+count] : beats_b[p*LANE_DEPTH+count]) != END_WORD) begin
+          logic [131:0] beat;
+          beat = side == 0 ? beats_a[p*LANE_DEPTH+count] : beats_b[p*LANE_DEPTH+count];
+          for (int j = 0; j < int'(beat[130:128]); j++) begin
+            if (!first && beat[32*j+:32] < previous) begin
+              order_errors[p][side] = 1'b1;
+            end
+            previous = beat[32*j+:32];
+            first = 1'b0;
+          end
+          if (side == 0) keys_a[p] += int'(beat[130:128]);
+          else keys_b[p] += int'(beat[130:128]);
+          if (beat[131]) begin
+            first = 1'b1;
+          end
+          count++;
+        end
+        if (count == LANE_DEPTH) begin
+          fail($sformatf("case: pipe %0d side %0d has no end line within %0d beats", p, side, LANE_DEPTH));
+        end
+        if (side == 0) lane_beats_a[p] = count;
+        else lane_beats_b[p] = count;
+      end
+      count = 0;
+      while (count < RESULT_DEPTH && expected[p*RESULT_DEPTH+count] != END_WORD) begin
+        if (expected[p*RESULT_DEPTH+count][128]) expected_jobs[p]++;
+        else expected_tuples[p]++;
+        count++;
+      end
+      if (count == RESULT_DEPTH) begin
+        fail($sformatf("case: r_p%0d has no end line within %0d entries", p, RESULT_DEPTH));
+      end
+      expected_entries[p] = count;
+      $display("case %s pipe %0d: %0d A beats (%0d keys), %0d B beats (%0d keys), %0d tuples, %0d jobs",
+               case_name, p, lane_beats_a[p], keys_a[p], lane_beats_b[p], keys_b[p], expected_tuples[p], expected_jobs[p]);
+    end
+  endtask
+
+  // result stream checker
+  int tready_mode;
+  logic [31:0] tready_lfsr;
+  int tready_run;
+  bit check_stream;
+  bit core_quiet;
+  bit stalled;
+  logic [255:0] held_tdata;
+  logic [31:0] held_tkeep;
+  logic [7:0] held_tuser;
+  logic held_tlast;
+  int drain_run;
+  int drain_longest;
+  bit drain_watch;
+
+  function automatic void take_entry(int pipe, bit is_end, logic [127:0] tuple);
+    logic [131:0] want;
+    logic [131:0] seen;
+    seen = {3'b000, is_end, tuple};
+    if (received[pipe] >= expected_entries[pipe]) begin
+      fail($sformatf("result: pipe %0d extra entry %033h after its %0d expected", pipe, seen, expected_entries[pipe]));
+      received[pipe]++;
+      return;
+    end
+    want = expected[pipe*RESULT_DEPTH+received[pipe]];
+    if (seen !== want) begin
+      fail($sformatf("result: pipe %0d entry %0d expected %033h seen %033h", pipe, received[pipe], want, seen));
+    end
+    received[pipe]++;
+    if (is_end) jobs_seen[pipe]++;
+    else tuples_seen[pipe]++;
+  endfunction
+
+  function automatic void check_beat();
+    logic [1:0] pipe;
+    bit end0;
+    bit end1;
+    bit full1;
+    pipe = res_tuser[1:0];
+    end0 = res_tuser[2];
+    end1 = res_tuser[6];
+    full1 = res_tkeep[31:16] == 16'hffff;
+    if (res_tuser[3] || res_tuser[7]) begin
+      fail($sformatf("stream: tuser %02h has a reserved bit set", res_tuser));
+    end
+    if (end0 ? res_tkeep[15:0] != 16'h0000 : res_tkeep[15:0] != 16'hffff) begin
+      fail($sformatf("stream: slot 0 tkeep %04h with job_end %0d", res_tkeep[15:0], end0));
+    end
+    if (res_tkeep[31:16] != 16'h0000 && !full1) begin
+      fail($sformatf("stream: slot 1 tkeep %04h is not a whole tuple", res_tkeep[31:16]));
+    end
+    if (full1 && end1) begin
+      fail("stream: slot 1 has tkeep set and job_end set");
+    end
+    if ((full1 || end1) && res_tuser[5:4] != pipe) begin
+      fail($sformatf("stream: slots from pipes %0d and %0d in one beat", pipe, res_tuser[5:4]));
+    end
+    if (!full1 && !end1 && res_tuser[7:4] != 4'h0) begin
+      fail($sformatf("stream: empty slot 1 has tuser %01h", res_tuser[7:4]));
+    end
+    if (end0 && (full1 || end1)) begin
+      fail("stream: an entry follows a job-end marker in one beat");
+    end
+    if (res_tlast != (end0 || end1)) begin
+      fail($sformatf("stream: tlast %0d with job_end flags %0d %0d", res_tlast, end0, end1));
+    end
+    take_entry(int'(pipe), end0, res_tdata[127:0]);
+    if (full1 || end1) begin
+      take_entry(int'(pipe), end1, res_tdata[255:128]);
+    end
+    beats_seen++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!counting && (|a_valid || |b_valid) && !junk) begin
+      counting <= 1'b1;
+      cycle <= 0;
+    end else begin
+      cycle <= cycle + 1;
+    end
+
+    if (core_quiet) begin
+      if (a_ready != 4'd0 || b_ready != 4'd0) fail($sformatf("reset: ready %h %h while the core is in reset", a_ready, b_ready));
+      if (a_credit != 4'd0 || b_credit != 4'd0) fail("reset: credit while the core is in reset");
+      if (res_tvalid) fail("reset: res_tvalid while the core is in reset");
+    end
+
+    if (check_stream) begin
+      if (stalled) begin
+        if (!res_tvalid) fail("stream: tvalid dropped before the beat was taken");
+        else if (res_tdata != held_tdata || res_tkeep != held_tkeep || res_tuser != held_tuser || res_tlast != held_tlast)
+          fail("stream: beat changed before it was taken");
+      end
+      if (res_tvalid && res_tready) begin
+        check_beat();
+        if (first_result_cycle < 0) first_result_cycle = cycle;
+        last_result_cycle = cycle;
+      end
+      stalled = res_tvalid && !res_tready;
+      held_tdata = res_tdata;
+      held_tkeep = res_tkeep;
+      held_tuser = res_tuser;
+      held_tlast = res_tlast;
+    end else begin
+      stalled = 1'b0;
+    end
+
+    // longest run of back-to-back beats after a stretch with res_tready low
+    if (drain_watch && res_tready) begin
+      if (res_tvalid) begin
+        drain_run++;
+        if (drain_run > drain_longest) drain_longest = drain_run;
+      end else begin
+        drain_run = 0;
+      end
+    end else begin
+      drain_run = 0;
+    end
+
+    // res_tready pattern
+    tready_lfsr <= {tready_lfsr[30:0], tready_lfsr[31] ^ tready_lfsr[21] ^ tready_lfsr[1] ^ tready_lfsr[0]};
+    case (tready_mode)
+      1: res_tready <= tready_lfsr[0] | tready_lfsr[5];
+      2: begin
+        if (tready_run > 0) begin
+          tready_run <= tready_run - 1;
+        end else begin
+          res_tready <= !res_tready;
+          tready_run <= res_tready ? 600 + int'(tready_lfsr[7:0]) : 80 + int'(tready_lfsr[5:0]);
+        end
+      end
+      3: res_tready <= 1'b0;
+      default: res_tready <= 1'b1;
+    endcase
+  end
+
+  // register ring
+  logic [7:0]  ring_tag;
+  int          ring_responses;
+  logic [31:0] ring_response_data;
+  logic        ring_response_error;
+  logic [7:0]  ring_response_tag;
+  bit          ring_extra;
+  bit          ring_check;
+  logic [64:0] ring_sent [0:1];
+  bit          ring_loose [0:1];
+  int          ring_reset_edges;
+  int          ring_release_edges;
+  int          ring_dropped;
+
+  always @(posedge ring_clk) begin
+    logic [64:0] flit;
+    flit = ring_sent[1];
+    if (ring_check) begin
+      if (ring_reset_edges >= 2 && ring_out_valid) begin
+        fail("ring: ring_out_valid while the ring is in reset");
+      end else if (!flit[64]) begin
+        if (ring_out_valid && ring_reset_edges == 0) fail("ring: ring_out_valid one cycle after an idle input cycle");
+      end else if (!ring_out_valid) begin
+        if (ring_loose[1]) ring_dropped++;
+        else fail($sformatf("ring: flit %016h was lost", flit[63:0]));
+      end else if (flit[63:60] == NODE_ID && flit[59:58] < 2'd2) begin
+        if (ring_out_data[63:60] != NODE_ID || ring_out_data[59:58] != flit[59:58] + 2'd2 || ring_out_data[56]
+            || ring_out_data[55:32] != flit[55:32] || (flit[58] && ring_out_data[31:0] != 32'd0)) begin
+          fail($sformatf("ring: request %016h answered with %016h", flit[63:0], ring_out_data));
+        end
+        ring_response_data <= ring_out_data[31:0];
+        ring_response_error <= ring_out_data[57];
+        ring_response_tag <= ring_out_data[55:48];
+        ring_responses <= ring_responses + 1;
+      end else if (ring_out_data != flit[63:0]) begin
+        fail($sformatf("ring: flit %016h forwarded as %016h", flit[63:0], ring_out_data));
+      end
+    end
+
+    ring_sent[1] <= ring_sent[0];
+    ring_loose[1] <= ring_loose[0];
+    ring_sent[0] <= {ring_in_valid, ring_in_data};
+    ring_loose[0] <= !ring_rst_n || ring_release_edges < 3;
+    if (!ring_rst_n) begin
+      ring_reset_edges <= ring_reset_edges + 1;
+      ring_release_edges <= 0;
+    end else begin
+      ring_reset_edges <= 0;
+      ring_release_edges <= ring_release_edges + 1;
+    end
+  end
+
+  // inputs change away from the clock edges
+  task automatic ring_edge();
+    @(posedge ring_clk);
+    #0.2;
+  endtask
+
+  task automatic clk_edge();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                             output logic [31:0] data, output logic error);
+    logic [7:0] tag;
+    int responses_before;
+    int waited;
+    tag = ring_tag;
+    ring_tag = ring_tag + 8'd1;
+    responses_before = ring_responses;
+    ring_edge();
+    ring_in_valid = 1'b1;
+    ring_in_data = {NODE_ID, write ? 2'd1 : 2'd0, 2'b00, tag, address, write ? value : 32'd0};
+    if (ring_extra) begin
+      ring_edge();
+      ring_in_data = {NODE_ID + 4'd1, 2'd0, 2'b00, ~tag, REG_CONTROL, 32'hdead_beef};
+      ring_edge();
+      ring_in_data = {NODE_ID, 2'd2, 2'b00, tag ^ 8'h55, REG_CONTROL, 32'h0bad_cafe};
+    end
+    ring_edge();
+    // an idle cycle carries a write of CONTROL that must be ignored
+    ring_in_valid = 1'b0;
+    ring_in_data = {NODE_ID, 2'd1, 2'b00, 8'hee, REG_CONTROL, 32'd0};
+    waited = 0;
+    while (ring_responses == responses_before && waited < 12) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_responses == responses_before) begin
+      fail($sformatf("ring: no response to the %s of %04h", write ? "write" : "read", address));
+      data = 32'd0;
+      error = 1'b1;
+    end else begin
+      if (ring_response_tag != tag) fail($sformatf("ring: response tag %02h for request tag %02h", ring_response_tag, tag));
+      data = ring_response_data;
+      error = ring_response_error;
+    end
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    ring_access(1'b0, address, 32'd0, data, error);
+    if (error) fail($sformatf("ring: read of %04h answered with an error", address));
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    logic error;
+    ring_access(1'b1, address, value, data, error);
+    if (error) fail($sformatf("ring: write of %04h answered with an error", address));
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    ring_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("ring: register %04h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address);
+    logic [31:0] data;
+    logic error;
+    ring_access(write, address, 32'h0000_000f, data, error);
+    if (!error) fail($sformatf("ring: %s of %04h answered without the error bit", write ? "write" : "read", address));
+    if (data != 32'd0) fail($sformatf("ring: erroneous access of %04h returned data %08h", address, data));
+  endtask
+
+  // snapshot words
+  logic [31:0] snap_errors;
+  logic [31:0] snap_hwm;
+  logic [31:0] snap_cycles;
+  logic [31:0] snap_pipe [PIPES][6];
+
+  task automatic take_snapshot();
+    logic [31:0] status;
+    int polls;
+    ring_write(REG_SNAPSHOT, 32'd1);
+    polls = 0;
+    status = 32'd0;
+    while (polls < 40 && !(status[1] && !status[0])) begin
+      ring_read(REG_SNAPSHOT, status);
+      polls++;
+    end
+    if (!(status[1] && !status[0])) begin
+      fail($sformatf("snapshot: not valid after %0d reads (status %08h)", polls, status));
+    end
+    ring_read(REG_ERRORS, snap_errors);
+    ring_read(REG_RESULT_HWM, snap_hwm);
+    ring_read(REG_CYCLES, snap_cycles);
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        ring_read(REG_PIPE_BASE + 16'(8 * p + k), snap_pipe[p][k]);
+      end
+    end
+  endtask
+
+  task automatic check_counters(input logic [23:0] errors_expected, input bit keys_exact);
+    logic [31:0] refill;
+    take_snapshot();
+    if (snap_errors != {8'd0, errors_expected}) begin
+      fail($sformatf("counters: ERRORS %08h, expected %08h", snap_errors, errors_expected));
+    end
+    if (snap_hwm == 32'd0 || snap_hwm > 32'd512) begin
+      fail($sformatf("counters: RESULT_HWM %0d outside 1..512", snap_hwm));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (keys_exact && snap_pipe[p][KEYS_A] != 32'(keys_a[p])) fail($sformatf("counters: pipe %0d KEYS_A %0d, expected %0d", p, snap_pipe[p][KEYS_A], keys_a[p]));
+      if (keys_exact && snap_pipe[p][KEYS_B] != 32'(keys_b[p])) fail($sformatf("counters: pipe %0d KEYS_B %0d, expected %0d", p, snap_pipe[p][KEYS_B], keys_b[p]));
+      if (snap_pipe[p][RESULTS] != 32'(expected_tuples[p])) fail($sformatf("counters: pipe %0d RESULTS %0d, expected %0d", p, snap_pipe[p][RESULTS], expected_tuples[p]));
+      if (snap_pipe[p][JOBS] != 32'(expected_jobs[p])) fail($sformatf("counters: pipe %0d JOBS %0d, expected %0d", p, snap_pipe[p][JOBS], expected_jobs[p]));
+      if (snap_pipe[p][REFILL_MAX] > 32'd15) fail($sformatf("counters: pipe %0d REFILL_MAX %0d above 15", p, snap_pipe[p][REFILL_MAX]));
+      $display("counters pipe %0d: keys %0d %0d, results %0d, stalls %0d, refill max %0d, jobs %0d", p,
+               snap_pipe[p][KEYS_A], snap_pipe[p][KEYS_B], snap_pipe[p][RESULTS], snap_pipe[p][STALLS],
+               snap_pipe[p][REFILL_MAX], snap_pipe[p][JOBS]);
+    end
+    $display("counters: errors %06h, result high-water mark %0d rows, cycles %0d", snap_errors, snap_hwm, snap_cycles);
+  endtask
+
+  // register map, with every access also checked by the ring monitor
+  task automatic check_register_map();
+    logic [31:0] status;
+    expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+    expect_error(1'b1, REG_ID);
+    expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+    ring_write(REG_CONTROL, 32'hffff_fff5);
+    expect_read(REG_CONTROL, 32'h0000_0005, 32'hffff_ffff);
+    ring_write(REG_CONTROL, 32'h0000_0000);
+    expect_read(REG_CONTROL, 32'h0000_0000, 32'hffff_ffff);
+    expect_error(1'b1, REG_ERRORS);
+    expect_error(1'b1, REG_CYCLES);
+    expect_error(1'b1, REG_PIPE_BASE);
+    expect_error(1'b0, 16'h0006);
+    expect_error(1'b0, 16'h0007);
+    expect_error(1'b0, REG_PIPE_BASE + 16'd6);
+    expect_error(1'b0, REG_PIPE_BASE + 16'd31);
+    expect_error(1'b0, 16'h0040);
+    expect_error(1'b0, 16'h00ff);
+    expect_error(1'b0, 16'h0100);
+    expect_error(1'b1, 16'h0101);
+    expect_error(1'b1, 16'h8002);
+    expect_read(REG_CONTROL, 32'h0000_0000, 32'hffff_ffff);
+    expect_read(REG_SNAPSHOT, 32'd0, 32'h0000_0003);
+  endtask
+
+  // sequences
+  task automatic wait_cycles(int count);
+    repeat (count) clk_edge();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while ((a_ready != 4'hf || b_ready != 4'hf) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (a_ready != 4'hf || b_ready != 4'hf) fail($sformatf("reset: ready %h %h 200 cycles after the core reset ended", a_ready, b_ready));
+    core_quiet = 1'b0;
+  endtask
+
+  task automatic start_up(input logic [3:0] enable);
+    hold_a = 4'hf;
+    hold_b = 4'hf;
+    restart = 1'b0;
+    junk = 1'b0;
+    rogue_a = 4'h0;
+    res_tready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 64'd0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(12);
+    #0.17;
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    ring_check = 1'b1;
+    expect_read(REG_SNAPSHOT, 32'h0000_0004, 32'h0000_0007);
+    core_quiet = 1'b1;
+    check_register_map();
+    #0.23;
+    rst_n = 1'b1;
+    wait_ready();
+    check_stream = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    expect_read(REG_SNAPSHOT, 32'h0000_0000, 32'h0000_0007);
+    ring_write(REG_CONTROL, {28'd0, enable});
+    expect_read(REG_CONTROL, {28'd0, enable}, 32'hffff_ffff);
+    wait_cycles(40);
+  endtask
+
+  function automatic bit results_complete();
+    for (int p = 0; p < PIPES; p++) begin
+      if (received[p] < expected_entries[p]) return 1'b0;
+    end
+    return done_a == 4'hf && done_b == 4'hf;
+  endfunction
+
+  task automatic wait_results(int limit);
+    int waited;
+    waited = 0;
+    while (!results_complete() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!results_complete()) begin
+      fail($sformatf("results: incomplete after %0d cycles", limit));
+      for (int p = 0; p < PIPES; p++) begin
+        $display("  pipe %0d: %0d of %0d entries, A beat %0d of %0d (credits %0d), B beat %0d of %0d (credits %0d)", p,
+                 received[p], expected_entries[p], index_a[p], lane_beats_a[p], credits_a[p],
+                 index_b[p], lane_beats_b[p], credits_b[p]);
+      end
+    end
+    wait_cycles(100);
+  endtask
+
+  task automatic summary();
+    for (int p = 0; p < PIPES; p++) begin
+      $display("summary pipe %0d: %0d tuples and %0d job ends checked of %0d and %0d", p,
+               tuples_seen[p], jobs_seen[p], expected_tuples[p], expected_jobs[p]);
+    end
+    $display("summary: %0d beats, results from cycle %0d to %0d, %0d cycles counted", beats_seen,
+             first_result_cycle, last_result_cycle, cycle);
+  endtask
+
+  task automatic core_reset(int length);
+    #0.31;
+    rst_n = 1'b0;
+    restart = 1'b1;
+    junk = 1'b1;
+    check_stream = 1'b0;
+    wait_cycles(4);
+    core_quiet = 1'b1;
+    restart = 1'b0;
+    for (int p = 0; p < PIPES; p++) begin
+      received[p] = 0;
+      tuples_seen[p] = 0;
+      jobs_seen[p] = 0;
+    end
+    wait_cycles(length);
+    #0.13;
+    rst_n = 1'b1;
+    check_stream = 1'b1;
+    @(posedge clk);
+    #0.05;
+    junk = 1'b0;
+  endtask
+
+  // runs
+  task automatic run_plain();
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait_results(watchdog_cycles);
+    check_counters({order_errors[3], order_errors[2], order_errors[1], order_errors[0]}, 1'b1);
+  endtask
+
+  task automatic run_workload();
+    int window_start;
+    int window_end;
+    logic [31:0] start_cycles;
+    logic [31:0] start_keys [PIPES];
+    longint keys;
+    longint span;
+    int rate;
+    int refill;
+    window_start = int'(figures[2]);
+    window_end = int'(figures[3]);
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait (counting);
+    while (cycle < window_start - 14) clk_edge();
+    take_snapshot();
+    start_cycles = snap_cycles;
+    for (int p = 0; p < PIPES; p++) begin
+      start_keys[p] = snap_pipe[p][KEYS_A] + snap_pipe[p][KEYS_B];
+    end
+    if (cycle >= window_end - 14) fail($sformatf("workload: the window start snapshot ended at cycle %0d, past the window's end", cycle));
+    while (cycle < window_end - 14) clk_edge();
+    take_snapshot();
+    keys = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      keys += longint'(snap_pipe[p][KEYS_A] + snap_pipe[p][KEYS_B] - start_keys[p]);
+    end
+    span = longint'(snap_cycles - start_cycles);
+    refill = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      if (int'(snap_pipe[p][REFILL_MAX]) > refill) refill = int'(snap_pipe[p][REFILL_MAX]);
+    end
+    rate = span > 0 ? int'((keys * 1000 + span * PIPES / 2) / (span * PIPES)) : 0;
+    $display("workload: window of %0d core cycles (expected %0d), %0d keys over %0d pipes", span, window_end - window_start, keys, PIPES);
+    $display("FIGURE pipe_keys_per_cycle %0d.%03d", rate / 1000, rate % 1000);
+    $display("FIGURE refill_latency_cycles %0d", refill);
+    if (rate != int'(figures[0])) fail($sformatf("workload: pipe_keys_per_cycle x1000 %0d, the model gives %0d", rate, figures[0]));
+    if (refill != int'(figures[1])) fail($sformatf("workload: refill_latency_cycles %0d, the model gives %0d", refill, figures[1]));
+    wait_results(watchdog_cycles);
+    $display("FIGURE cycles %0d", last_result_cycle);
+    check_counters(24'd0, 1'b1);
+  endtask
+
+  task automatic run_mixed();
+    ring_extra = 1'b1;
+    tready_mode = 1;
+    run_plain();
+  endtask
+
+  task automatic run_matchall();
+    tready_mode = 2;
+    drain_watch = 1'b1;
+    run_plain();
+    if (snap_hwm != 32'd512) fail($sformatf("matchall: result buffer high-water mark %0d rows, expected it full at 512", snap_hwm));
+    $display("matchall: longest run of back-to-back beats %0d", drain_longest);
+  endtask
+
+  task automatic run_onepipe();
+    int busy;
+    int start;
+    int beats_before;
+    int tuples;
+    int active [PIPES];
+    // result rate with the buffer full: hold res_tready low, then take one beat a cycle
+    tready_mode = 3;
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait_cycles(1500);
+    drain_watch = 1'b1;
+    tready_mode = 0;
+    wait_results(watchdog_cycles);
+    check_counters({order_errors[3], order_errors[2], order_errors[1], order_errors[0]}, 1'b1);
+    $display("onepipe: %0d beats back to back after res_tready rose, result buffer high-water mark %0d rows", drain_longest, snap_hwm);
+    if (drain_longest < int'(snap_hwm) - 2) fail($sformatf("onepipe: only %0d beats back to back from a buffer of %0d rows", drain_longest, snap_hwm));
+    busy = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      if (expected_tuples[p] > 0) busy++;
+    end
+    if (busy != 1) fail($sformatf("onepipe: the case has results in %0d pipes", busy));
+  endtask
+
+  task automatic run_oneside();
+    int idle;
+    hold_a = 4'h0;
+    hold_b = 4'hf;
+    idle = 0;
+    // B is held back until A has stopped for lack of credits
+    while (idle < 200 && cycle < watchdog_cycles) begin
+      clk_edge();
+      if (a_credit == 4'h0 && a_valid == 4'h0) idle++;
+      else idle = 0;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (done_a[p]) fail($sformatf("oneside: lane %0d of A ran out of beats before the queue filled", p));
+      if (credits_a[p] != 0) fail($sformatf("oneside: lane %0d of A holds %0d credits yet sends nothing", p, credits_a[p]));
+      $display("oneside: lane %0d of A stopped after %0d of %0d beats with B held back", p, index_a[p], lane_beats_a[p]);
+    end
+    hold_b = 4'h0;
+    wait_results(watchdog_cycles);
+    check_counters(24'd0, 1'b1);
+  endtask
+
+  task automatic run_enable();
+    int disabled_credits;
+    int pulses;
+    // pipe 1 is disabled at about a third of its beats
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    while (int'(index_a[1]) < lane_beats_a[1] / 3 && cycle < watchdog_cycles) clk_edge();
+    ring_write(REG_CONTROL, 32'h0000_000d);
+    wait_cycles(30);
+    pulses = int'(pulses_a[1] + pulses_b[1]);
+    wait_cycles(600);
+    disabled_credits = int'(pulses_a[1] + pulses_b[1]) - pulses;
+    if (disabled_credits != 0) fail($sformatf("enable: pipe 1 returned %0d credits while disabled", disabled_credits));
+    if (done_a[1] && done_b[1]) fail("enable: pipe 1 had no beats left while disabled");
+    $display("enable: pipe 1 disabled at A beat %0d of %0d, %0d results checked so far", index_a[1], lane_beats_a[1], received[1]);
+    expect_read(REG_CONTROL, 32'h0000_000d, 32'hffff_ffff);
+    ring_write(REG_CONTROL, 32'h0000_000f);
+    wait_results(watchdog_cycles);
+    check_counters(24'd0, 1'b1);
+
+    // every pipe disabled through a core reset, then enabled again
+    hold_a = 4'hf;
+    hold_b = 4'hf;
+    ring_write(REG_CONTROL, 32'h0000_0000);
+    wait_cycles(40);
+    core_reset(30);
+    wait_ready();
+    for (int p = 0; p < PIPES; p++) begin
+      received[p] = expected_entries[p];
+    end
+    wait_cycles(100);
+    for (int p = 0; p < PIPES; p++) begin
+      if (credits_a[p] != 0 || credits_b[p] != 0) fail($sformatf("enable: lane %0d got credits while disabled after a core reset", p));
+    end
+    ring_write(REG_CONTROL, 32'h0000_000f);
+    wait_cycles(150);
+    for (int p = 0; p < PIPES; p++) begin
+      if (credits_a[p] != INITIAL_CREDITS || credits_b[p] != INITIAL_CREDITS)
+        fail($sformatf("enable: lane %0d holds %0d and %0d initial credits, expected %0d", p, credits_a[p], credits_b[p], INITIAL_CREDITS));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] status;
+    int reset_cycle;
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    while (int'(index_a[0]) < lane_beats_a[0] / 2 && cycle < watchdog_cycles) clk_edge();
+    // the snapshot request is left pending across the core reset
+    fork
+      begin
+        ring_write(REG_SNAPSHOT, 32'd1);
+      end
+      begin
+        wait_cycles(6);
+        core_reset(60);
+      end
+      begin
+        wait_cycles(30);
+        expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+        expect_read(REG_SNAPSHOT, 32'h0000_0004, 32'h0000_0004);
+      end
+    join
+    reset_cycle = cycle;
+    // ring read in the first ring cycle after the core reset ended
+    expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+    wait_ready();
+    $display("core_reset: ready %0d cycles after the reset ended", cycle - reset_cycle);
+    status = 32'd0;
+    for (int polls = 0; polls < 20 && !status[1]; polls++) begin
+      ring_read(REG_SNAPSHOT, status);
+    end
+    if (status[1:0] != 2'b10) fail($sformatf("core_reset: snapshot requested before the reset reads %08h after it", status));
+    wait_results(watchdog_cycles);
+    check_counters(24'd0, 1'b1);
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] status;
+    int pulses;
+    int served;
+    logic error;
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    while (int'(index_a[0]) < lane_beats_a[0] / 2 && cycle < watchdog_cycles) clk_edge();
+    // ring reset between the snapshot request and its acknowledge
+    ring_edge();
+    ring_in_valid = 1'b1;
+    ring_in_data = {NODE_ID, 2'd1, 2'b00, 8'h77, REG_SNAPSHOT, 32'd1};
+    ring_edge();
+    ring_in_valid = 1'b0;
+    @(posedge ring_clk);
+    #0.7;
+    ring_rst_n = 1'b0;
+    wait_cycles(40);
+    pulses = 0;
+    for (int p = 0; p < PIPES; p++) pulses += int'(pulses_a[p] + pulses_b[p]);
+    // requests during the reset are ignored
+    for (int i = 0; i < 40; i++) begin
+      ring_edge();
+      ring_in_valid = 1'b1;
+      ring_in_data = {NODE_ID, 2'd1, 2'b00, 8'(i), REG_CONTROL, 32'h0000_000f};
+    end
+    for (int p = 0; p < PIPES; p++) pulses -= int'(pulses_a[p] + pulses_b[p]);
+    if (pulses != 0) fail($sformatf("ring_reset: %0d credits returned while the ring was in reset", -pulses));
+    #0.4;
+    ring_rst_n = 1'b1;
+    // a read of SNAPSHOT in every ring cycle from the first one after the reset
+    served = ring_responses;
+    for (int i = 0; i < 6; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = {NODE_ID, 2'd0, 2'b00, 8'h80 + 8'(i), REG_SNAPSHOT, 32'd0};
+      ring_edge();
+      if (ring_responses != served) begin
+        if (ring_response_data[2:0] != 3'b000 || ring_response_error)
+          fail($sformatf("ring_reset: first SNAPSHOT read after the reset gives %08h", ring_response_data));
+        served = -1;
+      end
+    end
+    ring_in_valid = 1'b0;
+    repeat (4) ring_edge();
+    if (served != -1 && ring_responses == served) fail("ring_reset: no read served in the first six cycles after the reset");
+    $display("ring_reset: %0d flits dropped around the reset", ring_dropped);
+    expect_read(REG_CONTROL, 32'h0000_0000, 32'hffff_ffff);
+    expect_read(REG_SNAPSHOT, 32'h0000_0000, 32'h0000_0007);
+    for (int p = 0; p < PIPES; p++) begin
+      if ((credits_a[p] != 0 && !done_a[p]) || (credits_b[p] != 0 && !done_b[p]))
+        fail($sformatf("ring_reset: lane %0d still holds credits the core did not take", p));
+    end
+    ring_write(REG_CONTROL, 32'h0000_000f);
+    wait_results(watchdog_cycles);
+    check_counters(24'd0, 1'b1);
+  endtask
+
+  task automatic run_errors();
+    logic [23:0] errors;
+    // a beat on lane 2 of A before any credit
+    take_snapshot();
+    if (snap_errors != 32'd0) fail($sformatf("errors: ERRORS %08h before any error", snap_errors));
+    clk_edge();
+    rogue_a = 4'b0100;
+    clk_edge();
+    rogue_a = 4'b0000;
+    wait_cycles(20);
+    ring_write(REG_CONTROL, 32'h0000_000f);
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait_results(watchdog_cycles);
+    errors = {order_errors[3], order_errors[2], order_errors[1], order_errors[0]};
+    if (errors == 24'd0) fail("errors: the case has no unsorted column");
+    errors[6*2+4] = 1'b1;
+    check_counters(errors, 1'b1);
+  endtask
+
+  // run selection and watchdog
+  int watchdog_cycles;
+
+  task automatic finish_run();
+    summary();
+    if (total_failures() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", total_failures());
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    failures = 0;
+    cycle = 0;
+    counting = 1'b0;
+    beats_seen = 0;
+    first_result_cycle = -1;
+    last_result_cycle = 0;
+    tready_mode = 0;
+    tready_lfsr = 32'hace1_2468;
+    tready_run = 0;
+    check_stream = 1'b0;
+    core_quiet = 1'b0;
+    stalled = 1'b0;
+    drain_run = 0;
+    drain_longest = 0;
+    drain_watch = 1'b0;
+    ring_tag = 8'd0;
+    ring_responses = 0;
+    ring_extra = 1'b0;
+    ring_check = 1'b0;
+    ring_sent[0] = 65'd0;
+    ring_sent[1] = 65'd0;
+    ring_loose[0] = 1'b1;
+    ring_loose[1] = 1'b1;
+    ring_reset_edges = 0;
+    ring_release_edges = 0;
+    ring_dropped = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      received[p] = 0;
+      tuples_seen[p] = 0;
+      jobs_seen[p] = 0;
+      keys_a[p] = 0;
+      keys_b[p] = 0;
+      expected_tuples[p] = 0;
+      expected_jobs[p] = 0;
+    end
+    hold_a = 4'hf;
+    hold_b = 4'hf;
+    restart = 1'b0;
+    junk = 1'b0;
+    rogue_a = 4'h0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 64'd0;
+    res_tready = 1'b1;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "enable", "core_reset", "ring_reset": case_name = "mixed";
+        "errors": case_name = "unsorted";
+        default: case_name = test_name;
+      endcase
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 60000;
+    $display("run %s on case %s/%s, clk period %0.3f ns", test_name, case_dir, case_name, period_ns);
+    load_case();
+
+    start_up(test_name == "errors" ? 4'h0 : 4'hf);
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "matchall": run_matchall();
+      "onepipe": run_onepipe();
+      "oneside": run_oneside();
+      "enable": run_enable();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "errors": run_errors();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(2.0 * watchdog_cycles * period_ns);
+    fail($sformatf("watchdog: run not finished after %0d cycles", 2 * watchdog_cycles));
+    finish_run();
+  end
+
+endmodule
