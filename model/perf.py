@@ -4,21 +4,21 @@ from dataclasses import dataclass, field
 
 import join
 
-# latencies and sizes; the rtl column says where each value comes from
+# latencies and sizes, each with its source
 PARAMETERS = {
-    # name: (value, source)
-    "beat_forward_cycles": (3, "guess: top port register, input stage register, pipe pin register"),
-    "credit_return_cycles": (4, "guess: pipe pin register, top credit register, top port register, sender"),
-    "frontend_latency": (4, "contract upper limit of the front end latency"),
-    "read_issue_cycles": (1, "guess: dequeue to bank read address"),
-    "read_latency": (3, "guess: macro read register, read register, prefetch write"),
-    "prefetch_depth": (4, "contract minimum"),
-    "marker_cycles": (2, "guess: column count into the column-end FIFO, then the head marker register"),
-    "merger_to_fifo_cycles": (5, "guess: slot register, two merge levels, match, compactor"),
+    "beat_forward_cycles": (3, "top port register, input stage register, pipe pin register"),
+    "credit_return_cycles": (5, "queue credit register, pipe pin register, two top credit registers, sender"),
+    "frontend_latency": (3, "specification: three front end stages after the pin register"),
+    "read_issue_cycles": (1, "queue RTL: prefetch count register after a dequeue"),
+    "read_latency": (3, "queue RTL: macro read register, read register, head or prefetch write"),
+    "prefetch_depth": (4, "specification"),
+    "marker_cycles": (2, "queue RTL: column-end FIFO level register, head marker register"),
+    "merger_to_fifo_cycles": (5, "merger RTL: three cycles; guess: match stage and compactor, one each"),
     "fifo_depth": (32, "guess"),
-    "out_room_reserve": (12, "two entries a cycle over merger_to_fifo_cycles + 1 cycles"),
-    "pop_to_data_cycles": (2, "contract: pop at the pipe pins to data at the pipe pins"),
-    "avail_cycles": (1, "guess: res_avail at the pipe pins to the collector"),
+    "out_room_reserve": (12, "guess: two entries a cycle over merger_to_fifo_cycles + 1 cycles"),
+    "avail_cycles": (1, "collector RTL: res_avail register"),
+    "grant_to_pop_cycles": (1, "collector RTL: res_pop register"),
+    "pop_to_data_cycles": (2, "contract: res_pop to res_data at the pipe pins"),
     "bank_depth": (64, "package"),
     "column_fifo_depth": (16, "contract"),
     "result_rows": (512, "contract"),
@@ -304,6 +304,7 @@ def simulate(jobs_per_pipe, overrides=None, cycle_limit=200000):
     pipes = [PipeModel(jobs, overrides) for jobs in jobs_per_pipe]
     pop_to_data = parameter("pop_to_data_cycles", overrides)
     avail_cycles = parameter("avail_cycles", overrides)
+    grant_to_pop = parameter("grant_to_pop_cycles", overrides)
     result_rows = parameter("result_rows", overrides)
     occupancy_history = [deque([0] * (avail_cycles + 1), maxlen=avail_cycles + 1) for _ in pipes]
     pop_history = [deque() for _ in pipes]
@@ -343,7 +344,7 @@ def simulate(jobs_per_pipe, overrides=None, cycle_limit=200000):
         for offset in range(len(pipes)):
             number = (pointer + offset) % len(pipes)
             history = pop_history[number]
-            while history and history[0] < cycle - avail_cycles - 1:
+            while history and history[0] < cycle - avail_cycles - grant_to_pop - 1:
                 history.popleft()
             seen = min(AVAIL_CAP, occupancy_history[number][0])
             if seen - SLOTS_PER_POP * len(history) >= 1 and rows_stored + in_flight + 1 <= result_rows:
@@ -351,7 +352,7 @@ def simulate(jobs_per_pipe, overrides=None, cycle_limit=200000):
                 break
         if chosen is not None:
             pop_history[chosen].append(cycle)
-            removals.append((cycle + 1, chosen))
+            removals.append((cycle + grant_to_pop + 1, chosen))
             pointer = (chosen + 1) % len(pipes)
         for number, pipe in enumerate(pipes):
             occupancy_history[number].append(len(pipe.fifo))

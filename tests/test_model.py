@@ -241,3 +241,14 @@ def test_performance_model_merges_like_the_reference(name):
 def test_performance_model_catches_a_small_fifo():
     with pytest.raises(AssertionError, match="FIFO overflow"):
         perf.simulate(gen_cases.matchall_case(), {"out_room_reserve": 4})
+
+
+def test_review_cases_merge_correctly():
+    # bank rotation after a one-entry job, and a one-key side against a long one with the next job waiting
+    jobs = [([5], [6]), ([1, 2, 100, 101], [3, 4, 102, 103]), ([10], list(range(10, 51))), ([20, 30], [30])]
+    run = perf.simulate([jobs] * 4)
+    expected = [join.JOB_END, join.JOB_END, tuple_entry(10, 0, 0, 0, 0), join.JOB_END, tuple_entry(30, 1, 1, 0, 0), join.JOB_END]
+    assert join.pipe_entries(jobs) == expected
+    for pipe in range(4):
+        assert run.output[pipe] == expected
+        assert run.order_violations[pipe] == 0
