@@ -182,7 +182,8 @@ class PipeModel:
         read_latency = parameter("read_latency", self.params)
         for side in self.sides:
             for bank in side.banks:
-                if len(bank.write_buffer) > 2:
+                # two entries wait in the buffer while a third is written
+                if len(bank.write_buffer) > 3:
                     raise AssertionError("write buffer overflow")
                 if bank.occupancy() > parameter("bank_depth", self.params):
                     raise AssertionError("bank overflow")
@@ -282,7 +283,6 @@ class PipeModel:
 
 @dataclass
 class Run:
-    start_cycle: int
     cycles: int
     keys_accepted: list
     side_beats: list
@@ -297,7 +297,8 @@ class Run:
 
     def keys_per_pipe_per_cycle_x1000(self, first, last):
         total = sum(keys for pipe in self.keys_accepted for cycle, keys in pipe.items() if first <= cycle <= last)
-        return total * 1000 // (len(self.keys_accepted) * (last - first + 1))
+        span = len(self.keys_accepted) * (last - first + 1)
+        return (total * 1000 + span // 2) // span
 
 
 def simulate(jobs_per_pipe, overrides=None, cycle_limit=200000):
@@ -371,7 +372,6 @@ def simulate(jobs_per_pipe, overrides=None, cycle_limit=200000):
                 accepted[accept_cycle - start] = accepted.get(accept_cycle - start, 0) + count
         keys.append(accepted)
     return Run(
-        start_cycle=start,
         cycles=cycle - start,
         keys_accepted=keys,
         side_beats=[tuple(len(side.beats) for side in pipe.sides) for pipe in pipes],
