@@ -34,8 +34,8 @@ module smj_bank
   logic [ENTRY_W-1:0]             write_data;
   logic [BANK_ADDR_W:0]           write_pointer;
   logic [BANK_ADDR_W:0]           read_pointer;
-  logic [BANK_ADDR_W:0]           sram_count;
   logic                           read_issue;
+  logic [BANK_ADDR_W:0]           stored_arrived;
   logic                           macro_valid;
   logic                           read_valid;
   logic [ENTRY_W-1:0]             read_data;
@@ -44,6 +44,7 @@ module smj_bank
   logic [PREFETCH_W-1:0]          prefetch_read_pointer;
   logic [PREFETCH_W:0]            prefetch_count;
   logic [PREFETCH_W:0]            reserved;
+  logic [BANK_ADDR_W+1:0]         backlog;
   logic                           available;
   logic [ENTRY_W-1:0]             next_entry;
   logic [TAKEN_W-1:0]             taken;
@@ -84,21 +85,30 @@ module smj_bank
   end
 
   // pointers and occupancy
-  assign sram_count = write_pointer - read_pointer;
-  assign reserved = prefetch_count + (PREFETCH_W+1)'(macro_valid) + (PREFETCH_W+1)'(read_valid);
-  assign read_issue = (sram_count != '0) & (reserved < (PREFETCH_W+1)'(PREFETCH_DEPTH));
+  assign read_issue = (write_pointer != read_pointer) & (reserved < (PREFETCH_W+1)'(PREFETCH_DEPTH));
+  assign stored_arrived = stored + (BANK_ADDR_W+1)'(ent_valid[0]) + (BANK_ADDR_W+1)'(ent_valid[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      reserved <= '0;
       macro_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + (BANK_ADDR_W+1)'(write_enable);
       read_pointer <= read_pointer + (BANK_ADDR_W+1)'(read_issue);
-      stored <= stored + (BANK_ADDR_W+1)'(ent_valid[0]) + (BANK_ADDR_W+1)'(ent_valid[1]) - (BANK_ADDR_W+1)'(read_issue);
+      if (read_issue) begin
+        stored <= stored_arrived - 1'b1;
+      end else begin
+        stored <= stored_arrived;
+      end
+      if (load) begin
+        reserved <= reserved + (PREFETCH_W+1)'(read_issue) - 1'b1;
+      end else begin
+        reserved <= reserved + (PREFETCH_W+1)'(read_issue);
+      end
       macro_valid <= read_issue;
       read_valid <= macro_valid;
     end
@@ -127,7 +137,11 @@ module smj_bank
     end else begin
       prefetch_write_pointer <= prefetch_write_pointer + PREFETCH_W'(read_valid);
       prefetch_read_pointer <= prefetch_read_pointer + PREFETCH_W'(load);
-      prefetch_count <= prefetch_count + (PREFETCH_W+1)'(read_valid) - (PREFETCH_W+1)'(load);
+      if (load) begin
+        prefetch_count <= prefetch_count + (PREFETCH_W+1)'(read_valid) - 1'b1;
+      end else begin
+        prefetch_count <= prefetch_count + (PREFETCH_W+1)'(read_valid);
+      end
     end
     if (read_valid) begin
       prefetch_data[prefetch_write_pointer] <= read_data;
@@ -150,8 +164,8 @@ module smj_bank
       head_marker <= head_free & column_done;
       if (job_pop) begin
         taken <= TAKEN_W'(load);
-      end else begin
-        taken <= taken + TAKEN_W'(load);
+      end else if (load) begin
+        taken <= taken + 1'b1;
       end
     end
     if (load) begin
@@ -162,18 +176,24 @@ module smj_bank
   // refill latency
   // the n-th read to arrive replaces the entry loaded into the head PREFETCH_DEPTH loads earlier
   assign arrival = read_valid;
-  assign replacement_stored = ((BANK_ADDR_W+2)'(sram_count) + (BANK_ADDR_W+2)'(reserved)) > (BANK_ADDR_W+2)'(PREFETCH_DEPTH);
+  assign replacement_stored = backlog > (BANK_ADDR_W+2)'(PREFETCH_DEPTH);
   assign age_pop = arrival & (arrivals_seen == (PREFETCH_W+1)'(PREFETCH_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       arrivals_seen <= '0;
+      backlog <= '0;
       age_write_pointer <= '0;
       age_read_pointer <= '0;
       refill_valid <= 1'b0;
     end else begin
       if (arrival & ~age_pop) begin
         arrivals_seen <= arrivals_seen + 1'b1;
+      end
+      if (load) begin
+        backlog <= backlog + (BANK_ADDR_W+2)'(write_enable) - 1'b1;
+      end else begin
+        backlog <= backlog + (BANK_ADDR_W+2)'(write_enable);
       end
       age_write_pointer <= age_write_pointer + (PREFETCH_W+1)'(load);
       age_read_pointer <= age_read_pointer + (PREFETCH_W+1)'(age_pop);
@@ -195,6 +215,9 @@ module smj_bank
 
   // checks
   logic [BANK_DEPTH-1:0] unread;
+  logic [BANK_ADDR_W:0]  sram_count;
+
+  assign sram_count = write_pointer - read_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,6 +238,8 @@ module smj_bank
   bank_space: assert property (@(posedge clk) disable iff (rst) stored <= (BANK_ADDR_W+1)'(BANK_DEPTH));
   read_unwritten: assert property (@(posedge clk) disable iff (rst) read_issue |-> unread[read_pointer[BANK_ADDR_W-1:0]]);
   read_during_write: assert property (@(posedge clk) disable iff (rst) !(read_issue && write_enable && read_pointer[BANK_ADDR_W-1:0] == write_pointer[BANK_ADDR_W-1:0]));
+  reserved_count: assert property (@(posedge clk) disable iff (rst) reserved == prefetch_count + (PREFETCH_W+1)'(macro_valid) + (PREFETCH_W+1)'(read_valid));
+  backlog_count: assert property (@(posedge clk) disable iff (rst) backlog == (BANK_ADDR_W+2)'(sram_count) + (BANK_ADDR_W+2)'(reserved));
   prefetch_overflow: assert property (@(posedge clk) disable iff (rst) prefetch_count + (PREFETCH_W+1)'(read_valid) <= (PREFETCH_W+1)'(PREFETCH_DEPTH));
   dequeue_empty_head: assert property (@(posedge clk) disable iff (rst) deq |-> head_valid);
   pop_without_marker: assert property (@(posedge clk) disable iff (rst) job_pop |-> head_marker);

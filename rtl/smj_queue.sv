@@ -23,12 +23,10 @@ module smj_queue
 
   localparam int COLUMNS = 16;
   localparam int COLUMN_W = $clog2(COLUMNS);
-  localparam int BANK_W = $clog2(BANKS);
   localparam int RESERVE_W = COLUMN_W + 1;
   localparam int SPACE_W = BANK_ADDR_W + 2;
 
   logic [COLUMNS-1:0][COL_CNT_W-1:0] column_count;
-  logic [COLUMNS-1:0]                column_short;
   logic [COLUMN_W-1:0]               column_write_pointer;
   logic [COLUMN_W-1:0]               column_read_pointer;
   logic [COLUMN_W-1:0]               column_following_pointer;
@@ -36,8 +34,7 @@ module smj_queue
   logic                              col_known;
   logic [COL_CNT_W-1:0]              current_count;
   logic                              following_known;
-  logic                              following_short;
-  logic [BANK_W-1:0]                 following_low;
+  logic [COL_CNT_W-1:0]              following_count;
   logic [BANKS-1:0]                  next_empty;
   logic [BANKS-1:0][BANK_ADDR_W:0]   stored;
   logic [BANKS-1:0]                  refill_valid;
@@ -51,11 +48,9 @@ module smj_queue
 
   // column-end fifo
   assign col_known = column_level != '0;
-  assign current_count = column_count[column_read_pointer];
   assign column_following_pointer = column_read_pointer + 1'b1;
   assign following_known = (column_level > (COLUMN_W+1)'(1)) | col_valid;
-  assign following_short = (column_level > (COLUMN_W+1)'(1)) ? column_short[column_following_pointer] : (col_count < COL_CNT_W'(BANKS));
-  assign following_low = (column_level > (COLUMN_W+1)'(1)) ? column_count[column_following_pointer][BANK_W-1:0] : col_count[BANK_W-1:0];
+  assign following_count = (column_level > (COLUMN_W+1)'(1)) ? column_count[column_following_pointer] : col_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,13 +64,21 @@ module smj_queue
     end
     if (col_valid) begin
       column_count[column_write_pointer] <= col_count;
-      column_short[column_write_pointer] <= col_count < COL_CNT_W'(BANKS);
+    end
+  end
+
+  // registered copy of the fifo head
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      current_count <= following_count;
+    end else if (col_valid && !col_known) begin
+      current_count <= col_count;
     end
   end
 
   // banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    assign next_empty[bank] = following_known & following_short & (following_low <= BANK_W'(bank));
+    assign next_empty[bank] = following_known & (following_count <= COL_CNT_W'(bank));
 
     smj_bank #(
       .BANK (bank)
@@ -140,6 +143,7 @@ module smj_queue
 
   // checks
   column_overflow: assert property (@(posedge clk) disable iff (rst) col_valid |-> column_level < (COLUMN_W+1)'(COLUMNS));
+  column_head: assert property (@(posedge clk) disable iff (rst) col_known |-> current_count == column_count[column_read_pointer]);
   column_underflow: assert property (@(posedge clk) disable iff (rst) job_pop |-> col_known);
   reservation_underflow: assert property (@(posedge clk) disable iff (rst) beat_done |-> reservations != outstanding);
 
