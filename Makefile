@@ -1,0 +1,128 @@
+BUILD ?= build
+PYTHON ?= python3
+THREADS ?= 4
+SIGNOFF ?= signoff
+FLOW_HOME ?= /opt/orfs/flow
+
+.DELETE_ON_ERROR:
+.PHONY: all ci test platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed \
+	bench bench-pipe bench-top early early-pipe early-top views-sdc floorplan-pipe \
+	place-pipe FORCE
+
+all: platform synth eqcheck-pipe views-sdc early
+
+include tools/tools.mk
+
+STAMP = $(PYTHON) scripts/stamp.py
+STAMPS = $(BUILD)/stamps
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+
+PIPE_FILES := $(call design_files,designs/smj_pipe.json)
+TOP_FILES := $(call design_files,design.json)
+
+# technology set-up
+PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
+PLATFORM := $(BUILD)/platform/asap7
+PLATFORM_DONE := $(BUILD)/platform/done
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+platform: $(PLATFORM_DONE)
+
+$(STAMPS)/platform.hash: FORCE
+	@$(STAMP) $@ scripts/make_platform.py $(PLATFORM_SOURCE)
+
+$(PLATFORM_DONE): $(STAMPS)/platform.hash
+	$(PYTHON) scripts/make_platform.py --source $(PLATFORM_SOURCE) --target $(PLATFORM)
+	cp $< $@
+
+# synthesis libraries: slow corner, three threshold voltages, memories last
+VTS := RVT LVT SLVT
+SYNTH_CELL_LIBS := $(foreach vt,$(VTS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+PIPE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_32x46.lib
+PIPE_VIEW_SS := $(BUILD)/smj_pipe/views/smj_pipe_SS.lib
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(wildcard $(PIPE_VIEW_SS))
+
+# pipe synthesis
+PIPE_SYNTH := $(BUILD)/smj_pipe/synth
+
+synth: synth-pipe synth-top
+synth-pipe: $(PIPE_SYNTH)/synth.v
+
+$(STAMPS)/synth_pipe.hash: FORCE $(PLATFORM_DONE)
+	@$(STAMP) $@ designs/smj_pipe.json $(PIPE_FILES) constraints/smj_pipe.sdc tools/synth.tcl tools/tools.mk \
+	  $(STAMPS)/platform.hash --text '$(SYNTH_CELL_LIBS) $(PIPE_MACRO_LIBS) $(THREADS)'
+
+$(PIPE_SYNTH)/synth.v: $(STAMPS)/synth_pipe.hash
+	$(call synthesize,smj_pipe,$(PIPE_FILES),constraints/smj_pipe.sdc,,$(PIPE_MACRO_LIBS),$(PIPE_SYNTH))
+	$(PYTHON) scripts/check_memlist.py $@
+
+# top synthesis, the pipe as a black box until its timing views exist
+TOP_SYNTH := $(BUILD)/kaval_smj/synth
+
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(STAMPS)/synth_top.hash: FORCE $(PLATFORM_DONE)
+	@$(STAMP) $@ design.json $(TOP_FILES) constraints/kaval_smj.sdc tools/synth.tcl tools/tools.mk \
+	  $(STAMPS)/platform.hash $(wildcard $(PIPE_VIEW_SS)) --text '$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(THREADS)'
+
+$(TOP_SYNTH)/synth.v: $(STAMPS)/synth_top.hash
+	$(call synthesize,kaval_smj,$(TOP_FILES),constraints/kaval_smj.sdc,smj_pipe,$(TOP_MACRO_LIBS),$(TOP_SYNTH))
+	$(PYTHON) scripts/check_memlist.py $@
+
+# equivalence of the pipe's synthesized netlist with its sources
+PIPE_EQUIV := $(BUILD)/smj_pipe/eqcheck
+
+eqcheck-pipe: $(PIPE_EQUIV)/pass
+
+$(STAMPS)/eqcheck_pipe.hash: FORCE $(PIPE_SYNTH)/synth.v
+	@$(STAMP) $@ $(PIPE_FILES) $(PIPE_SYNTH)/synth.v tools/eqcheck_job.py tools/tools.mk
+
+$(PIPE_EQUIV)/pass: $(STAMPS)/eqcheck_pipe.hash
+	$(call equivalence,smj_pipe,$(PIPE_FILES),$(PIPE_SYNTH)/synth.v,$(PIPE_SYNTH)/stages,\
+	  $(SYNTH_CELL_LIBS) $(PIPE_MACRO_LIBS),$(PIPE_EQUIV),clk,rst=1,)
+	cp $< $@
+
+# constraints for the pipe's timing views, without the drivers that name the slow library
+views-sdc: $(BUILD)/smj_pipe/views.sdc
+
+$(STAMPS)/views_sdc.hash: FORCE
+	@$(STAMP) $@ constraints/smj_pipe.sdc
+
+$(BUILD)/smj_pipe/views.sdc: $(STAMPS)/views_sdc.hash
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/smj_pipe.sdc > $@
+
+# sign-off: sources and bench
+bench: bench-pipe bench-top
+
+bench-pipe:
+	$(SIGNOFF) run signoff/smj_pipe.toml --only lock,design,bench
+
+bench-top:
+	$(SIGNOFF) run signoff/kaval_smj.toml --only lock,design,bench
+
+# sign-off: constraints before routing, on the placed pipe where it exists
+PIPE_PLACED_DEF := $(BUILD)/smj_pipe/layout/place.def
+PIPE_EARLY_INPUT = $(if $(wildcard $(PIPE_PLACED_DEF)),$(PIPE_PLACED_DEF),$(PIPE_SYNTH)/synth.v)
+
+early: early-pipe early-top
+
+early-pipe: $(PIPE_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/smj_pipe.toml --early $(PIPE_EARLY_INPUT)
+
+early-top: $(TOP_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/kaval_smj.toml --early $(TOP_SYNTH)/synth.v
+
+# tests of the model
+test:
+	$(PYTHON) -m pytest -q model tests
+
+# what continuous integration runs
+ci: test bench-pipe bench-top early-pipe early-top eqcheck-pipe
+
+FORCE:

@@ -1,0 +1,104 @@
+include = "signoff/kaval_smj.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/kaval_smj/synth/synth.v"
+def = "build/kaval_smj/layout/final.def"
+gds = "build/kaval_smj/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kaval_smj.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kaval_smj.sdc"]
+
+# scan ports: 40% of their clock's period on each side, in both modes
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+# in shift the functional ports keep their functional budgets
+[[timing.port]]
+name = ["a_*", "b_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "smj_pipe"
+lef = "build/smj_pipe/views/smj_pipe.lef"
+gds = "build/smj_pipe/layout/final.gds"
+lib = { slow = "build/smj_pipe/views/smj_pipe_SS.lib", typical = "build/smj_pipe/views/smj_pipe_TT.lib", fast = "build/smj_pipe/views/smj_pipe_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "while the chains shift, the tester holds rst_n and ring_rst_n inactive, so no reset crosses into a domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control"]
+reason = "per-pipe enables from the ring's CONTROL register, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["snapshot_request"]
+reason = "snapshot request, a level of the four-phase handshake, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["snapshot_acknowledge"]
+reason = "snapshot acknowledge, a level of the four-phase handshake, synchronized into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst"]
+reason = "core-in-reset status, synchronized into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_counters", "snapshot_errors", "snapshot_high_water", "snapshot_cycles"]
+reason = "snapshot words, held in clk from the capture until the next request, read in ring_clk only behind the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan; the sources tie scan_out low"
+
+[[fault]]
+name = "withdrawn_memory"
+patch = "tests/faults/withdrawn_memory_top.patch"
+command = "make synth-top"
+says = "withdrawn memory fakeregfile_64x64"
