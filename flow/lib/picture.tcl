@@ -17,5 +17,10 @@ gui::show {
   gui::set_display_controls "Layers/M1" visible false
   gui::set_display_controls "Layers/M2" visible false
   gui::set_display_controls "Layers/V1" visible false
+  if {[string match *place* $::env(PICTURE)]} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   save_image -width 1600 $::env(PICTURE)
 } false

@@ -34,6 +34,7 @@ report_tns -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 save_stage place
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+write_timing_model -library_name ${design}_placed $results_dir/${design}_placed_SS.lib
 
 # congestion estimate from a global route, not kept
 global_route -allow_congestion -verbose -congestion_report_file $results_dir/place_congestion.rpt

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on m1 and m2, m5 and m6 straps over the top's own cells, m7 to m9 over everything
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default cut arrays above m6 break the via spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# pipes: m7 straps join their m6 pins
+define_pdn_grid -name pipes -voltage_domains CORE -macro -cells $pipe_master
+add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch 0.078
+
+# result memories: m5 straps over their m4 rails
+define_pdn_grid -name result_memories -voltage_domains CORE -macro -cells $result_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid result_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid result_memories -layers {M4 M5}
+add_pdn_connect -grid result_memories -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn
