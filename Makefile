@@ -60,6 +60,7 @@ $(STAMPS)/synth_pipe.hash: FORCE $(PLATFORM_DONE)
 $(PIPE_SYNTH)/synth.v: $(STAMPS)/synth_pipe.hash
 	$(call synthesize,smj_pipe,$(PIPE_FILES),constraints/smj_pipe.sdc,,$(PIPE_MACRO_LIBS),$(PIPE_SYNTH))
 	$(PYTHON) scripts/check_memlist.py $@
+	$(PYTHON) scripts/check_vt_share.py $@
 
 # top synthesis, the pipe as a black box until its timing views exist
 TOP_SYNTH := $(BUILD)/kaval_smj/synth
@@ -73,6 +74,7 @@ $(STAMPS)/synth_top.hash: FORCE $(PLATFORM_DONE)
 $(TOP_SYNTH)/synth.v: $(STAMPS)/synth_top.hash
 	$(call synthesize,kaval_smj,$(TOP_FILES),constraints/kaval_smj.sdc,smj_pipe,$(TOP_MACRO_LIBS),$(TOP_SYNTH))
 	$(PYTHON) scripts/check_memlist.py $@
+	$(PYTHON) scripts/check_vt_share.py $@
 
 # equivalence of the pipe's synthesized netlist with its sources
 PIPE_EQUIV := $(BUILD)/smj_pipe/eqcheck
@@ -86,6 +88,34 @@ $(PIPE_EQUIV)/pass: $(STAMPS)/eqcheck_pipe.hash
 	$(call equivalence,smj_pipe,$(PIPE_FILES),$(PIPE_SYNTH)/synth.v,$(PIPE_SYNTH)/stages,\
 	  $(SYNTH_CELL_LIBS) $(PIPE_MACRO_LIBS),$(PIPE_EQUIV),clk,rst=1,)
 	cp $< $@
+
+# pipe layout through global placement, by the floorplan, power grid and placement scripts
+PIPE_LAYOUT := $(BUILD)/smj_pipe/layout
+PIPE_LAYOUT_INPUTS := flow/lib/setup.tcl flow/smj_pipe/setup.tcl constraints/smj_pipe.sdc $(STAMPS)/platform.hash
+
+floorplan-pipe: $(PIPE_LAYOUT)/floorplan.def
+place-pipe: $(PIPE_LAYOUT)/place.def
+
+$(STAMPS)/floorplan_pipe.hash: FORCE $(PIPE_SYNTH)/synth.v
+	@$(STAMP) $@ $(PIPE_SYNTH)/synth.v flow/smj_pipe/floorplan.tcl $(PIPE_LAYOUT_INPUTS)
+
+$(PIPE_LAYOUT)/floorplan.def: $(STAMPS)/floorplan_pipe.hash
+	$(call layout_stage,smj_pipe,floorplan,$(PIPE_LAYOUT),$(PIPE_SYNTH)/synth.v,constraints/smj_pipe.sdc)
+	$(PYTHON) scripts/check_memlist.py $@
+
+$(STAMPS)/pdn_pipe.hash: FORCE $(PIPE_LAYOUT)/floorplan.def
+	@$(STAMP) $@ $(PIPE_LAYOUT)/floorplan.def flow/smj_pipe/pdn.tcl $(PIPE_LAYOUT_INPUTS)
+
+$(PIPE_LAYOUT)/pdn.def: $(STAMPS)/pdn_pipe.hash
+	$(call layout_stage,smj_pipe,pdn,$(PIPE_LAYOUT),$(PIPE_SYNTH)/synth.v,constraints/smj_pipe.sdc)
+	$(PYTHON) scripts/check_memlist.py $@
+
+$(STAMPS)/place_pipe.hash: FORCE $(PIPE_LAYOUT)/pdn.def
+	@$(STAMP) $@ $(PIPE_LAYOUT)/pdn.def flow/smj_pipe/place.tcl $(PIPE_LAYOUT_INPUTS)
+
+$(PIPE_LAYOUT)/place.def: $(STAMPS)/place_pipe.hash
+	$(call layout_stage,smj_pipe,place,$(PIPE_LAYOUT),$(PIPE_SYNTH)/synth.v,constraints/smj_pipe.sdc)
+	$(PYTHON) scripts/check_memlist.py $@
 
 # constraints for the pipe's timing views, without the drivers that name the slow library
 views-sdc: $(BUILD)/smj_pipe/views.sdc
@@ -107,7 +137,7 @@ bench-top:
 	$(SIGNOFF) run signoff/kaval_smj.toml --only lock,design,bench
 
 # sign-off: constraints before routing, on the placed pipe where it exists
-PIPE_PLACED_DEF := $(BUILD)/smj_pipe/layout/place.def
+PIPE_PLACED_DEF := $(PIPE_LAYOUT)/place.def
 PIPE_EARLY_INPUT = $(if $(wildcard $(PIPE_PLACED_DEF)),$(PIPE_PLACED_DEF),$(PIPE_SYNTH)/synth.v)
 
 early: early-pipe early-top
