@@ -26,3 +26,11 @@ define equivalence
 	cd "$$(realpath $(6))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep 'Verdict' eqcheck.log || tail -n 20 eqcheck.log; exit $$status
 endef
+
+# one layout stage: $(1) block, $(2) stage script, $(3) results folder, $(4) netlist, $(5) constraints
+define layout_stage
+	mkdir -p $(3)
+	PLATFORM_DIR='$(abspath $(PLATFORM))' RESULTS_DIR='$(abspath $(3))' THREADS='$(THREADS)' \
+	NETLIST='$(abspath $(4))' SDC='$(abspath $(5))' \
+	$(LAYPNR) -no_splash -threads $(THREADS) -exit flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 30 $(3)/$(2).log; exit 1; }
+endef
