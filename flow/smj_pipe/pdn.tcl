@@ -16,11 +16,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# m5 straps over each register file join its m4 rails
-define_pdn_grid -name queue_macros -voltage_domains CORE -macro -cells $queue_master -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid queue_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.016 -offset 0.6
-add_pdn_connect -grid queue_macros -layers {M4 M5}
-add_pdn_connect -grid queue_macros -layers {M5 M6}
+# m5 straps over each register file join its m4 rails; the halo on the pin side keeps core straps out of the pin channel
+foreach orientation {R0 MY} halo {{3.1 1.0 1.0 1.0} {1.0 1.0 3.1 1.0}} {
+  define_pdn_grid -name queue_macros_$orientation -voltage_domains CORE -macro -cells $queue_master \
+    -orient $orientation -halo $halo
+  add_pdn_stripe -grid queue_macros_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 2.016 -offset 0.6
+  add_pdn_connect -grid queue_macros_$orientation -layers {M4 M5}
+  add_pdn_connect -grid queue_macros_$orientation -layers {M5 M6}
+}
 
 pdngen
 check_power_grid -net VDD
