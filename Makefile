@@ -5,11 +5,11 @@ SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
-.PHONY: all ci test platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed \
-	bench bench-pipe bench-top early early-pipe early-top views-sdc floorplan-pipe \
-	place-pipe FORCE
+.PHONY: all ci test platform synth synth-pipe synth-top eqcheck-pipe views-sdc \
+	bench bench-pipe bench-top place-pipe place-top \
+	early early-pipe early-top early-synth early-pipe-synth early-top-synth FORCE
 
-all: platform synth eqcheck-pipe views-sdc early
+all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check early-synth early
 
 include tools/tools.mk
 
@@ -44,8 +44,7 @@ SYNTH_CELL_LIBS := $(foreach vt,$(VTS),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 PIPE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_32x46.lib
-PIPE_VIEW_SS := $(BUILD)/smj_pipe/views/smj_pipe_SS.lib
-TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(wildcard $(PIPE_VIEW_SS))
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 
 # pipe synthesis
 PIPE_SYNTH := $(BUILD)/smj_pipe/synth
@@ -62,14 +61,14 @@ $(PIPE_SYNTH)/synth.v: $(STAMPS)/synth_pipe.hash
 	$(PYTHON) scripts/check_memlist.py $@
 	$(PYTHON) scripts/check_vt_share.py $@
 
-# top synthesis, the pipe as a black box until its timing views exist
+# top synthesis, the pipe as a black box whose ports are all registered on its side
 TOP_SYNTH := $(BUILD)/kaval_smj/synth
 
 synth-top: $(TOP_SYNTH)/synth.v
 
 $(STAMPS)/synth_top.hash: FORCE $(PLATFORM_DONE)
 	@$(STAMP) $@ design.json $(TOP_FILES) constraints/kaval_smj.sdc tools/synth.tcl tools/tools.mk \
-	  $(STAMPS)/platform.hash $(wildcard $(PIPE_VIEW_SS)) --text '$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(THREADS)'
+	  $(STAMPS)/platform.hash --text '$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(THREADS)'
 
 $(TOP_SYNTH)/synth.v: $(STAMPS)/synth_top.hash
 	$(call synthesize,kaval_smj,$(TOP_FILES),constraints/kaval_smj.sdc,smj_pipe,$(TOP_MACRO_LIBS),$(TOP_SYNTH))
@@ -89,33 +88,35 @@ $(PIPE_EQUIV)/pass: $(STAMPS)/eqcheck_pipe.hash
 	  $(SYNTH_CELL_LIBS) $(PIPE_MACRO_LIBS),$(PIPE_EQUIV),clk,rst=1,)
 	cp $< $@
 
-# pipe layout through global placement, by the floorplan, power grid and placement scripts
-PIPE_LAYOUT := $(BUILD)/smj_pipe/layout
-PIPE_LAYOUT_INPUTS := flow/lib/setup.tcl flow/smj_pipe/setup.tcl constraints/smj_pipe.sdc $(STAMPS)/platform.hash
+# layout stages, whose rules stand beside the tools
+LAYOUT_THREADS := $(THREADS)
+LAYOUT_BUILD := $(BUILD)
+LAYOUT_PLATFORM := $(PLATFORM)
+include tools/layout.mk
 
-floorplan-pipe: $(PIPE_LAYOUT)/floorplan.def
-place-pipe: $(PIPE_LAYOUT)/place.def
+# a layout stage is redone when its scripts or constraints change content
+$(STAMPS)/layout_pipe.hash: FORCE
+	@$(STAMP) $@ flow/lib flow/smj_pipe constraints/smj_pipe.sdc
 
-$(STAMPS)/floorplan_pipe.hash: FORCE $(PIPE_SYNTH)/synth.v
-	@$(STAMP) $@ $(PIPE_SYNTH)/synth.v flow/smj_pipe/floorplan.tcl $(PIPE_LAYOUT_INPUTS)
+$(STAMPS)/layout_top.hash: FORCE
+	@$(STAMP) $@ flow/lib flow/kaval_smj constraints/kaval_smj.sdc
 
-$(PIPE_LAYOUT)/floorplan.def: $(STAMPS)/floorplan_pipe.hash
-	$(call layout_stage,smj_pipe,floorplan,$(PIPE_LAYOUT),$(PIPE_SYNTH)/synth.v,constraints/smj_pipe.sdc)
-	$(PYTHON) scripts/check_memlist.py $@
+$(PIPE_LAYOUT)/floorplan.odb: $(STAMPS)/layout_pipe.hash $(PLATFORM_DONE)
+$(TOP_LAYOUT)/floorplan.odb: $(STAMPS)/layout_top.hash $(PLATFORM_DONE)
 
-$(STAMPS)/pdn_pipe.hash: FORCE $(PIPE_LAYOUT)/floorplan.def
-	@$(STAMP) $@ $(PIPE_LAYOUT)/floorplan.def flow/smj_pipe/pdn.tcl $(PIPE_LAYOUT_INPUTS)
+# memory list after every layout stage
+LAYOUT_STAGES := floorplan pdn place
 
-$(PIPE_LAYOUT)/pdn.def: $(STAMPS)/pdn_pipe.hash
-	$(call layout_stage,smj_pipe,pdn,$(PIPE_LAYOUT),$(PIPE_SYNTH)/synth.v,constraints/smj_pipe.sdc)
-	$(PYTHON) scripts/check_memlist.py $@
+$(PIPE_LAYOUT)/memlist.pass: $(PIPE_LAYOUT)/place.odb
+	$(PYTHON) scripts/check_memlist.py $(foreach stage,$(LAYOUT_STAGES),$(PIPE_LAYOUT)/$(stage).def)
+	touch $@
 
-$(STAMPS)/place_pipe.hash: FORCE $(PIPE_LAYOUT)/pdn.def
-	@$(STAMP) $@ $(PIPE_LAYOUT)/pdn.def flow/smj_pipe/place.tcl $(PIPE_LAYOUT_INPUTS)
+$(TOP_LAYOUT)/memlist.pass: $(TOP_LAYOUT)/place.odb
+	$(PYTHON) scripts/check_memlist.py $(foreach stage,$(LAYOUT_STAGES),$(TOP_LAYOUT)/$(stage).def)
+	touch $@
 
-$(PIPE_LAYOUT)/place.def: $(STAMPS)/place_pipe.hash
-	$(call layout_stage,smj_pipe,place,$(PIPE_LAYOUT),$(PIPE_SYNTH)/synth.v,constraints/smj_pipe.sdc)
-	$(PYTHON) scripts/check_memlist.py $@
+place-pipe: $(PIPE_LAYOUT)/memlist.pass
+place-top: $(TOP_LAYOUT)/memlist.pass
 
 # constraints for the pipe's timing views, without the drivers that name the slow library
 views-sdc: $(BUILD)/smj_pipe/views.sdc
@@ -131,28 +132,32 @@ $(BUILD)/smj_pipe/views.sdc: $(STAMPS)/views_sdc.hash
 bench: bench-pipe bench-top
 
 bench-pipe:
-	$(SIGNOFF) run signoff/smj_pipe.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --only lock,design,bench
 
 bench-top:
-	$(SIGNOFF) run signoff/kaval_smj.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --only lock,design,bench
 
-# sign-off: constraints before routing, on the placed pipe where it exists
-PIPE_PLACED_DEF := $(PIPE_LAYOUT)/place.def
-PIPE_EARLY_INPUT = $(if $(wildcard $(PIPE_PLACED_DEF)),$(PIPE_PLACED_DEF),$(PIPE_SYNTH)/synth.v)
-
+# sign-off: constraints before routing, on the placed layouts and on the netlists
 early: early-pipe early-top
+early-synth: early-pipe-synth early-top-synth
 
-early-pipe: $(PIPE_SYNTH)/synth.v
-	$(SIGNOFF) run signoff/smj_pipe.toml --early $(PIPE_EARLY_INPUT)
+early-pipe: $(PIPE_LAYOUT)/memlist.pass
+	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --early $(PIPE_LAYOUT)/place.def
 
-early-top: $(TOP_SYNTH)/synth.v
-	$(SIGNOFF) run signoff/kaval_smj.toml --early $(TOP_SYNTH)/synth.v
+early-top: $(TOP_LAYOUT)/memlist.pass
+	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --early $(TOP_LAYOUT)/place.def
+
+early-pipe-synth: $(PIPE_SYNTH)/synth.v
+	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --early $(PIPE_SYNTH)/synth.v
+
+early-top-synth: $(TOP_SYNTH)/synth.v
+	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --early $(TOP_SYNTH)/synth.v
 
 # tests of the model
 test:
 	$(PYTHON) -m pytest -q model tests
 
 # what continuous integration runs
-ci: test bench-pipe bench-top early-pipe early-top eqcheck-pipe
+ci: test bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe early-pipe early-top
 
 FORCE:
