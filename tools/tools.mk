@@ -1,6 +1,5 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
-LAYPNR ?= laypnr
 
 # synthesis: $(1) top, $(2) sources, $(3) constraints, $(4) black boxes, $(5) macro libraries, $(6) output folder
 define synthesize
@@ -27,10 +26,3 @@ define equivalence
 	  grep 'Verdict' eqcheck.log || tail -n 20 eqcheck.log; exit $$status
 endef
 
-# one layout stage: $(1) block, $(2) stage script, $(3) results folder, $(4) netlist, $(5) constraints
-define layout_stage
-	mkdir -p $(3)
-	PLATFORM_DIR='$(abspath $(PLATFORM))' RESULTS_DIR='$(abspath $(3))' THREADS='$(THREADS)' \
-	NETLIST='$(abspath $(4))' SDC='$(abspath $(5))' \
-	$(LAYPNR) -no_splash -threads $(THREADS) -exit flow/$(1)/$(2).tcl > $(3)/$(2).log 2>&1 || { tail -n 30 $(3)/$(2).log; exit 1; }
-endef
