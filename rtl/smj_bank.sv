@@ -18,7 +18,8 @@ module smj_bank
   output logic [ENTRY_W-1:0]         head_data,
   output logic [BANK_ADDR_W:0]       stored,
   output logic                       refill_valid,
-  output logic [3:0]                 refill_cycles
+  output logic [3:0]                 refill_cycles,
+  output logic                       busy
 );
 
   localparam int BANK_W = $clog2(BANKS);
@@ -212,6 +213,9 @@ module smj_bank
       end
     end
   end
+
+  // work in flight
+  assign busy = (|buffer_valid) | (write_pointer != read_pointer) | (reserved != '0) | head_valid | head_marker | refill_valid;
 
   // checks
   logic [BANK_DEPTH-1:0] unread;

@@ -17,7 +17,8 @@ module smj_merger
   output logic [BANKS-1:0]              m_src,
   output logic [BANKS-1:0][ENTRY_W-1:0] m_data,
   output logic                          m_job_end,
-  output logic                          stall
+  output logic                          stall,
+  output logic                          busy
 );
 
   localparam int LEVELS = $clog2(BANKS);
@@ -121,6 +122,9 @@ module smj_merger
       stall <= ~advance & ((|a_head_valid) | (|b_head_valid));
     end
   end
+
+  // work in flight
+  assign busy = (|level_valid) | (|level_end) | stall;
 
   // checks
   logic                last_valid;

@@ -18,7 +18,8 @@ module smj_queue
   output logic [BANKS-1:0]                   head_valid,
   output logic [BANKS-1:0]                   head_marker,
   output logic [BANKS-1:0][ENTRY_W-1:0]      head_data,
-  output logic [3:0]                         refill_max
+  output logic [3:0]                         refill_max,
+  output logic                               busy
 );
 
   localparam int COLUMNS = 16;
@@ -39,6 +40,7 @@ module smj_queue
   logic [BANKS-1:0][BANK_ADDR_W:0]   stored;
   logic [BANKS-1:0]                  refill_valid;
   logic [BANKS-1:0][3:0]             refill_cycles;
+  logic [BANKS-1:0]                  bank_busy;
   logic [RESERVE_W-1:0]              outstanding;
   logic [RESERVE_W-1:0]              reservations;
   logic [BANKS-1:0]                  bank_room;
@@ -97,7 +99,8 @@ module smj_queue
       .head_data     (head_data[bank]),
       .stored        (stored[bank]),
       .refill_valid  (refill_valid[bank]),
-      .refill_cycles (refill_cycles[bank])
+      .refill_cycles (refill_cycles[bank]),
+      .busy          (bank_busy[bank])
     );
 
     assign bank_room[bank] = SPACE_W'(stored[bank]) + SPACE_W'({reservations, 1'b0}) + SPACE_W'(2) <= SPACE_W'(BANK_DEPTH);
@@ -140,6 +143,10 @@ module smj_queue
       refill_max <= refill_seen;
     end
   end
+
+  // work in flight
+  // credits held by the sender keep the clock running, because a beat may still arrive
+  assign busy = (|bank_busy) | col_known | (reservations != '0) | credit | err_credit;
 
   // checks
   column_overflow: assert property (@(posedge clk) disable iff (rst) col_valid |-> column_level < (COLUMN_W+1)'(COLUMNS));
