@@ -149,7 +149,7 @@ def check_pipe(check, design, sizes, flow):
     check.expect(all(on_grid(m["y"], 0.048) and on_grid(m["y"] - core[1], 0.27) for m in macros),
                  "queue macros on the m4 track and row grid")
     middle = (x0 + x1) / 2
-    for side, pattern, west_half in (("A", "queue_a", True), ("B", "queue_b", False)):
+    for side, pattern, west_half in (("A", "u_a_queue", True), ("B", "u_b_queue", False)):
         group = [m for m in macros if pattern in m["name"]]
         check.expect(len(group) == 16, f"side {side} has 16 macros ({len(group)})")
         boxes = [outline(m, sizes) for m in group]
