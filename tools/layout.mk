@@ -1,3 +1,4 @@
+PYTHON ?= python3
 LAYOUT_TOOL ?= laypnr
 PICTURE_TOOL ?= openroad
 LAYOUT_PLATFORM ?= build/platform/asap7
@@ -53,7 +54,7 @@ layout-pipe: $(PIPE_LAYOUT)/place.odb
 layout-top: $(TOP_LAYOUT)/place.odb
 layout-pictures: $(PIPE_LAYOUT)/floorplan.png $(PIPE_LAYOUT)/place.png $(TOP_LAYOUT)/floorplan.png $(TOP_LAYOUT)/place.png
 layout-check: $(PIPE_LAYOUT)/place.odb $(TOP_LAYOUT)/place.odb
-	python3 scripts/check_floorplan.py --level pipe --def $(PIPE_LAYOUT)/place.def --flow flow/smj_pipe \
+	$(PYTHON) scripts/check_floorplan.py --level pipe --def $(PIPE_LAYOUT)/place.def --flow flow/smj_pipe --platform $(LAYOUT_PLATFORM) \
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeregfile_32x46.lef
-	python3 scripts/check_floorplan.py --level top --def $(TOP_LAYOUT)/place.def --flow flow/kaval_smj \
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_LAYOUT)/place.def --flow flow/kaval_smj --platform $(LAYOUT_PLATFORM) \
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
