@@ -78,7 +78,8 @@
   "model": "model/join.py",
   "macros": [
     "fakeregfile_32x46",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "smj_pipe"
   ],
   "platform": "asap7",
   "flow": {

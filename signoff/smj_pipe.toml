@@ -26,6 +26,11 @@ load_ff = 4.0
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
+# the top's result memory, simulated where the bench holds the pipe
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
