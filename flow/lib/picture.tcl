@@ -22,5 +22,5 @@ gui::show {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
-  save_image -width 1600 $::env(PICTURE)
+  save_image -width 1200 $::env(PICTURE)
 } false
