@@ -1,0 +1,88 @@
+module kaval_pipe_counters
+  import kaval_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 capture,
+
+  input  logic [2:0]           stat_keys_a,
+  input  logic [2:0]           stat_keys_b,
+  input  logic [1:0]           stat_results,
+  input  logic                 stat_jobs,
+  input  logic                 stat_stall,
+  input  logic [3:0]           stat_refill_max,
+  input  logic [ERR_W-1:0]     stat_err,
+
+  output logic [5:0][31:0]     snapshot_counters,
+  output logic [ERR_W-1:0]     snapshot_errors
+);
+
+  logic [2:0]       keys_a_q;
+  logic [2:0]       keys_b_q;
+  logic [1:0]       results_q;
+  logic             jobs_q;
+  logic             stall_q;
+  logic [3:0]       refill_max_q;
+  logic [ERR_W-1:0] errors_q;
+
+  logic [31:0]      keys_a_count;
+  logic [31:0]      keys_b_count;
+  logic [31:0]      results_count;
+  logic [31:0]      stall_count;
+  logic [31:0]      jobs_count;
+  logic [ERR_W-1:0] errors_sticky;
+
+  // events from the pipe
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keys_a_q <= '0;
+      keys_b_q <= '0;
+      results_q <= '0;
+      jobs_q <= 1'b0;
+      stall_q <= 1'b0;
+      refill_max_q <= '0;
+      errors_q <= '0;
+    end else begin
+      keys_a_q <= stat_keys_a;
+      keys_b_q <= stat_keys_b;
+      results_q <= stat_results;
+      jobs_q <= stat_jobs;
+      stall_q <= stat_stall;
+      refill_max_q <= stat_refill_max;
+      errors_q <= stat_err;
+    end
+  end
+
+  // counters since the core reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keys_a_count <= '0;
+      keys_b_count <= '0;
+      results_count <= '0;
+      stall_count <= '0;
+      jobs_count <= '0;
+      errors_sticky <= '0;
+    end else begin
+      keys_a_count <= keys_a_count + 32'(keys_a_q);
+      keys_b_count <= keys_b_count + 32'(keys_b_q);
+      results_count <= results_count + 32'(results_q);
+      stall_count <= stall_count + 32'(stall_q);
+      jobs_count <= jobs_count + 32'(jobs_q);
+      errors_sticky <= errors_sticky | errors_q;
+    end
+  end
+
+  // snapshot words change only at a capture
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      snapshot_counters[0] <= keys_a_count;
+      snapshot_counters[1] <= keys_b_count;
+      snapshot_counters[2] <= results_count;
+      snapshot_counters[3] <= stall_count;
+      snapshot_counters[4] <= 32'(refill_max_q);
+      snapshot_counters[5] <= jobs_count;
+      snapshot_errors <= errors_sticky;
+    end
+  end
+
+endmodule

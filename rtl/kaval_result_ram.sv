@@ -1,0 +1,21 @@
+module kaval_result_ram
+  import kaval_pkg::*;
+(
+  input  logic               clk,
+  input  logic               enable,
+  input  logic               write,
+  input  logic [7:0]         address,
+  input  logic [TUPLE_W-1:0] write_data,
+  output logic [TUPLE_W-1:0] read_data
+);
+
+  fakeram_256x128 u_ram (
+    .rd_out(read_data),
+    .addr_in(address),
+    .we_in(write),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(enable)
+  );
+
+endmodule
