@@ -68,22 +68,8 @@ foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} x [list $cluster_x0 $east_x $clus
 }
 set cluster_x1 [expr {$cluster_x0 + $cluster_width}]
 
-# result buffer: the two rows of a pair face each other across a channel for the staging and hold cells
-proc shared_input_nets {first second} {
-  set nets {}
-  foreach term [$first getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      dict set nets [[$term getNet] getName] 1
-    }
-  }
-  set count 0
-  foreach term [$second getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $nets [[$term getNet] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
+# result buffer: the two memories of a pair share address and controls, so they face each other
+# across a channel that holds the write multiplexers and the hold buffers of their pins
 set rams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $result_master} {
@@ -123,21 +109,12 @@ foreach pair $pairs y $ram_y {
   }
 }
 
-# taps every 25 um, rows kept four rows from the blocks
+# taps 25 um apart keep every cell within 12.5 um of one (the kit allows 30); rows stay four rows from the blocks
 set macro_halo [expr {4 * 0.27}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 5.0 -row_min_height 1.08
 
 # pins: lanes west by the pipes they feed, results east by the buffer, ring and scan south
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
-  }
-  return $names
-}
 set north_lanes {}
 set south_lanes {}
 foreach port [get_ports {a_* b_*}] {

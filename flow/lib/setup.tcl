@@ -28,18 +28,4 @@ foreach model $block_models {
   read_liberty $model
 }
 
-proc open_stage {stage} {
-  global results_dir platform_dir
-  read_db $results_dir/$stage.odb
-  if {[info exists ::env(SDC)] && [file exists $::env(SDC)]} {
-    read_sdc $::env(SDC)
-  }
-  source $platform_dir/setRC.tcl
-}
-
-proc save_stage {stage} {
-  global results_dir
-  write_db $results_dir/$stage.odb
-  write_def $results_dir/$stage.def
-  puts "saved $results_dir/$stage.odb and $stage.def"
-}
+source [file join [file dirname [info script]] procs.tcl]

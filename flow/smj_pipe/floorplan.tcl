@@ -52,29 +52,14 @@ foreach inst [$block getInsts] {
   dict lappend banks $side.$bank $inst
 }
 
-# the two deep halves of a wide slice share write data, so they face each other
-proc shared_input_nets {first second} {
-  set nets {}
-  foreach term [$first getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-      dict set nets [[$term getNet] getName] 1
-    }
-  }
-  set count 0
-  foreach term [$second getITerms] {
-    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [dict exists $nets [[$term getNet] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# columns of four from each edge: FN and N face each other across the pin channel
+# a bank is a row of four from the edge; the two deep halves of a wide slice share write data and
+# addresses, so they face each other (FN, N) across a pin channel and join there on m4
 set macro_master [[ord::get_db] findMaster $queue_master]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set pin_channel 6.0
 set x_grid 0.432
+# the gaps between banks give the channels m2 and m4 exits
 set bank_gap 2.0
 set row_pitch [expr {ceil(($macro_height + $bank_gap) / $grid) * $grid}]
 set column_x {0.0}
@@ -143,21 +128,12 @@ for {set row 0} {$row < 3} {incr row} {
   create_blockage -region [list [expr {$core_x1 - $side_width}] $bottom $core_x1 $top]
 }
 
-# taps every 25 um, rows kept four rows from the macros
+# taps 25 um apart keep every cell within 12.5 um of one (the kit allows 30); rows stay four rows from the macros
 set macro_halo [expr {4 * 0.27}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 5.0 -row_min_height 1.08
 
 # pins: lanes west, results east, control and scan between them, clock south
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
-  }
-  return $names
-}
 set middle [expr {$die_side / 2}]
 set quarter [expr {$die_side / 4}]
 set control_half 4.0
