@@ -19,13 +19,15 @@ foreach inst [$block getInsts] {
 set utilization 0.53
 set raw_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
-# one grid step of 2.16 um holds whole rows (0.27), sites (0.054) and m4/m5 tracks (0.048)
+# the core side is a whole number of row pairs (0.54 um, ten sites); the margin and the macros
+# sit on a 2.16 um grid, which holds whole rows (0.27), sites (0.054) and m4/m5 tracks (0.048)
+set row_pair 0.54
+set core_side [expr {round($raw_side / $row_pair) * $row_pair}]
 set grid 2.16
-set core_side [expr {ceil($raw_side / $grid) * $grid}]
 set margin $grid
 set die_side [expr {$core_side + 2 * $margin}]
-puts [format "core side: sqrt((cells %.1f + macros %.1f um2) / %.2f) = %.2f um, on the %.2f um grid %.2f um" \
-  $cell_area $macro_area $utilization $raw_side $grid $core_side]
+puts [format "core side: sqrt((cells %.1f + macros %.1f um2) / %.2f) = %.2f um, in row pairs %.2f um" \
+  $cell_area $macro_area $utilization $raw_side $core_side]
 puts [format "utilization: %.1f%%, die %.2f x %.2f um" \
   [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side)}] $die_side $die_side]
 
