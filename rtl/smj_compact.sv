@@ -24,7 +24,9 @@ module smj_compact
   logic [RANK_W-1:0]                     beat_entries;
   logic [COL_CNT_W-1:0]                  column_entries;
   logic [BANKS-1:0][1:0]                 valid_next;
-  logic [BANKS-1:0][1:0][ENTRY_W-1:0]    data_next;
+  logic [BANKS-1:0][ENTRY_W-1:0]         data_next;
+  logic [BANKS-1:0][ENTRY_W-1:0]         first_data;
+  logic [ENTRY_W-1:0]                    extra_data;
 
   // rank of each range among the valid ones
   assign rank[0] = '0;
@@ -37,17 +39,23 @@ module smj_compact
   assign beat_entries = rank[LANE_KEYS+1];
   assign column_entries = entry_count + COL_CNT_W'(beat_entries);
 
-  // the n-th range goes to bank (offset + n) mod 4; only a fifth range uses slot 1
+  // the n-th range goes to bank (offset + n) mod 4; a fifth range goes to slot 1 of the first bank
   always_comb begin
     valid_next = '0;
     data_next = '0;
     for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < 2; s++) begin
-        for (int k = 0; k <= LANE_KEYS; k++) begin
-          if (range_slot_valid[k] & (position[k][BANK_W-1:0] == BANK_W'(b)) & ((rank[k] >= RANK_W'(BANKS)) == (s == 1))) begin
-            valid_next[b][s] = 1'b1;
-            data_next[b][s] = data_next[b][s] | range_slot_data[k];
-          end
+      for (int k = 0; k < LANE_KEYS; k++) begin
+        if (range_slot_valid[k] & (position[k][BANK_W-1:0] == BANK_W'(b))) begin
+          valid_next[b][0] = 1'b1;
+          data_next[b] = data_next[b] | range_slot_data[k];
+        end
+      end
+      if (range_slot_valid[LANE_KEYS] & (position[LANE_KEYS][BANK_W-1:0] == BANK_W'(b))) begin
+        if (rank[LANE_KEYS] == RANK_W'(BANKS)) begin
+          valid_next[b][1] = 1'b1;
+        end else begin
+          valid_next[b][0] = 1'b1;
+          data_next[b] = data_next[b] | range_slot_data[LANE_KEYS];
         end
       end
     end
@@ -78,8 +86,15 @@ module smj_compact
   end
 
   always_ff @(posedge clk) begin
-    ent_data <= data_next;
+    first_data <= data_next;
+    extra_data <= range_slot_data[LANE_KEYS];
     col_count <= column_entries;
+  end
+
+  // one register serves slot 1 of every bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_output
+    assign ent_data[b][0] = first_data[b];
+    assign ent_data[b][1] = extra_data;
   end
 
   property five_ranges_only_at_column_end;

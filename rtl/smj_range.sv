@@ -21,6 +21,8 @@ module smj_range
   logic [LANE_KEYS:0][IDX_W-1:0] running_start;
   logic [LANE_KEYS:0]            slot_valid;
   logic [LANE_KEYS:0][ENTRY_W-1:0] slot_data;
+  logic [KEY_W-1:0]              final_key;
+  logic [IDX_W-1:0]              final_index;
 
   // open range before each key
   assign running_valid[0] = open_valid;
@@ -31,6 +33,18 @@ module smj_range
     assign running_start[j+1] = group_first[j] ? group_index[j+1] : running_start[j];
   end
 
+  // last key of the beat and its index
+  always_comb begin
+    final_key = group_key[LANE_KEYS];
+    final_index = group_index[LANE_KEYS];
+    for (int j = 0; j < LANE_KEYS; j++) begin
+      if (group_cnt == CNT_W'(j)) begin
+        final_key = group_key[j];
+        final_index = group_index[j];
+      end
+    end
+  end
+
   // a first occurrence closes the open range one index earlier
   always_comb begin
     for (int j = 0; j < LANE_KEYS; j++) begin
@@ -38,7 +52,7 @@ module smj_range
       slot_data[j] = {group_key[j], running_start[j], group_index[j]};
     end
     slot_valid[LANE_KEYS] = group_valid & group_last & running_valid[LANE_KEYS];
-    slot_data[LANE_KEYS] = {group_key[group_cnt], running_start[LANE_KEYS], group_index[group_cnt]};
+    slot_data[LANE_KEYS] = {final_key, running_start[LANE_KEYS], final_index};
   end
 
   // range held for the next beat

@@ -84,8 +84,19 @@ module smj_result_fifo
   end
 
   // pop: up to two entries, ending after a job-end marker
-  assign even_read_item = even_store[even_read_row];
-  assign odd_read_item = odd_store[odd_read_row];
+  always_comb begin
+    even_read_item = '0;
+    odd_read_item = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (even_read_row == ROW_W'(row)) begin
+        even_read_item = even_store[row];
+      end
+      if (odd_read_row == ROW_W'(row)) begin
+        odd_read_item = odd_store[row];
+      end
+    end
+  end
+
   assign head_item[0] = read_pointer[0] ? odd_read_item : even_read_item;
   assign head_item[1] = read_pointer[0] ? even_read_item : odd_read_item;
   assign take[0] = pop & (count != '0);
