@@ -31,7 +31,7 @@ module smj_pipe
   output logic [PIPE_SCAN_CHAINS-1:0]         scan_out
 );
 
-  // merger: max stage and two compare-exchange levels; match: one register; then the write
+  // an advance of the merger reaches the result fifo after its three stages, the match register and the write
   localparam int MERGE_LATENCY = 3;
   localparam int MATCH_LATENCY = 1;
   localparam int RESULT_DEPTH = 24;
