@@ -5,11 +5,11 @@ SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
-.PHONY: all ci test platform synth synth-pipe synth-top eqcheck-pipe views-sdc \
+.PHONY: all ci test platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed views-sdc \
 	bench bench-pipe bench-top place-pipe place-top \
 	early early-pipe early-top early-synth early-pipe-synth early-top-synth FORCE
 
-all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check early-synth early
+all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early
 
 include tools/tools.mk
 
@@ -118,6 +118,22 @@ $(TOP_LAYOUT)/memlist.pass: $(TOP_LAYOUT)/place.odb
 place-pipe: $(PIPE_LAYOUT)/memlist.pass
 place-top: $(TOP_LAYOUT)/memlist.pass
 
+# equivalence of the pipe's placed netlist, the last one of the flow that CI runs
+PIPE_PLACED_EQUIV := $(BUILD)/smj_pipe/eqcheck_placed
+
+eqcheck-pipe-placed: $(PIPE_PLACED_EQUIV)/pass
+
+$(PIPE_LAYOUT)/place.v: $(PIPE_LAYOUT)/memlist.pass
+	$(call layout_netlist,$(PIPE_LAYOUT)/place.odb,$@)
+
+$(STAMPS)/eqcheck_pipe_placed.hash: FORCE $(PIPE_LAYOUT)/place.v
+	@$(STAMP) $@ $(PIPE_FILES) $(PIPE_LAYOUT)/place.v tools/eqcheck_job.py tools/tools.mk
+
+$(PIPE_PLACED_EQUIV)/pass: $(STAMPS)/eqcheck_pipe_placed.hash
+	$(call equivalence,smj_pipe,$(PIPE_FILES),$(PIPE_LAYOUT)/place.v,$(PIPE_SYNTH)/stages,\
+	  $(SYNTH_CELL_LIBS) $(PIPE_MACRO_LIBS),$(PIPE_PLACED_EQUIV),clk,rst=1,)
+	cp $< $@
+
 # constraints for the pipe's timing views, without the drivers that name the slow library
 views-sdc: $(BUILD)/smj_pipe/views.sdc
 
@@ -158,6 +174,6 @@ test:
 	$(PYTHON) -m pytest -q model tests
 
 # what continuous integration runs
-ci: test bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe early-pipe early-top
+ci: test bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
 
 FORCE:
