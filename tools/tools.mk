@@ -26,3 +26,8 @@ define equivalence
 	  grep 'Verdict' eqcheck.log || tail -n 20 eqcheck.log; exit $$status
 endef
 
+
+# gate netlist of a layout database: $(1) database, $(2) netlist
+define layout_netlist
+	LAYOUT_DB='$(1)' LAYOUT_NETLIST='$(2)' $(LAYOUT_TOOL) -no_splash -exit tools/write_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
