@@ -10,7 +10,7 @@ module kaval_collector
   input  logic [PIPES-1:0][AXIS_W-1:0]     pipe_res_data,
   input  logic [PIPES-1:0][RES_SLOTS-1:0]  pipe_res_end,
 
-  input  logic                             buffer_read,
+  input  logic                             row_released,
 
   output logic                             row_valid,
   output logic [AXIS_W-1:0]                row_data,
@@ -55,7 +55,7 @@ module kaval_collector
     end
   end
 
-  // round-robin pop with a row reserved for every pop in flight
+  // round-robin pop with a row reserved for every pop in flight; a row is released one cycle after its read
   assign room = reserved < ROW_COUNT_W'(ROWS);
 
   always_comb begin
@@ -87,7 +87,7 @@ module kaval_collector
       if (found) begin
         last_grant <= granted;
       end
-      reserved <= reserved + ROW_COUNT_W'(found) - ROW_COUNT_W'(buffer_read);
+      reserved <= reserved + ROW_COUNT_W'(found) - ROW_COUNT_W'(row_released);
     end
   end
 

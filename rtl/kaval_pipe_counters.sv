@@ -25,12 +25,8 @@ module kaval_pipe_counters
   logic [3:0]       refill_max_q;
   logic [ERR_W-1:0] errors_q;
 
-  logic [31:0]      keys_a_count;
-  logic [31:0]      keys_b_count;
-  logic [31:0]      results_count;
-  logic [31:0]      stall_count;
-  logic [31:0]      jobs_count;
   logic [ERR_W-1:0] errors_sticky;
+  logic [3:0]       refill_max_snapshot;
 
   // events from the pipe
   always_ff @(posedge clk) begin
@@ -54,20 +50,57 @@ module kaval_pipe_counters
   end
 
   // counters since the core reset
+  kaval_event_counter #(
+    .INCREMENT_W(3)
+  ) u_keys_a (
+    .clk(clk),
+    .rst(rst),
+    .increment(keys_a_q),
+    .capture(capture),
+    .snapshot(snapshot_counters[0])
+  );
+
+  kaval_event_counter #(
+    .INCREMENT_W(3)
+  ) u_keys_b (
+    .clk(clk),
+    .rst(rst),
+    .increment(keys_b_q),
+    .capture(capture),
+    .snapshot(snapshot_counters[1])
+  );
+
+  kaval_event_counter #(
+    .INCREMENT_W(2)
+  ) u_results (
+    .clk(clk),
+    .rst(rst),
+    .increment(results_q),
+    .capture(capture),
+    .snapshot(snapshot_counters[2])
+  );
+
+  kaval_event_counter u_stalls (
+    .clk(clk),
+    .rst(rst),
+    .increment(stall_q),
+    .capture(capture),
+    .snapshot(snapshot_counters[3])
+  );
+
+  kaval_event_counter u_jobs (
+    .clk(clk),
+    .rst(rst),
+    .increment(jobs_q),
+    .capture(capture),
+    .snapshot(snapshot_counters[5])
+  );
+
+  // sticky errors and the refill level
   always_ff @(posedge clk) begin
     if (rst) begin
-      keys_a_count <= '0;
-      keys_b_count <= '0;
-      results_count <= '0;
-      stall_count <= '0;
-      jobs_count <= '0;
       errors_sticky <= '0;
     end else begin
-      keys_a_count <= keys_a_count + 32'(keys_a_q);
-      keys_b_count <= keys_b_count + 32'(keys_b_q);
-      results_count <= results_count + 32'(results_q);
-      stall_count <= stall_count + 32'(stall_q);
-      jobs_count <= jobs_count + 32'(jobs_q);
       errors_sticky <= errors_sticky | errors_q;
     end
   end
@@ -75,14 +108,11 @@ module kaval_pipe_counters
   // snapshot words change only at a capture
   always_ff @(posedge clk) begin
     if (capture) begin
-      snapshot_counters[0] <= keys_a_count;
-      snapshot_counters[1] <= keys_b_count;
-      snapshot_counters[2] <= results_count;
-      snapshot_counters[3] <= stall_count;
-      snapshot_counters[4] <= 32'(refill_max_q);
-      snapshot_counters[5] <= jobs_count;
+      refill_max_snapshot <= refill_max_q;
       snapshot_errors <= errors_sticky;
     end
   end
+
+  assign snapshot_counters[4] = 32'(refill_max_snapshot);
 
 endmodule

@@ -11,7 +11,6 @@ module kaval_result_buffer
   input  logic                    write_end,
 
   input  logic                    read_ready,
-  output logic                    read,
 
   output logic                    row_valid,
   output logic [AXIS_W-1:0]       row_data,
@@ -32,6 +31,7 @@ module kaval_result_buffer
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] occupancy;
+  logic                 read;
   logic                 write_pair;
   logic                 read_pair;
   logic                 stage_write;
@@ -53,9 +53,8 @@ module kaval_result_buffer
   logic [ROWS-1:0][META_W-1:0] meta;
   logic                 row_pair;
 
-  // pointers
-  assign occupancy = write_pointer - read_pointer;
-  assign read = read_ready && write_pointer != read_pointer;
+  // pointers and occupancy
+  assign read = read_ready && occupancy != '0;
   assign write_pair = write_pointer[0];
   assign read_pair = read_pointer[0];
 
@@ -63,9 +62,11 @@ module kaval_result_buffer
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      occupancy <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_W'(write_valid);
       read_pointer <= read_pointer + POINTER_W'(read);
+      occupancy <= occupancy + POINTER_W'(write_valid) - POINTER_W'(read);
     end
   end
 

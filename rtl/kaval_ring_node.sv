@@ -105,7 +105,11 @@ module kaval_ring_node
     end else if (register_address == ADDRESS_CYCLES) begin
       snapshot_word = snapshot_cycles;
     end else if (counter_hit) begin
-      snapshot_word = snapshot_counters[counter_pipe][counter_index];
+      for (int k = 0; k < COUNTERS_PER_PIPE; k++) begin
+        if (counter_index == 3'(k)) begin
+          snapshot_word = snapshot_counters[counter_pipe][k];
+        end
+      end
     end else begin
       snapshot_hit = 1'b0;
     end

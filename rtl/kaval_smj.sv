@@ -77,7 +77,6 @@ module kaval_smj
   logic                            write_second;
   logic                            write_end;
   logic                            read_ready;
-  logic                            buffer_read;
   logic                            row_valid;
   logic [AXIS_W-1:0]               row_data;
   logic [1:0]                      row_pipe;
@@ -294,7 +293,7 @@ module kaval_smj
     .pipe_res_valid(pipe_res_valid),
     .pipe_res_data(pipe_res_data),
     .pipe_res_end(pipe_res_end),
-    .buffer_read(buffer_read),
+    .row_released(row_valid),
     .row_valid(write_valid),
     .row_data(write_data),
     .row_pipe(write_pipe),
@@ -311,7 +310,6 @@ module kaval_smj
     .write_second(write_second),
     .write_end(write_end),
     .read_ready(read_ready),
-    .read(buffer_read),
     .row_valid(row_valid),
     .row_data(row_data),
     .row_pipe(row_pipe),

@@ -11,7 +11,6 @@ module kaval_snapshot (
 );
 
   logic        request_sync;
-  logic [31:0] cycles;
 
   kaval_sync u_request_sync (
     .clk(clk),
@@ -31,17 +30,16 @@ module kaval_snapshot (
   end
 
   // cycles since the core reset
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cycles <= '0;
-    end else begin
-      cycles <= cycles + 32'd1;
-    end
-  end
+  kaval_event_counter u_cycles (
+    .clk(clk),
+    .rst(rst),
+    .increment(1'b1),
+    .capture(capture),
+    .snapshot(snapshot_cycles)
+  );
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      snapshot_cycles <= cycles;
       snapshot_high_water <= high_water;
     end
   end
