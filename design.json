@@ -21,6 +21,7 @@
     "rtl/kaval_input_stage.sv",
     "rtl/kaval_collector.sv",
     "rtl/kaval_axis_out.sv",
+    "rtl/kaval_event_counter.sv",
     "rtl/kaval_pipe_counters.sv",
     "rtl/kaval_snapshot.sv",
     "rtl/kaval_ring_node.sv",
