@@ -380,6 +380,8 @@ module kaval_smj_tb;
       if (a_credit != 4'd0 || b_credit != 4'd0) fail("reset: credit while the core is in reset");
       if (res_tvalid) fail("reset: res_tvalid while the core is in reset");
     end
+    if (check_stream && a_ready == 4'h0 && b_ready == 4'h0 && res_tvalid) fail("reset: res_tvalid before ready rose");
+    if (check_stream && (a_ready != b_ready || (a_ready != 4'h0 && a_ready != 4'hf))) fail($sformatf("reset: ready %h %h do not move together", a_ready, b_ready));
 
     if (check_stream) begin
       if (stalled) begin
@@ -436,6 +438,8 @@ module kaval_smj_tb;
   logic [31:0] ring_response_data;
   logic        ring_response_error;
   logic [7:0]  ring_response_tag;
+  logic [31:0] ring_log_data [0:63];
+  logic        ring_log_error [0:63];
   bit          ring_extra;
   bit          ring_check;
   logic [64:0] ring_sent [0:1];
@@ -463,6 +467,8 @@ module kaval_smj_tb;
         ring_response_data <= ring_out_data[31:0];
         ring_response_error <= ring_out_data[57];
         ring_response_tag <= ring_out_data[55:48];
+        ring_log_data[ring_responses % 64] <= ring_out_data[31:0];
+        ring_log_error[ring_responses % 64] <= ring_out_data[57];
         ring_responses <= ring_responses + 1;
       end else if (ring_out_data != flit[63:0]) begin
         fail($sformatf("ring: flit %016h forwarded as %016h", flit[63:0], ring_out_data));
@@ -610,6 +616,40 @@ module kaval_smj_tb;
     $display("counters: errors %06h, result high-water mark %0d rows, cycles %0d", snap_errors, snap_hwm, snap_cycles);
   endtask
 
+  // back-to-back flits: a write then a read of CONTROL, with forwarded flits between requests
+  task automatic ring_burst(input logic [3:0] enable);
+    int first;
+    int waited;
+    first = ring_responses;
+    ring_edge();
+    ring_in_valid = 1'b1;
+    ring_in_data = {NODE_ID, 2'd1, 2'b00, 8'hb0, REG_CONTROL, {28'd0, enable}};
+    ring_edge();
+    ring_in_data = {NODE_ID, 2'd0, 2'b00, 8'hb1, REG_CONTROL, 32'd0};
+    ring_edge();
+    ring_in_data = {NODE_ID + 4'd3, 2'd1, 2'b00, 8'hb2, REG_CONTROL, 32'hffff_ffff};
+    ring_edge();
+    ring_in_data = {NODE_ID, 2'd0, 2'b00, 8'hb3, REG_ID, 32'd0};
+    ring_edge();
+    ring_in_data = {NODE_ID, 2'd3, 2'b00, 8'hb4, REG_CONTROL, 32'd0};
+    ring_edge();
+    ring_in_data = {NODE_ID, 2'd0, 2'b00, 8'hb5, REG_SNAPSHOT, 32'd0};
+    ring_edge();
+    ring_in_valid = 1'b0;
+    waited = 0;
+    while (ring_responses < first + 4 && waited < 12) begin
+      ring_edge();
+      waited++;
+    end
+    if (ring_responses != first + 4) begin
+      fail($sformatf("ring: %0d responses to a burst of four requests", ring_responses - first));
+    end else begin
+      if (ring_log_error[first % 64] || ring_log_data[first % 64] != 32'd0) fail("ring: burst write of CONTROL answered with an error or data");
+      if (ring_log_data[(first + 1) % 64] != {28'd0, enable}) fail($sformatf("ring: CONTROL read right after its write gives %08h, expected %08h", ring_log_data[(first + 1) % 64], enable));
+      if (ring_log_data[(first + 2) % 64] != ID_VALUE) fail($sformatf("ring: ID read in a burst gives %08h", ring_log_data[(first + 2) % 64]));
+    end
+  endtask
+
   // register map, with every access also checked by the ring monitor
   task automatic check_register_map();
     logic [31:0] status;
@@ -634,6 +674,18 @@ module kaval_smj_tb;
     expect_error(1'b1, 16'h8002);
     expect_read(REG_CONTROL, 32'h0000_0000, 32'hffff_ffff);
     expect_read(REG_SNAPSHOT, 32'd0, 32'h0000_0003);
+    check_words_zero();
+    ring_burst(4'ha);
+    ring_burst(4'h0);
+  endtask
+
+  // snapshot words read 0 until a snapshot is valid
+  task automatic check_words_zero();
+    expect_read(REG_ERRORS, 32'd0, 32'hffff_ffff);
+    expect_read(REG_RESULT_HWM, 32'd0, 32'hffff_ffff);
+    expect_read(REG_CYCLES, 32'd0, 32'hffff_ffff);
+    expect_read(REG_PIPE_BASE + 16'd24, 32'd0, 32'hffff_ffff);
+    expect_read(REG_PIPE_BASE + 16'd29, 32'd0, 32'hffff_ffff);
   endtask
 
   // sequences
@@ -649,7 +701,6 @@ module kaval_smj_tb;
       waited++;
     end
     if (a_ready != 4'hf || b_ready != 4'hf) fail($sformatf("reset: ready %h %h 200 cycles after the core reset ended", a_ready, b_ready));
-    core_quiet = 1'b0;
   endtask
 
   task automatic start_up(input logic [3:0] enable);
@@ -673,6 +724,7 @@ module kaval_smj_tb;
     check_register_map();
     #0.23;
     rst_n = 1'b1;
+    core_quiet = 1'b0;
     wait_ready();
     check_stream = 1'b1;
     repeat (3) @(posedge ring_clk);
@@ -733,6 +785,7 @@ module kaval_smj_tb;
     wait_cycles(length);
     #0.13;
     rst_n = 1'b1;
+    core_quiet = 1'b0;
     check_stream = 1'b1;
     @(posedge clk);
     #0.05;
@@ -909,12 +962,24 @@ module kaval_smj_tb;
       begin
         wait_cycles(30);
         expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
-        expect_read(REG_SNAPSHOT, 32'h0000_0004, 32'h0000_0004);
+        expect_read(REG_SNAPSHOT, 32'h0000_0005, 32'h0000_0005);
+        ring_write(REG_SNAPSHOT, 32'd1);
       end
     join
     reset_cycle = cycle;
     // ring read in the first ring cycle after the core reset ended
-    expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+    fork
+      begin
+        expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
+      end
+      begin
+        // a beat on lane 3 of A in the first cycle after ready rises has no credit
+        while (a_ready != 4'hf && cycle < reset_cycle + 200) clk_edge();
+        rogue_a = 4'b1000;
+        clk_edge();
+        rogue_a = 4'b0000;
+      end
+    join
     wait_ready();
     $display("core_reset: ready %0d cycles after the reset ended", cycle - reset_cycle);
     status = 32'd0;
@@ -923,7 +988,7 @@ module kaval_smj_tb;
     end
     if (status[1:0] != 2'b10) fail($sformatf("core_reset: snapshot requested before the reset reads %08h after it", status));
     wait_results(watchdog_cycles);
-    check_counters(24'd0, 1'b1);
+    check_counters(24'h40_0000, 1'b1);
   endtask
 
   task automatic run_ring_reset();
@@ -974,6 +1039,7 @@ module kaval_smj_tb;
     $display("ring_reset: %0d flits dropped around the reset", ring_dropped);
     expect_read(REG_CONTROL, 32'h0000_0000, 32'hffff_ffff);
     expect_read(REG_SNAPSHOT, 32'h0000_0000, 32'h0000_0007);
+    check_words_zero();
     for (int p = 0; p < PIPES; p++) begin
       if ((credits_a[p] != 0 && !done_a[p]) || (credits_b[p] != 0 && !done_b[p]))
         fail($sformatf("ring_reset: lane %0d still holds credits the core did not take", p));
@@ -1068,7 +1134,8 @@ module kaval_smj_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
-        "enable", "core_reset", "ring_reset": case_name = "mixed";
+        "enable", "ring_reset": case_name = "workload";
+        "core_reset": case_name = "mixed";
         "errors": case_name = "unsorted";
         default: case_name = test_name;
       endcase
