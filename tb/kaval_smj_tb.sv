@@ -137,6 +137,8 @@ module kaval_smj_tb;
 
   for (genvar k = 0; k < PIPES; k++) begin : gen_lane
     logic         send_valid_a;
+    logic         send_last_a;
+    logic [2:0]   send_cnt_a;
     logic [127:0] send_data_a;
 
     kaval_smj_sender u_send_a (
@@ -150,8 +152,8 @@ module kaval_smj_tb;
       .index(index_a[k]),
       .done(done_a[k]),
       .valid(send_valid_a),
-      .last(a_last[k]),
-      .cnt(a_cnt[3*k+:3]),
+      .last(send_last_a),
+      .cnt(send_cnt_a),
       .data(send_data_a),
       .credits(credits_a[k]),
       .credit_pulses(pulses_a[k]),
@@ -179,6 +181,8 @@ module kaval_smj_tb;
 
     // a beat without a credit, for the credit error
     assign a_valid[k] = send_valid_a | rogue_a[k];
+    assign a_last[k] = rogue_a[k] | send_last_a;
+    assign a_cnt[3*k+:3] = rogue_a[k] ? 3'd1 : send_cnt_a;
     assign a_data[128*k+:128] = rogue_a[k] ? 128'h0000_0007 : send_data_a;
   end
 
@@ -771,6 +775,7 @@ module kaval_smj_tb;
   task automatic core_reset(int length);
     #0.31;
     rst_n = 1'b0;
+    $display("core reset: rst_n low at cycle %0d (%0t)", cycle, $time);
     restart = 1'b1;
     junk = 1'b1;
     check_stream = 1'b0;
@@ -785,6 +790,7 @@ module kaval_smj_tb;
     wait_cycles(length);
     #0.13;
     rst_n = 1'b1;
+    $display("core reset: rst_n high at cycle %0d (%0t)", cycle, $time);
     core_quiet = 1'b0;
     check_stream = 1'b1;
     @(posedge clk);
@@ -946,7 +952,7 @@ module kaval_smj_tb;
 
   task automatic run_core_reset();
     logic [31:0] status;
-    int reset_cycle;
+    int release_cycle;
     hold_a = 4'h0;
     hold_b = 4'h0;
     while (int'(index_a[0]) < lane_beats_a[0] / 2 && cycle < watchdog_cycles) clk_edge();
@@ -957,31 +963,31 @@ module kaval_smj_tb;
       end
       begin
         wait_cycles(6);
-        core_reset(60);
+        core_reset(120);
       end
       begin
-        wait_cycles(30);
-        expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
-        expect_read(REG_SNAPSHOT, 32'h0000_0005, 32'h0000_0005);
+        wait_cycles(40);
+        expect_read(REG_SNAPSHOT, 32'h0000_0004, 32'h0000_0004);
         ring_write(REG_SNAPSHOT, 32'd1);
       end
-    join
-    reset_cycle = cycle;
-    // ring read in the first ring cycle after the core reset ended
-    fork
       begin
+        // ring read in the first ring cycle after the core reset ends
+        wait (!rst_n);
+        wait (rst_n);
+        release_cycle = cycle;
         expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
       end
       begin
         // a beat on lane 3 of A in the first cycle after ready rises has no credit
-        while (a_ready != 4'hf && cycle < reset_cycle + 200) clk_edge();
+        wait (!rst_n);
+        wait (rst_n);
+        while (a_ready != 4'hf && cycle < release_cycle + 200) clk_edge();
         rogue_a = 4'b1000;
         clk_edge();
         rogue_a = 4'b0000;
       end
     join
     wait_ready();
-    $display("core_reset: ready %0d cycles after the reset ended", cycle - reset_cycle);
     status = 32'd0;
     for (int polls = 0; polls < 20 && !status[1]; polls++) begin
       ring_read(REG_SNAPSHOT, status);

@@ -121,7 +121,7 @@ module kaval_smj_xcheck_tb;
 
   task automatic send_one_key(input logic [31:0] key);
     // one single-key column on lane 0 of each side, once a credit has come
-    while (a_credit[0] !== 1'b1) @(posedge clk);
+    while (a_credit[0] !== 1'b1 || b_credit[0] !== 1'b1) @(posedge clk);
     @(posedge clk);
     #0.1;
     a_valid = 4'b0001;
@@ -192,6 +192,14 @@ module kaval_smj_xcheck_tb;
       $display("BENCH FAIL");
       $error("unknown control outputs after reset");
     end
+    $finish;
+  end
+
+  initial begin
+    #20_000;
+    $display("FAIL watchdog: no credit or no result within 20 us");
+    $display("BENCH FAIL");
+    $error("four-state run did not finish");
     $finish;
   end
 
