@@ -599,7 +599,6 @@ module kaval_smj_tb;
   endtask
 
   task automatic check_counters(input logic [23:0] errors_expected, input bit keys_exact);
-    logic [31:0] refill;
     take_snapshot();
     if (snap_errors != {8'd0, errors_expected}) begin
       fail($sformatf("counters: ERRORS %08h, expected %08h", snap_errors, errors_expected));
@@ -656,7 +655,6 @@ module kaval_smj_tb;
 
   // register map, with every access also checked by the ring monitor
   task automatic check_register_map();
-    logic [31:0] status;
     expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
     expect_error(1'b1, REG_ID);
     expect_read(REG_ID, ID_VALUE, 32'hffff_ffff);
@@ -865,10 +863,6 @@ module kaval_smj_tb;
 
   task automatic run_onepipe();
     int busy;
-    int start;
-    int beats_before;
-    int tuples;
-    int active [PIPES];
     // result rate with the buffer full: hold res_tready low, then take one beat a cycle
     tready_mode = 3;
     hold_a = 4'h0;
@@ -998,10 +992,8 @@ module kaval_smj_tb;
   endtask
 
   task automatic run_ring_reset();
-    logic [31:0] status;
     int pulses;
     int served;
-    logic error;
     hold_a = 4'h0;
     hold_b = 4'h0;
     while (int'(index_a[0]) < lane_beats_a[0] / 2 && cycle < watchdog_cycles) clk_edge();
