@@ -355,8 +355,8 @@ module kaval_smj_tb;
     if ((full1 || end1) && res_tuser[5:4] != pipe) begin
       fail($sformatf("stream: slots from pipes %0d and %0d in one beat", pipe, res_tuser[5:4]));
     end
-    if (!full1 && !end1 && res_tuser[7:4] != 4'h0) begin
-      fail($sformatf("stream: empty slot 1 has tuser %01h", res_tuser[7:4]));
+    if (!full1 && !end1 && (res_tuser[7:4] != 4'h0 || res_tdata[255:128] != 128'd0)) begin
+      fail($sformatf("stream: empty slot 1 has tuser %01h and data %032h", res_tuser[7:4], res_tdata[255:128]));
     end
     if (end0 && (full1 || end1)) begin
       fail("stream: an entry follows a job-end marker in one beat");
