@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
+SUMMARY = "summary.json"
+
+
+def read_session_log(log):
+    summary = {"done": False, "clocks": {}, "checks": {}}
+    for line in log.splitlines():
+        if not line.startswith("flat: "):
+            continue
+        words = line.split()[1:]
+        if words == ["done"]:
+            summary["done"] = True
+        elif words[0] == "unannotated" and len(words) == 2:
+            summary["unannotated"] = int(words[1])
+        elif words[0] == "units" and len(words) == 2:
+            summary["units"] = words[1]
+        elif words[0] == "clock" and len(words) == 6 and words[2] == "sinks" and words[4] == "source":
+            summary["clocks"][words[1]] = {"sinks": int(words[3]), "source": float(words[5])}
+        elif words[0] in ("setup", "hold") and len(words) == 7:
+            summary["checks"][words[0]] = {"worst": float(words[2]), "total": float(words[4]), "violations": int(words[6])}
+        else:
+            raise ValueError(f"unread line from the timer: {line}")
+    return summary
+
+
+def run(arguments):
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / SUMMARY).unlink(missing_ok=True)
+    block_spefs = []
+    for entry in arguments.block_spef:
+        instance, _, path = entry.partition("=")
+        if not path:
+            print(f"flat_timing: --block-spef {entry}: expected INSTANCE=FILE")
+            return 1
+        block_spefs += [instance, str(Path(path).resolve())]
+    needed = [*arguments.lib, *arguments.netlist, *arguments.sdc, *block_spefs[1::2]]
+    needed += [arguments.spef] if arguments.spef else []
+    missing = sorted({path for path in needed if not Path(path).is_file()})
+    label = f"{arguments.top} {arguments.mode} {arguments.corner}"
+    if missing:
+        print(f"flat_timing: missing inputs: {' '.join(missing)}")
+        print(f"flat timing session {label}: FAIL (inputs missing)")
+        return 1
+
+    environment = dict(os.environ)
+    environment.update({
+        "TIMING_OUT": str(out.resolve()),
+        "TIMING_THREADS": str(arguments.threads),
+        "TIMING_LIBS": " ".join(str(Path(path).resolve()) for path in arguments.lib),
+        "TIMING_NETLISTS": " ".join(str(Path(path).resolve()) for path in arguments.netlist),
+        "TIMING_TOP": arguments.top,
+        "TIMING_SPEF": str(Path(arguments.spef).resolve()) if arguments.spef else "",
+        "TIMING_BLOCK_SPEFS": " ".join(block_spefs),
+        "TIMING_SDC": " ".join(str(Path(path).resolve()) for path in arguments.sdc),
+        "TIMING_PATHS": str(arguments.paths),
+        "SIGNOFF_MODE": arguments.mode,
+        "SIGNOFF_CORNER": arguments.corner,
+    })
+    command = shlex.split(arguments.timer.format(script=SCRIPT))
+    try:
+        session = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                 text=True, timeout=arguments.timeout)
+        log, status = session.stdout, session.returncode
+    except subprocess.TimeoutExpired as expired:
+        log, status = str(expired.stdout or ""), f"a time-out after {arguments.timeout} s"
+    except OSError as error:
+        log, status = "", f"no start ({error})"
+    (out / "session.log").write_text(log)
+    try:
+        summary = read_session_log(log)
+    except ValueError as error:
+        summary = {"done": False}
+        print(f"flat_timing: {error}")
+    if status != 0 or not summary["done"]:
+        print("\n".join(log.splitlines()[-15:]))
+        print(f"flat timing session {label}: FAIL (exit {status}, log {out / 'session.log'})")
+        return 1
+    summary.update({"top": arguments.top, "mode": arguments.mode, "corner": arguments.corner,
+                    "parasitics": bool(arguments.spef or block_spefs)})
+    (out / SUMMARY).write_text(json.dumps(summary, indent=1) + "\n")
+    print(f"flat timing session {label}: ran, {summary['unannotated']} unannotated drivers, "
+          + ", ".join(f"{clock} {figure['sinks']} sinks" for clock, figure in summary["clocks"].items()))
+    return 0
+
+
+def load(folder):
+    path = Path(folder) / SUMMARY
+    if not path.is_file():
+        raise ValueError(f"{path}: no such file; the session did not run or failed")
+    summary = json.loads(path.read_text())
+    if summary.get("units") != "ps":
+        raise ValueError(f"{path}: times in {summary.get('units')}, expected ps")
+    return summary
+
+
+def read_arrivals(folder, clock_names):
+    arrivals = {}
+    path = Path(folder) / "arrivals.tsv"
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            clock, pin, early, late = fields[0], fields[1], float(fields[2]), float(fields[3])
+        except (IndexError, ValueError):
+            raise ValueError(f"{path}:{number}: unread line '{line}'")
+        arrivals.setdefault(clock, []).append((pin, early, late))
+    for clock in clock_names:
+        if not arrivals.get(clock):
+            raise ValueError(f"{path}: no sink of clock {clock}")
+    return arrivals
+
+
+def clock_figures(folder, clock_names):
+    summary = load(folder)
+    names = clock_names or sorted(summary["clocks"])
+    arrivals = read_arrivals(folder, names)
+    figures = {}
+    for clock in names:
+        sinks = arrivals[clock]
+        counted = summary["clocks"].get(clock, {}).get("sinks")
+        if len(sinks) != counted:
+            raise ValueError(f"{folder}: {len(sinks)} sinks of {clock} listed, the timer counted {counted}")
+        source = summary["clocks"][clock]["source"]
+        latest = max(sinks, key=lambda sink: sink[2])
+        earliest = min(sinks, key=lambda sink: sink[2])
+        figures[clock] = {"sinks": len(sinks), "insertion": latest[2] - source, "latest": latest[0],
+                          "skew": latest[2] - earliest[2], "earliest": earliest[0], "earliest_time": earliest[2] - source}
+    return summary, figures
+
+
+def clocks(arguments):
+    good = True
+    try:
+        summary, figures = clock_figures(arguments.judge, arguments.clock)
+        reported = [clock_figures(folder, arguments.clock) for folder in arguments.report]
+    except (ValueError, OSError) as error:
+        print(f"flat_timing: {error}")
+        print("clock insertion and skew: FAIL (no figures)")
+        return 1
+    if summary["unannotated"]:
+        print(f"{summary['unannotated']} drivers have no parasitics, so these figures are estimates")
+        good = False
+    for name, (other_summary, other_figures) in [(arguments.judge, (summary, figures)),
+                                                   *zip(arguments.report, reported)]:
+        judged = name == arguments.judge
+        for clock, figure in other_figures.items():
+            print(f"{other_summary['top']} {other_summary['mode']} {other_summary['corner']} {clock}: "
+                  f"{figure['sinks']} sinks, insertion {figure['insertion']:.1f} ps ({figure['latest']}), "
+                  f"earliest {figure['earliest_time']:.1f} ps ({figure['earliest']}), skew {figure['skew']:.1f} ps"
+                  + ("" if judged else " (reported only)"))
+    for clock, figure in figures.items():
+        if figure["insertion"] > arguments.max_insertion:
+            print(f"{clock}: insertion {figure['insertion']:.1f} ps is above {arguments.max_insertion:g} ps")
+            good = False
+        if figure["skew"] > arguments.max_skew:
+            print(f"{clock}: skew {figure['skew']:.1f} ps is above {arguments.max_skew:g} ps")
+            good = False
+    worst = max(figures.values(), key=lambda figure: figure["insertion"])
+    widest = max(figures.values(), key=lambda figure: figure["skew"])
+    print(f"clock insertion and skew of {summary['top']} at {summary['corner']}: insertion {worst['insertion']:.1f} ps "
+          f"(at most {arguments.max_insertion:g}), skew {widest['skew']:.1f} ps (at most {arguments.max_skew:g}): "
+          f"{'PASS' if good else 'FAIL'}")
+    return 0 if good else 1
+
+
+def first_path(report):
+    start = re.search(r"^Startpoint: (.*)$", report, re.M)
+    end = re.search(r"^Endpoint: (.*)$", report, re.M)
+    return f"{start.group(1)} -> {end.group(1)}" if start and end else "no path in the report"
+
+
+def paths(arguments):
+    good = True
+    lines = []
+    for folder in arguments.session:
+        try:
+            summary = load(folder)
+        except (ValueError, OSError) as error:
+            print(f"flat_timing: {error}")
+            good = False
+            continue
+        if summary["unannotated"]:
+            print(f"{folder}: {summary['unannotated']} drivers have no parasitics, so the slack is an estimate")
+            good = False
+        for check in ("setup", "hold"):
+            figure = summary["checks"].get(check)
+            if figure is None:
+                print(f"{folder}: no {check} figures")
+                good = False
+                continue
+            report = Path(folder) / f"paths_{check}.rpt"
+            worst = first_path(report.read_text()) if report.is_file() else "no report"
+            met = figure["worst"] >= 0
+            good = good and met
+            lines.append(f"{summary['top']} {summary['mode']:5} {summary['corner']} {check:5}: worst {figure['worst']:9.1f} ps, "
+                         f"total {figure['total']:12.1f} ps, {figure['violations']} endpoints failing; worst {worst}")
+    print("\n".join(lines))
+    if arguments.report:
+        Path(arguments.report).write_text("\n".join(lines) + "\n")
+    print(f"flat setup and hold over {len(arguments.session)} sessions: {'PASS' if good else 'FAIL'}")
+    return 0 if good else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="timing of a level with its blocks' netlists and parasitics, in one session")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    session = commands.add_parser("run", help="one session: a mode at a corner")
+    session.add_argument("--timer", required=True, help="command that runs a Tcl script, with {script}")
+    session.add_argument("--top", required=True)
+    session.add_argument("--netlist", action="append", required=True)
+    session.add_argument("--spef", default="", help="the level's own parasitics")
+    session.add_argument("--block-spef", action="append", default=[], help="INSTANCE=FILE, parasitics of a block instance")
+    session.add_argument("--sdc", action="append", required=True)
+    session.add_argument("--lib", action="append", required=True)
+    session.add_argument("--mode", required=True)
+    session.add_argument("--corner", required=True)
+    session.add_argument("--out", required=True)
+    session.add_argument("--threads", type=int, default=2)
+    session.add_argument("--paths", type=int, default=20)
+    session.add_argument("--timeout", type=int, default=1800)
+
+    clock = commands.add_parser("clocks", help="judge insertion delay and skew from a session")
+    clock.add_argument("--judge", required=True, help="session folder that is judged")
+    clock.add_argument("--report", action="append", default=[], help="session folders that are reported only")
+    clock.add_argument("--clock", action="append", default=[], help="clocks to judge (default: every one)")
+    clock.add_argument("--max-insertion", type=float, required=True, help="ps")
+    clock.add_argument("--max-skew", type=float, required=True, help="ps")
+
+    timing = commands.add_parser("paths", help="judge setup and hold slack from sessions")
+    timing.add_argument("session", nargs="+")
+    timing.add_argument("--report", help="file for the table of worst paths")
+
+    arguments = parser.parse_args()
+    return {"run": run, "clocks": clocks, "paths": paths}[arguments.command](arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

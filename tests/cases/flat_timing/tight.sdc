@@ -1,0 +1,3 @@
+create_clock -name clk -period 20 [get_ports clk]
+set_input_delay -clock clk 100 [get_ports {rst scan_en d scan_in*}]
+set_output_delay -clock clk 100 [get_ports {q scan_out*}]

@@ -1,0 +1,189 @@
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+FLUSH = CASES / "scan_flush"
+TIMING = CASES / "flat_timing"
+SHARE = CASES / "cell_share"
+IR = CASES / "ir_split"
+
+
+def make(target, checks, **variables):
+    settings = [f"{name}={value}" for name, value in variables.items()]
+    return subprocess.run(["make", "-s", "--no-print-directory", target, f"CHECKS={checks}", *settings],
+                          cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+
+
+def script(name, *arguments):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / name), *map(str, arguments)],
+                          cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+
+
+# scan flush
+
+def flush(tmp_path, netlist, chains):
+    return make("scan-flush-pipe", tmp_path, PIPE_TOP="flush_case", PIPE_FINAL_NETLIST=FLUSH / netlist, PIPE_CHAINS=FLUSH / chains)
+
+
+def test_flush_passes_through_intact_chains(tmp_path):
+    run = flush(tmp_path, "flush_case.v", "chains.json")
+    assert run.returncode == 0, run.stdout
+    assert "chain 0: length 3, inversions 4, clock clk: 64 of 64 bits right" in run.stdout
+    assert "chain 1: length 3, inversions 3, clock clk: 64 of 64 bits right" in run.stdout
+    assert "scan flush: PASS" in run.stdout
+
+
+@pytest.mark.parametrize("netlist, chains, expected", [
+    ("flush_case_cut.v", "chains.json", "chain 0: length 3, inversions 4, clock clk: 0 of 64 bits right, 0 wrong, 64 unknown"),
+    ("flush_case.v", "chains_wrong_inversions.json", "chain 1: length 3, inversions 2, clock clk: 0 of 64 bits right, 64 wrong"),
+    ("flush_case.v", "chains_malformed.json", "chain 1 lacks scan_in, scan_out, clock, length or inversions"),
+    ("missing.v", "chains.json", "missing.v: no such file"),
+])
+def test_flush_fails_on_a_bad_input(tmp_path, netlist, chains, expected):
+    run = flush(tmp_path, netlist, chains)
+    assert run.returncode != 0
+    assert expected in run.stdout
+    assert "scan flush: FAIL" in run.stdout
+
+
+# clock insertion, skew and flat timing
+
+def pipe_timing(tmp_path, parasitics, sdc="flush_case.sdc"):
+    return make("clock-tree-pipe", tmp_path, PIPE_TOP="flush_case", PIPE_FINAL=TIMING / parasitics,
+                PIPE_FINAL_NETLIST=FLUSH / "flush_case.v", PIPE_SDC=TIMING / sdc)
+
+
+def flat(target, tmp_path, sdc="flush_case.sdc"):
+    return make(target, tmp_path, TOP_NAME="top_case", TOP_FINAL=TIMING / "top", TOP_FINAL_NETLIST=TIMING / "top" / "top_case.v",
+                TOP_SDC=TIMING / sdc, PIPE_FINAL=TIMING / "balanced", PIPE_FINAL_NETLIST=FLUSH / "flush_case.v",
+                PIPE_INSTANCES="u_a u_b")
+
+
+def test_clock_tree_of_one_level_passes(tmp_path):
+    run = pipe_timing(tmp_path, "balanced")
+    assert run.returncode == 0, run.stdout
+    assert "flush_case func SS clk: 6 sinks" in run.stdout
+    assert "flush_case func FF clk: 6 sinks" in run.stdout
+    assert "clock insertion and skew of flush_case at SS" in run.stdout and ": PASS" in run.stdout
+
+
+def test_clock_tree_fails_on_a_slow_gated_branch(tmp_path):
+    run = pipe_timing(tmp_path, "skewed")
+    assert run.returncode != 0
+    assert "clk: skew" in run.stdout and "is above 100 ps" in run.stdout
+    assert run.stdout.rstrip().splitlines()[-2].endswith(": FAIL")
+
+
+def test_clock_tree_fails_without_parasitics(tmp_path):
+    run = pipe_timing(tmp_path, "none")
+    assert run.returncode != 0
+    assert "missing inputs" in run.stdout and "FAIL (inputs missing)" in run.stdout
+
+
+def test_flat_clock_tree_reads_each_block_at_its_path(tmp_path):
+    run = flat("clock-tree-flat", tmp_path)
+    assert run.returncode == 0, run.stdout
+    assert "0 unannotated drivers, clk 12 sinks" in run.stdout
+    assert "(u_a/b_reg0/CLK)" in run.stdout
+    summary = json.loads((tmp_path / "flat_timing" / "func_SS" / "summary.json").read_text())
+    assert summary["unannotated"] == 0
+
+
+def test_flat_timing_passes_and_writes_worst_paths(tmp_path):
+    run = flat("timing-flat", tmp_path)
+    assert run.returncode == 0, run.stdout
+    assert "flat setup and hold over 4 sessions: PASS" in run.stdout
+    table = (tmp_path / "flat_timing" / "worst_paths.txt").read_text().splitlines()
+    assert len(table) == 8
+    assert (tmp_path / "flat_timing" / "shift_FF" / "paths_hold.rpt").is_file()
+
+
+def test_flat_timing_fails_on_a_missed_period(tmp_path):
+    run = flat("timing-flat", tmp_path, sdc="tight.sdc")
+    assert run.returncode != 0
+    assert "top_case func  SS setup: worst" in run.stdout
+    assert "flat setup and hold over 4 sessions: FAIL" in run.stdout
+
+
+def test_clock_judge_fails_on_a_missing_session(tmp_path):
+    run = script("flat_timing.py", "clocks", "--judge", tmp_path, "--max-insertion", 595, "--max-skew", 100)
+    assert run.returncode != 0
+    assert "clock insertion and skew: FAIL (no figures)" in run.stdout
+
+
+def test_session_log_with_an_unread_line_is_refused():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import flat_timing
+    try:
+        flat_timing.read_session_log("flat: setup worst nothing\n")
+    except ValueError as error:
+        assert "unread line" in str(error)
+    else:
+        raise AssertionError("an unread line was accepted")
+
+
+# threshold voltage share and utilization
+
+def share(netlist):
+    return script("check_cell_share.py", "--pipe-netlist", netlist, "--top-netlist", TIMING / "top" / "top_case.v",
+                  "--pipe-def", SHARE / "block.def", "--top-def", SHARE / "top.def", "--block", "flush_case",
+                  "--platform", ROOT / "build" / "platform" / "asap7", "--lef", SHARE / "flush_case.lef")
+
+
+def test_vt_share_passes():
+    run = share(FLUSH / "flush_case.v")
+    assert run.returncode == 0, run.stdout
+    assert "pipe: 12 cells, RVT 8 (66.7%), LVT 2 (16.7%), SLVT 2 (16.7%)" in run.stdout
+    assert "flat (top and 2 pipes): 25 cells" in run.stdout
+    assert "top utilization: cells 0.0 um2 and macros 7.0 um2 over a core of 11.7 um2: 60.0%" in run.stdout
+
+
+def test_vt_share_fails_on_too_many_slvt_cells():
+    run = share(SHARE / "flush_case_slvt.v")
+    assert run.returncode != 0
+    assert "SLVT 58.3% (at most 35%)" in run.stdout
+    assert "threshold voltage share: FAIL" in run.stdout
+
+
+def test_vt_share_fails_without_a_def():
+    run = script("check_cell_share.py", "--pipe-netlist", FLUSH / "flush_case.v", "--top-netlist", TIMING / "top" / "top_case.v",
+                 "--pipe-def", SHARE / "missing.def", "--top-def", SHARE / "top.def", "--platform", ROOT / "build" / "platform" / "asap7")
+    assert run.returncode != 0
+    assert "FAIL (no figures)" in run.stdout
+
+
+# static drop of both levels
+
+def test_ir_sum_within_budget():
+    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0)
+    assert run.returncode == 0, run.stdout
+    assert "together: 1.800% (at most 2%): PASS" in run.stdout
+
+
+def test_ir_sum_over_budget_fails():
+    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top_high.json", "--max-pct", 2.0)
+    assert run.returncode != 0
+    assert "together: 2.050% (at most 2%): FAIL" in run.stdout
+
+
+def test_ir_check_not_run_fails():
+    run = script("check_ir_split.py", "--pipe", IR / "pipe_not_run.json", "--top", IR / "top.json", "--max-pct", 2.0)
+    assert run.returncode != 0
+    assert "the ir check ended 'n/a'" in run.stdout
+
+
+def test_ir_report_with_changed_inputs_fails(tmp_path):
+    layout = tmp_path / "final.def"
+    layout.write_text("changed after the run\n")
+    report = json.loads((IR / "pipe.json").read_text())
+    report["inputs"] = {str(layout): "0" * 64}
+    stale = tmp_path / "pipe.json"
+    stale.write_text(json.dumps(report))
+    run = script("check_ir_split.py", "--pipe", stale, "--top", IR / "top.json", "--max-pct", 2.0)
+    assert run.returncode != 0
+    assert "inputs changed since the run" in run.stdout
