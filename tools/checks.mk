@@ -1,0 +1,81 @@
+SIMULATOR ?= poppy
+TIMER ?= $(LAYOUT_TOOL)
+CHECK_THREADS ?= 2
+CHECKS := $(BUILD)/checks
+
+.PHONY: checks scan-flush scan-flush-pipe scan-flush-top clock-tree-pipe clock-tree-flat timing-flat vt-area ir-split
+
+checks: scan-flush clock-tree-pipe clock-tree-flat timing-flat vt-area ir-split
+
+# final views of each level, as the sign-off run writes them
+PIPE_FINAL ?= $(BUILD)/signoff/smj_pipe
+TOP_FINAL ?= $(BUILD)/signoff/kaval_smj
+PIPE_FINAL_NETLIST ?= $(PIPE_FINAL)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_FINAL)/layout/final.v
+PIPE_FINAL_DEF ?= $(PIPE_FINAL)/layout/final.def
+TOP_FINAL_DEF ?= $(TOP_FINAL)/layout/final.def
+pipe_spef = $(PIPE_FINAL)/parasitics/$(1).spef
+top_spef = $(TOP_FINAL)/parasitics/$(1).spef
+PIPE_INSTANCES := u_pipe0 u_pipe1 u_pipe2 u_pipe3
+PIPE_TOP ?= smj_pipe
+TOP_NAME ?= kaval_smj
+
+# scan chains as the layout flow traced them
+PIPE_CHAINS ?= $(PIPE_LAYOUT)/scan_chains.json
+TOP_CHAINS ?= $(TOP_LAYOUT)/scan_chains.json
+CELL_MODELS ?= $(PLATFORM)/verilog/stdcell
+MACRO_MODELS := tb/models/fakeregfile_32x46.v tb/models/fakeram_256x128.v
+flush_simulation = $(SIMULATOR) sim -nospecify -f {files} --top {top}
+
+scan-flush: scan-flush-pipe scan-flush-top
+
+scan-flush-pipe: $(PLATFORM_DONE)
+	$(PYTHON) scripts/scan_flush.py --top $(PIPE_TOP) --netlist $(PIPE_FINAL_NETLIST) --chains $(PIPE_CHAINS) \
+	  --cell-models $(CELL_MODELS) $(foreach model,$(MACRO_MODELS),--model $(model)) \
+	  --simulate '$(flush_simulation)' --out $(CHECKS)/scan_flush/smj_pipe
+
+scan-flush-top: $(PLATFORM_DONE)
+	$(PYTHON) scripts/scan_flush.py --top $(TOP_NAME) --netlist $(TOP_FINAL_NETLIST) --netlist $(PIPE_FINAL_NETLIST) \
+	  --chains $(TOP_CHAINS) --cell-models $(CELL_MODELS) $(foreach model,$(MACRO_MODELS),--model $(model)) \
+	  --hold rst_n=1 --hold ring_rst_n=1 --simulate '$(flush_simulation)' --out $(CHECKS)/scan_flush/kaval_smj
+
+# timing sessions: the pipe alone, and the top with the four pipes' netlists and parasitics
+timing_libs = $(subst _SS_,_$(1)_,$(SYNTH_CELL_LIBS)) $(PIPE_MACRO_LIBS) $(TOP_MACRO_LIBS)
+timing_session = $(PYTHON) scripts/flat_timing.py run --timer '$(TIMER) -no_splash -exit {script}' \
+  --threads $(CHECK_THREADS) --mode $(word 1,$(subst _, ,$(2))) --corner $(word 2,$(subst _, ,$(2))) \
+  $(foreach lib,$(call timing_libs,$(word 2,$(subst _, ,$(2)))),--lib $(lib)) --out $(@D) $(1)
+pipe_session = --top $(PIPE_TOP) --netlist $(PIPE_FINAL_NETLIST) --spef $(call pipe_spef,$(1)) --sdc $(PIPE_SDC)
+flat_session = --top $(TOP_NAME) --netlist $(PIPE_FINAL_NETLIST) --netlist $(TOP_FINAL_NETLIST) --spef $(call top_spef,$(1)) \
+  $(foreach instance,$(PIPE_INSTANCES),--block-spef $(instance)=$(call pipe_spef,$(1))) --sdc $(TOP_SDC)
+session_corner = $(word 2,$(subst _, ,$(1)))
+
+# missing inputs are left to the script, which names them and fails
+$(CHECKS)/pipe_timing/%/summary.json: scripts/flat_timing.tcl scripts/flat_timing.py $(PIPE_SDC) \
+  $$(wildcard $(PIPE_FINAL_NETLIST) $$(call pipe_spef,$$(call session_corner,$$*)))
+	$(call timing_session,$(call pipe_session,$(call session_corner,$*)),$*)
+
+$(CHECKS)/flat_timing/%/summary.json: scripts/flat_timing.tcl scripts/flat_timing.py $(TOP_SDC) \
+  $$(wildcard $(PIPE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $$(call pipe_spef,$$(call session_corner,$$*)) $$(call top_spef,$$(call session_corner,$$*)))
+	$(call timing_session,$(call flat_session,$(call session_corner,$*)),$*)
+
+# insertion delay and skew, judged at the slow corner and reported at the fast one
+clock-tree-pipe: $(CHECKS)/pipe_timing/func_SS/summary.json $(CHECKS)/pipe_timing/func_FF/summary.json
+	$(PYTHON) scripts/flat_timing.py clocks --judge $(<D) --report $(word 2,$(^D)) --max-insertion 595 --max-skew 100
+
+clock-tree-flat: $(CHECKS)/flat_timing/func_SS/summary.json $(CHECKS)/flat_timing/func_FF/summary.json
+	$(PYTHON) scripts/flat_timing.py clocks --judge $(<D) --report $(word 2,$(^D)) --max-insertion 595 --max-skew 100
+
+timing-flat: $(foreach session,func_SS func_FF shift_SS shift_FF,$(CHECKS)/flat_timing/$(session)/summary.json)
+	$(PYTHON) scripts/flat_timing.py paths $(^D) --report $(CHECKS)/flat_timing/worst_paths.txt
+
+# threshold voltage share and utilization per level and flat; channels between the pipes
+vt-area:
+	$(PYTHON) scripts/check_cell_share.py --pipe-netlist $(PIPE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
+	  --pipe-def $(PIPE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --platform $(PLATFORM) \
+	  --lef $(PLATFORM)/lef/fakeregfile_32x46.lef --lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_FINAL_DEF) --flow flow/kaval_smj --platform $(PLATFORM) \
+	  --lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
+
+# static drop of both levels against the block's budget
+ir-split:
+	$(PYTHON) scripts/check_ir_split.py --pipe $(PIPE_FINAL)/report.json --top $(TOP_FINAL)/report.json --max-pct 2.0
