@@ -173,6 +173,9 @@ early-top-synth: $(TOP_SYNTH)/synth.v
 test:
 	$(PYTHON) -m pytest -q model tests
 
+# the project's own checks of the routed levels
+include tools/checks.mk
+
 # what continuous integration runs
 ci: test bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
 
