@@ -99,11 +99,11 @@ module smj_cogroup
   end
 
   property short_beat_is_last;
-    @(posedge clk) disable iff (rst) beat_valid & !beat_last |-> beat_cnt == CNT_W'(LANE_KEYS);
+    @(posedge clk) disable iff (rst !== 1'b0) beat_valid & !beat_last |-> beat_cnt == CNT_W'(LANE_KEYS);
   endproperty
 
   property count_in_range;
-    @(posedge clk) disable iff (rst) beat_valid |-> beat_cnt <= CNT_W'(LANE_KEYS);
+    @(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> beat_cnt <= CNT_W'(LANE_KEYS);
   endproperty
 
   assert property (short_beat_is_last);

@@ -98,7 +98,7 @@ module smj_compact
   end
 
   property five_ranges_only_at_column_end;
-    @(posedge clk) disable iff (rst) range_valid & !range_last |-> beat_entries <= RANK_W'(LANE_KEYS);
+    @(posedge clk) disable iff (rst !== 1'b0) range_valid & !range_last |-> beat_entries <= RANK_W'(LANE_KEYS);
   endproperty
 
   assert property (five_ranges_only_at_column_end);
