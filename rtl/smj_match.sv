@@ -7,6 +7,7 @@ module smj_match
   input  logic [BANKS-1:0]                    m_src,
   input  logic [BANKS-1:0][ENTRY_W-1:0]       m_data,
   input  logic                                m_job_end,
+  input  logic                                order_error,
   output logic [RES_SLOTS-1:0]                write_valid,
   output logic [RES_SLOTS-1:0]                write_end,
   output logic [RES_SLOTS-1:0][TUPLE_W-1:0]   write_data,
@@ -115,11 +116,12 @@ module smj_match
   assign busy = (tuple_valid != '0) | job_end;
 
   property job_end_alone;
-    @(posedge clk) disable iff (rst) m_job_end |-> m_valid == '0;
+    @(posedge clk) disable iff (rst !== 1'b0) m_job_end |-> m_valid == '0;
   endproperty
 
+  // an unsorted column can leave an empty slot before a valid one
   property merged_valid_first;
-    @(posedge clk) disable iff (rst) (m_valid & (m_valid + BANKS'(1))) == '0;
+    @(posedge clk) disable iff (rst !== 1'b0) !order_error |-> (m_valid & (m_valid + BANKS'(1))) == '0;
   endproperty
 
   assert property (job_end_alone);

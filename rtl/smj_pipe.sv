@@ -37,6 +37,12 @@ module smj_pipe
   localparam int RESULT_DEPTH = 24;
   localparam int IN_FLIGHT = MERGE_LATENCY + MATCH_LATENCY + 1;
 
+  // a credit set in the queue's register in cycle c leaves the pipe's output pin in c + 1 and the top's
+  // two credit registers in c + 3; the sender counts it at the end of c + 3 and sends from c + 4; the top's
+  // port register, its stage towards the pipe and the pipe's input pin put that beat into the pin register
+  // in c + 7
+  localparam int CREDIT_LOOP = 7;
+
   logic                                rst_q;
   logic                                en_q;
   logic                                busy_q;
@@ -103,17 +109,29 @@ module smj_pipe
   logic                                fifo_busy;
   logic                                event_busy;
   logic                                busy;
+  logic                                order_error;
 
-  // reset and enable pins on the free-running clock
+  // reset, enable and beat valid pins on the free-running clock
+  // a beat without a credit can arrive while the clock is stopped and must still raise the credit error
   always_ff @(posedge clk) begin
     rst_q <= rst;
     en_q <= en;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      a_valid_q <= 1'b0;
+      b_valid_q <= 1'b0;
+    end else begin
+      a_valid_q <= a_valid;
+      b_valid_q <= b_valid;
+    end
+  end
+
   // clock root
   kaval_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (en_q | rst_q | busy_q),
+    .enable      (en_q | rst_q | busy_q | a_valid_q | b_valid_q),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -121,12 +139,8 @@ module smj_pipe
   // input pins
   always_ff @(posedge gated_clk) begin
     if (rst_q) begin
-      a_valid_q <= 1'b0;
-      b_valid_q <= 1'b0;
       res_pop_q <= 1'b0;
     end else begin
-      a_valid_q <= a_valid;
-      b_valid_q <= b_valid;
       res_pop_q <= res_pop;
     end
   end
@@ -158,7 +172,9 @@ module smj_pipe
     .busy       (a_frontend_busy)
   );
 
-  smj_queue u_a_queue (
+  smj_queue #(
+    .CREDIT_LOOP (CREDIT_LOOP)
+  ) u_a_queue (
     .clk         (gated_clk),
     .rst         (rst_q),
     .en          (en_q),
@@ -198,7 +214,9 @@ module smj_pipe
     .busy       (b_frontend_busy)
   );
 
-  smj_queue u_b_queue (
+  smj_queue #(
+    .CREDIT_LOOP (CREDIT_LOOP)
+  ) u_b_queue (
     .clk         (gated_clk),
     .rst         (rst_q),
     .en          (en_q),
@@ -231,6 +249,7 @@ module smj_pipe
     .b_head_marker (b_head_marker),
     .b_head_data   (b_head_data),
     .out_room      (out_room),
+    .order_error   (order_error),
     .a_deq         (a_deq),
     .b_deq         (b_deq),
     .job_pop       (job_pop),
@@ -249,6 +268,7 @@ module smj_pipe
     .m_src       (m_src),
     .m_data      (m_data),
     .m_job_end   (m_job_end),
+    .order_error (order_error),
     .write_valid (write_valid),
     .write_end   (write_end),
     .write_data  (write_data),
@@ -272,6 +292,15 @@ module smj_pipe
     .out_room    (out_room),
     .busy        (fifo_busy)
   );
+
+  // order error seen since reset, read by the checks only
+  always_ff @(posedge gated_clk) begin
+    if (rst_q) begin
+      order_error <= 1'b0;
+    end else if (a_err_order | b_err_order) begin
+      order_error <= 1'b1;
+    end
+  end
 
   // output pins
   always_ff @(posedge gated_clk) begin

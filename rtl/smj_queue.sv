@@ -1,6 +1,8 @@
 module smj_queue
   import kaval_pkg::*;
-(
+#(
+  parameter int CREDIT_LOOP = 7
+) (
   input  logic                               clk,
   input  logic                               rst,
   input  logic                               en,
@@ -41,6 +43,8 @@ module smj_queue
   logic [BANKS-1:0]                  refill_valid;
   logic [BANKS-1:0][3:0]             refill_cycles;
   logic [BANKS-1:0]                  bank_busy;
+  logic [CREDIT_LOOP-2:0]            credit_delay;
+  logic                              credit_seen;
   logic [RESERVE_W-1:0]              outstanding;
   logic [RESERVE_W-1:0]              reservations;
   logic [BANKS-1:0]                  bank_room;
@@ -110,16 +114,21 @@ module smj_queue
   // a credit and a beat in the front end each hold two entries in every bank and one column slot
   assign column_room = (RESERVE_W+1)'(column_level) + (RESERVE_W+1)'(reservations) < (RESERVE_W+1)'(COLUMNS);
   assign grant = en & (&bank_room) & column_room;
+
+  // a beat is accepted only against credits that the sender had seen when it sent the beat
+  assign credit_seen = credit_delay[CREDIT_LOOP-2];
   assign beat_ok = beat_in & (outstanding != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      credit_delay <= '0;
       outstanding <= '0;
       reservations <= '0;
       credit <= 1'b0;
       err_credit <= 1'b0;
     end else begin
-      outstanding <= outstanding + RESERVE_W'(grant) - RESERVE_W'(beat_ok);
+      credit_delay <= {credit_delay[CREDIT_LOOP-3:0], credit};
+      outstanding <= outstanding + RESERVE_W'(credit_seen) - RESERVE_W'(beat_ok);
       reservations <= reservations + RESERVE_W'(grant) - RESERVE_W'(beat_done);
       credit <= grant;
       err_credit <= beat_in & (outstanding == '0);
@@ -149,9 +158,9 @@ module smj_queue
   assign busy = (|bank_busy) | col_known | (reservations != '0) | credit | err_credit;
 
   // checks
-  column_overflow: assert property (@(posedge clk) disable iff (rst) col_valid |-> column_level < (COLUMN_W+1)'(COLUMNS));
-  column_head: assert property (@(posedge clk) disable iff (rst) col_known |-> current_count == column_count[column_read_pointer]);
-  column_underflow: assert property (@(posedge clk) disable iff (rst) job_pop |-> col_known);
-  reservation_underflow: assert property (@(posedge clk) disable iff (rst) beat_done |-> reservations != outstanding);
+  column_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) col_valid |-> column_level < (COLUMN_W+1)'(COLUMNS));
+  column_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) col_known |-> current_count == column_count[column_read_pointer]);
+  column_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) job_pop |-> col_known);
+  reservation_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_done |-> reservations != outstanding + RESERVE_W'(credit) + RESERVE_W'($countones(credit_delay)));
 
 endmodule
