@@ -1,4 +1,5 @@
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 LAYOUT_TOOL ?= laypnr
 PICTURE_TOOL ?= openroad
 LAYOUT_PLATFORM ?= build/platform/asap7
@@ -58,3 +59,41 @@ layout-check: $(PIPE_LAYOUT)/place.odb $(TOP_LAYOUT)/place.odb
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeregfile_32x46.lef
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_LAYOUT)/place.def --flow flow/kaval_smj --platform $(LAYOUT_PLATFORM) \
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
+
+# stages after placement: scan, clock tree, global route, detailed route, finish, views
+$(LAYOUT_BUILD)/%/layout/scan.odb: flow/%/scan.tcl flow/lib/scan.tcl $(LAYOUT_BUILD)/%/layout/place.odb
+	$(layout_run)
+
+$(LAYOUT_BUILD)/%/layout/clock.odb: flow/%/clock.tcl flow/lib/clock.tcl $(LAYOUT_BUILD)/%/layout/scan.odb
+	$(layout_run)
+
+$(LAYOUT_BUILD)/%/layout/groute.odb: flow/%/groute.tcl $(LAYOUT_BUILD)/%/layout/clock.odb
+	$(layout_run)
+
+$(LAYOUT_BUILD)/%/layout/route.odb: flow/%/route.tcl $(LAYOUT_BUILD)/%/layout/groute.odb
+	$(layout_run)
+
+$(LAYOUT_BUILD)/%/layout/final.odb: flow/%/finish.tcl $(LAYOUT_BUILD)/%/layout/route.odb
+	$(layout_run)
+
+$(LAYOUT_BUILD)/%/layout/final.gds: $(LAYOUT_BUILD)/%/layout/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --platform $(LAYOUT_PLATFORM) --def $(basename $<).def \
+	  --lef $(LAYOUT_PLATFORM)/lef/fakeregfile_32x46.lef --black-box 'fake*' --out $@ > $(basename $@)_gds.log 2>&1 \
+	  || { tail -n 20 $(basename $@)_gds.log; exit 1; }
+
+# timing views, one session a corner, from the constraints without the slow library's driver
+view_corners := SS TT FF
+$(LAYOUT_BUILD)/%/layout/views.done: flow/%/views.tcl $(LAYOUT_BUILD)/%/layout/final.odb $(LAYOUT_BUILD)/%/views.sdc
+	for corner in $(view_corners); do \
+	  PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) RESULTS_DIR=$(@D) VIEW_CORNER=$$corner \
+	  VIEWS_SDC=$(LAYOUT_BUILD)/$*/views.sdc $(LAYOUT_TOOL) -exit $< > $(@D)/views_$$corner.log 2>&1 \
+	  || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+$(LAYOUT_BUILD)/%/layout/final.png: $(LAYOUT_BUILD)/%/layout/final.odb flow/lib/picture.tcl
+	$(picture_run)
+
+.PHONY: route-pipe views-pipe
+route-pipe: $(PIPE_LAYOUT)/final.gds
+views-pipe: $(PIPE_LAYOUT)/views.done $(PIPE_LAYOUT)/final.gds
