@@ -94,9 +94,12 @@ LAYOUT_BUILD := $(BUILD)
 LAYOUT_PLATFORM := $(PLATFORM)
 include tools/layout.mk
 
-# a layout stage is redone when its scripts or constraints change content
+# a layout stage is redone when its scripts or constraints change content; the pipe's stages after
+# placement follow their own scripts, so that a change there restarts the flow at that stage
+PIPE_EARLY_SCRIPTS := flow/lib/setup.tcl flow/lib/procs.tcl $(foreach stage,setup floorplan pdn place,flow/smj_pipe/$(stage).tcl)
+
 $(STAMPS)/layout_pipe.hash: FORCE
-	@$(STAMP) $@ flow/lib flow/smj_pipe constraints/smj_pipe.sdc
+	@$(STAMP) $@ $(PIPE_EARLY_SCRIPTS) constraints/smj_pipe.sdc
 
 $(STAMPS)/layout_top.hash: FORCE
 	@$(STAMP) $@ flow/lib flow/kaval_smj constraints/kaval_smj.sdc

@@ -40,3 +40,41 @@ proc port_names {patterns} {
   }
   return $names
 }
+
+# target density: the cells' share of the rows, with room for the tree and repair
+proc placement_density {headroom} {
+  set block [ord::get_db_block]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set density [expr {min(0.9, $cell_area / $row_area + $headroom)}]
+  puts [format "rows %.1f um2, cells and taps %.1f um2 (%.1f%%), placement density %.2f" \
+    $row_area $cell_area [expr {100 * $cell_area / $row_area}] $density]
+  return $density
+}
+
+# figures of a stage at each corner: latency, skew, worst setup and hold, and the totals over all corners
+proc report_stage_timing {corners} {
+  foreach corner $corners {
+    puts "corner $corner"
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -scenes $corner -digits 1
+    report_clock_skew -hold -scenes $corner -digits 1
+    report_checks -path_delay max -scenes $corner -format end -digits 1
+    report_checks -path_delay min -scenes $corner -format end -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}

@@ -15,17 +15,31 @@ foreach abstract $block_abstracts {
   read_lef $abstract
 }
 
-# slow corner
-foreach vt {RVT LVT SLVT} {
-  foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-    read_liberty $library
+# liberty by corner: a stage that times several names them in corners before this file,
+# one that names none reads the slow corner alone, without corner names
+if {![info exists corners]} {
+  set corners {SS}
+}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
   }
-}
-foreach macro $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-foreach model $block_models {
-  read_liberty $model
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set library [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      read_liberty {*}$corner_option $library
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach model $block_models {
+    read_liberty {*}$corner_option $model
+  }
 }
 
 source [file join [file dirname [info script]] procs.tcl]
