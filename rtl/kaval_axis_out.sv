@@ -5,6 +5,7 @@ module kaval_axis_out
   input  logic                      rst,
 
   output logic                      read_ready,
+  input  logic                      row_pending,
   input  logic                      row_valid,
   input  logic [AXIS_W-1:0]         row_data,
   input  logic [1:0]                row_pipe,
@@ -19,30 +20,32 @@ module kaval_axis_out
   output logic [RES_SLOTS*4-1:0]    res_tuser
 );
 
-  localparam int SKID_DEPTH = 2;
+  localparam int SKID_DEPTH = 3;
   localparam int META_W = 4;
   localparam int SLOT_BYTES = TUPLE_W / 8;
 
   logic [SKID_DEPTH-1:0][AXIS_W-1:0] skid_data;
   logic [SKID_DEPTH-1:0][META_W-1:0] skid_meta;
-  logic                              skid_write_pointer;
-  logic                              skid_read_pointer;
+  logic [1:0]                        skid_write_pointer;
+  logic [1:0]                        skid_read_pointer;
   logic [1:0]                        skid_count;
   logic                              skid_push;
   logic                              skid_pop;
   logic                              load;
+  logic                              next_valid;
   logic [AXIS_W-1:0]                 next_data;
   logic [1:0]                        next_pipe;
   logic                              next_second;
   logic                              next_end;
 
   // rows read but not yet sent, against the output register and the skid entries
-  assign read_ready = 3'(res_tvalid) + 3'(skid_count) + 3'(row_valid) < 3'd3;
+  assign read_ready = 3'(res_tvalid) + 3'(skid_count) + 3'(row_pending) + 3'(row_valid) < 3'(SKID_DEPTH + 1);
 
   // output register takes the oldest row
   assign load = !res_tvalid || res_tready;
   assign skid_pop = load && skid_count != 2'd0;
   assign skid_push = row_valid && !(load && skid_count == 2'd0);
+  assign next_valid = skid_count != 2'd0 || row_valid;
 
   always_comb begin
     if (skid_count != 2'd0) begin
@@ -57,12 +60,16 @@ module kaval_axis_out
   // skid entries
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
+      skid_write_pointer <= 2'd0;
+      skid_read_pointer <= 2'd0;
       skid_count <= 2'd0;
     end else begin
-      skid_write_pointer <= skid_write_pointer ^ skid_push;
-      skid_read_pointer <= skid_read_pointer ^ skid_pop;
+      if (skid_push) begin
+        skid_write_pointer <= skid_write_pointer == 2'(SKID_DEPTH - 1) ? 2'd0 : skid_write_pointer + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= skid_read_pointer == 2'(SKID_DEPTH - 1) ? 2'd0 : skid_read_pointer + 2'd1;
+      end
       skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
     end
   end
@@ -74,7 +81,7 @@ module kaval_axis_out
     end
   end
 
-  // output register; slot 0 always holds an entry, the end flag marks the last one
+  // output register; slot 0 always holds an entry, the end flag marks the last one, controls are 0 while not valid
   always_ff @(posedge clk) begin
     if (rst) begin
       res_tvalid <= 1'b0;
@@ -82,12 +89,12 @@ module kaval_axis_out
       res_tlast <= 1'b0;
       res_tuser <= '0;
     end else if (load) begin
-      res_tvalid <= skid_count != 2'd0 || row_valid;
-      res_tkeep[SLOT_BYTES-1:0] <= {SLOT_BYTES{next_second || !next_end}};
-      res_tkeep[2*SLOT_BYTES-1:SLOT_BYTES] <= {SLOT_BYTES{next_second && !next_end}};
-      res_tlast <= next_end;
-      res_tuser[3:0] <= {1'b0, next_end && !next_second, next_pipe};
-      res_tuser[7:4] <= next_second ? {1'b0, next_end, next_pipe} : 4'd0;
+      res_tvalid <= next_valid;
+      res_tkeep[SLOT_BYTES-1:0] <= {SLOT_BYTES{next_valid && (next_second || !next_end)}};
+      res_tkeep[2*SLOT_BYTES-1:SLOT_BYTES] <= {SLOT_BYTES{next_valid && next_second && !next_end}};
+      res_tlast <= next_valid && next_end;
+      res_tuser[3:0] <= next_valid ? {1'b0, next_end && !next_second, next_pipe} : 4'd0;
+      res_tuser[7:4] <= next_valid && next_second ? {1'b0, next_end, next_pipe} : 4'd0;
     end
   end
 

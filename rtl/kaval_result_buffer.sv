@@ -12,6 +12,7 @@ module kaval_result_buffer
 
   input  logic                    read_ready,
 
+  output logic                    row_pending,
   output logic                    row_valid,
   output logic [AXIS_W-1:0]       row_data,
   output logic [1:0]              row_pipe,
@@ -48,9 +49,21 @@ module kaval_result_buffer
   logic [PAIRS-1:0]     ram_write;
   logic [PAIRS-1:0][ADDRESS_W-1:0] ram_address;
   logic [PAIRS-1:0][AXIS_W-1:0]    ram_write_data;
+  logic [PAIRS-1:0]                memory_enable;
+  logic [PAIRS-1:0]                memory_write;
+  logic [PAIRS-1:0][ADDRESS_W-1:0] memory_address;
+  logic [PAIRS-1:0][AXIS_W-1:0]    memory_write_data;
   logic [PAIRS-1:0][AXIS_W-1:0]    ram_read_data;
 
+  logic [POINTER_W-1:0] occupancy_up;
+  logic [POINTER_W-1:0] occupancy_down;
+
   logic [ROWS-1:0][META_W-1:0] meta;
+  logic                 meta_write;
+  logic [INDEX_W-1:0]   meta_index;
+  logic [META_W-1:0]    meta_value;
+  logic [INDEX_W-1:0]   pending_index;
+  logic                 pending_pair;
   logic                 row_pair;
 
   // pointers and occupancy
@@ -58,23 +71,35 @@ module kaval_result_buffer
   assign write_pair = write_pointer[0];
   assign read_pair = read_pointer[0];
 
+  assign occupancy_up = occupancy + POINTER_W'(1);
+  assign occupancy_down = occupancy - POINTER_W'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       occupancy <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_W'(write_valid);
-      read_pointer <= read_pointer + POINTER_W'(read);
-      occupancy <= occupancy + POINTER_W'(write_valid) - POINTER_W'(read);
+      if (write_valid) begin
+        write_pointer <= write_pointer + POINTER_W'(1);
+      end
+      if (read) begin
+        read_pointer <= read_pointer + POINTER_W'(1);
+      end
+      if (write_valid && !read) begin
+        occupancy <= occupancy_up;
+      end else if (read && !write_valid) begin
+        occupancy <= occupancy_down;
+      end
     end
   end
 
-  // pair access: the read wins, a blocked write waits one cycle in the staging register
+  // pair access: the read wins, a blocked write waits one cycle in the staging register; the next read is
+  // on the other pair, so a staged write never meets a read
   always_comb begin
     for (int q = 0; q < PAIRS; q++) begin
       read_here[q] = read && read_pair == 1'(q);
-      staged_here[q] = staged_valid && staged_pair == 1'(q) && !read_here[q];
+      staged_here[q] = staged_valid && staged_pair == 1'(q);
       direct_here[q] = write_valid && write_pair == 1'(q) && !read_here[q];
       ram_enable[q] = read_here[q] | staged_here[q] | direct_here[q];
       ram_write[q] = staged_here[q] | direct_here[q];
@@ -112,40 +137,71 @@ module kaval_result_buffer
     end
   end
 
+  // registers at the memory inputs: every access reaches its memory one cycle after it is decided
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      memory_enable <= '0;
+      memory_write <= '0;
+    end else begin
+      memory_enable <= ram_enable;
+      memory_write <= ram_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    memory_address <= ram_address;
+    memory_write_data <= ram_write_data;
+  end
+
   // memories: pair 0 holds even rows, pair 1 odd rows
   for (genvar q = 0; q < PAIRS; q++) begin : g_pair
     for (genvar s = 0; s < RES_SLOTS; s++) begin : g_slot
       kaval_result_ram u_ram (
         .clk(clk),
-        .enable(ram_enable[q]),
-        .write(ram_write[q]),
-        .address(ram_address[q]),
-        .write_data(ram_write_data[q][s*TUPLE_W +: TUPLE_W]),
+        .enable(memory_enable[q]),
+        .write(memory_write[q]),
+        .address(memory_address[q]),
+        .write_data(memory_write_data[q][s*TUPLE_W +: TUPLE_W]),
         .read_data(ram_read_data[q][s*TUPLE_W +: TUPLE_W])
       );
     end
   end
 
-  // row metadata
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      meta[write_pointer[INDEX_W-1:0]] <= {write_pipe, write_second, write_end};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read) begin
-      {row_pipe, row_second, row_end} <= meta[read_pointer[INDEX_W-1:0]];
-      row_pair <= read_pair;
-    end
-  end
-
-  // read data, one cycle after the read
+  // row metadata, written a cycle after the row and read a cycle after the read
   always_ff @(posedge clk) begin
     if (rst) begin
+      meta_write <= 1'b0;
+    end else begin
+      meta_write <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_index <= write_pointer[INDEX_W-1:0];
+    meta_value <= {write_pipe, write_second, write_end};
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_write) begin
+      meta[meta_index] <= meta_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index <= read_pointer[INDEX_W-1:0];
+    pending_pair <= read_pair;
+    {row_pipe, row_second, row_end} <= meta[pending_index];
+    row_pair <= pending_pair;
+  end
+
+  // read data, two cycles after the read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_pending <= 1'b0;
       row_valid <= 1'b0;
     end else begin
-      row_valid <= read;
+      row_pending <= read;
+      row_valid <= row_pending;
     end
   end
 
@@ -161,7 +217,7 @@ module kaval_result_buffer
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst) write_valid |-> occupancy < POINTER_W'(ROWS));
-  staging_drains: assert property (@(posedge clk) disable iff (rst) staged_valid |-> staged_here[staged_pair]);
+  staging_drains: assert property (@(posedge clk) disable iff (rst) staged_valid |-> !read_here[staged_pair]);
   read_not_staged: assert property (@(posedge clk) disable iff (rst) (read && staged_valid) |-> read_pointer[INDEX_W-1:0] != {staged_address, staged_pair});
   one_write_per_pair: assert property (@(posedge clk) disable iff (rst) (staged_here & direct_here) == '0);
 

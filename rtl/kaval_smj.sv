@@ -77,6 +77,7 @@ module kaval_smj
   logic                            write_second;
   logic                            write_end;
   logic                            read_ready;
+  logic                            row_pending;
   logic                            row_valid;
   logic [AXIS_W-1:0]               row_data;
   logic [1:0]                      row_pipe;
@@ -293,7 +294,7 @@ module kaval_smj
     .pipe_res_valid(pipe_res_valid),
     .pipe_res_data(pipe_res_data),
     .pipe_res_end(pipe_res_end),
-    .row_released(row_valid),
+    .row_released(row_pending),
     .row_valid(write_valid),
     .row_data(write_data),
     .row_pipe(write_pipe),
@@ -310,6 +311,7 @@ module kaval_smj
     .write_second(write_second),
     .write_end(write_end),
     .read_ready(read_ready),
+    .row_pending(row_pending),
     .row_valid(row_valid),
     .row_data(row_data),
     .row_pipe(row_pipe),
@@ -322,6 +324,7 @@ module kaval_smj
     .clk(clk),
     .rst(rst),
     .read_ready(read_ready),
+    .row_pending(row_pending),
     .row_valid(row_valid),
     .row_data(row_data),
     .row_pipe(row_pipe),
