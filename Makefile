@@ -173,13 +173,14 @@ early-top-synth: $(TOP_SYNTH)/synth.v
 	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --early $(TOP_SYNTH)/synth.v
 
 # tests of the model
-test:
+test: $(PLATFORM_DONE)
 	$(PYTHON) -m pytest -q model tests
 
 # the project's own checks of the routed levels
 include tools/checks.mk
+include tools/sim.mk
 
 # what continuous integration runs
-ci: test bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
+ci: test xcheck bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
 
 FORCE:
