@@ -8,11 +8,12 @@ through the plan and recomputed its budgets, and it kept only faults that it
 could show with a failing case. Findings R1 to R9 come from that review and
 were fixed in the plan before the design started. Findings D1 and D2 were made
 during the design, changed the architecture and were handled in the same way.
-Any later change of the architecture is reviewed and recorded here likewise.
+Findings D3 to D5 were made in verification and were fixed in the RTL. Any
+later change of the architecture is reviewed and recorded here likewise.
 
 The runs named below belong to the top-level testbench, except the route check
-of R9. This table names the run that covers each finding and does not record
-its result.
+of R9 and the four-state run of D5. This table names the run that covers each
+finding and does not record its result.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,31 @@ its result.
        marker, so a marker never shares a beat with the next job's entries.
      - Run ``mixed`` (jobs without matches and empty columns), checked against
        the reference model.
+   * - D3
+     - A beat offered in the first cycle after ready rose, with no credit, was
+       accepted against a credit that was still on its way to the sender. In
+       run ``core_reset`` pipe 3 took that beat and its jobs shifted by a
+       column.
+     - Medium
+     - A credit is usable for acceptance only after the credit loop of seven
+       cycles, the least time in which the sender can return a beat for it.
+       Space is still reserved from the moment the credit is issued.
+     - Run ``core_reset`` (a beat in the first cycle after ready rises, which
+       must raise the credit error).
+   * - D4
+     - A beat without a credit at a disabled, idle pipe was never seen, because
+       the pipe's clock was stopped and its valid pin register sat on the
+       gated clock.
+     - Low
+     - The ``a_valid`` and ``b_valid`` pin registers run on the free-running
+       clock and open the clock gate.
+     - Run ``errors`` (a beat on lane 2 of A before the pipes are enabled).
+   * - D5
+     - In a four-state start, the key bits of marker heads were unknown, so the
+       merger's compare was unknown and the credits went unknown.
+     - Low
+     - The marker bits decide before the keys are read.
+     - The four-state run of ``kaval_smj_xcheck_tb``.
 
 Besides the findings, run ``errors`` covers unsorted keys and credit overrun,
 and a separate overflow testbench covers the overflow of the 24-bit row index.

@@ -12,8 +12,10 @@ behind them is described in the Kaval-SMJ specification.
 Ports
 =====
 
-Every port is registered at the die edge. ``clk`` ports are synchronous to
-``clk`` and ``ring_clk`` ports to ``ring_clk``.
+``clk`` ports are synchronous to ``clk`` and ``ring_clk`` ports to
+``ring_clk``. Every input synchronous to either clock is registered at the
+die edge, except ``res_tready``, and every such output is driven from a
+register.
 
 .. list-table::
    :header-rows: 1
@@ -181,12 +183,11 @@ Beats and columns
 
 A beat moves on lane k of A when ``a_valid[k]`` is 1 and the sender holds a
 credit for that lane. It carries ``a_cnt`` keys, from 0 to 4. A column is a
-sequence of beats that ends with a beat whose ``a_last`` is 1. Only the last
-beat of a column may hold fewer than four keys, and a last beat with no keys
-ends a column without adding a key. A column that consists of that beat alone
-is an empty column. Keys within a column must be in ascending unsigned order,
-and equal keys may repeat. The row index of a key is its position in its
-column, counted from 0.
+sequence of beats that ends with a beat whose ``a_last`` is 1. Every beat of a
+column holds four keys except the last, which holds 1 to 4. A last beat with
+no keys is allowed only alone, as an empty column. Keys within a column must
+be in ascending unsigned order, and equal keys may repeat. The row index of a
+key is its position in its column, counted from 0.
 
 The n-th column of A and the n-th column of B on the same lane form job n of
 that lane's pipe. Each lane is independent of the others, and the A and B
@@ -201,6 +202,14 @@ The sender keeps a credit count for each lane and side. The count is 0 while
 ``a_ready[k]`` is 0, counts up by one for every ``a_credit[k]`` pulse and
 counts down by one for every beat sent. A beat may be sent only while the
 count is positive.
+
+While ``a_ready[k]`` is 1, a beat sent on lane k of A is taken only if the
+``a_credit[k]`` pulses of the cycles before the one in which it is sent,
+counted since ``a_ready[k]`` rose, outnumber the beats already taken on that
+lane and side. Otherwise it is dropped and raises the credit error. A sender
+that keeps its count as specified never has a beat dropped. In the first cycle
+after the ready outputs rise the sender holds no credit, so a beat offered in
+that cycle is dropped and raises the credit error.
 
 ``a_ready[k]`` is 0 while the core is in reset and rises when lane k's logic
 can take beats. From then on, and while the pipe is enabled, the block returns
@@ -266,7 +275,8 @@ entry is a result tuple or a job-end marker.
 ``res_tlast`` is 1 in a beat that holds a job-end marker in either slot. A
 marker is the last entry of its beat, so a marker in slot 0 leaves slot 1
 empty. A beat with a marker in slot 0 has ``res_tkeep`` all zero and must be
-taken like any other beat.
+taken like any other beat. While ``res_tvalid`` is 0, ``res_tkeep``,
+``res_tlast`` and ``res_tuser`` are 0 and ``res_tdata`` is not defined.
 
 Each job of a pipe gives its tuples in ascending key order and then one
 job-end marker, also when it has no tuples. The entries of one pipe keep the
@@ -274,9 +284,11 @@ order of its jobs. The interleaving of beats from different pipes is free.
 
 The port follows the AXI4-Stream handshake. A beat is taken in a cycle in
 which ``res_tvalid`` and ``res_tready`` are both 1, and a beat that is not
-taken stays unchanged on the port. While ``res_tready`` is 0 the result buffer
-fills, then the pipes' output FIFOs, then the queues, and then the block stops
-returning credits. No result is lost.
+taken stays unchanged on the port. ``res_tready`` is the one input that does
+not go straight into a register. It drives the load enables of the output
+register and the skid buffer directly. While ``res_tready`` is 0 the result
+buffer fills, then the pipes' output FIFOs, then the queues, and then the
+block stops returning credits. No result is lost.
 
 Register ring
 =============
@@ -304,7 +316,7 @@ The ring carries one 64-bit flit a cycle.
        read-only register.
    * - 56
      - Reserved
-     - 0.
+     - Driven as 0 in a response.
    * - 55:48
      - Tag
      - Copied from the request into the response.
@@ -318,12 +330,12 @@ The ring carries one 64-bit flit a cycle.
 
 The node takes ``ring_in_valid`` and ``ring_in_data`` into its port registers
 and drives ``ring_out_valid`` and ``ring_out_data`` from registers loaded one
-cycle later, so a flit presented in ``ring_clk`` cycle t leaves in cycle t + 2. A request whose
-node field equals ``ring_node_id`` is served and replaced by its response,
-which keeps the tag and the address and carries the node's own number. Every
-other flit, responses included, is forwarded unchanged. A cycle with
-``ring_in_valid`` at 0 gives a cycle with ``ring_out_valid`` at 0 two cycles
-later. Bits 57 and 56 of a request are ignored.
+cycle later, so a flit presented in ``ring_clk`` cycle t leaves in cycle t + 2.
+A request whose node field equals ``ring_node_id`` is served and replaced by
+its response, which keeps the tag and the address and carries the node's own
+number. Every other flit, responses included, is forwarded unchanged. A cycle
+with ``ring_in_valid`` at 0 gives a cycle with ``ring_out_valid`` at 0 two
+cycles later. Bits 57 and 56 of a request are ignored.
 
 Registers
 ---------
@@ -405,9 +417,9 @@ the error bit set and data 0, and a write response with the error bit set.
      -
      - Jobs ended by pipe p.
 
-Counters count from the core reset and wrap at 2^32. The snapshot words have
-no reset and change only when a snapshot is taken. While ``SNAPSHOT`` reads
-valid as 0, a read of a snapshot word returns 0.
+Counters count from the core reset and wrap at 2^32. The snapshot words,
+every mapped address from 0x03 on, have no reset and change only when a
+snapshot is taken. They read 0 unless ``SNAPSHOT`` bit 1 (valid) is 1.
 
 Snapshot
 --------
@@ -428,8 +440,7 @@ core domain, both idle after their resets.
 4. The core sees the request low and drops the acknowledge.
 
 Software writes the request, reads ``SNAPSHOT`` until valid is 1 and then
-reads the words. A snapshot takes the counters' values from before the capture
-cycle, so an event in the capture cycle appears in the next snapshot.
+reads the words.
 
 Resets
 ======
@@ -437,20 +448,25 @@ Resets
 Core reset alone
 ----------------
 
-While the core is in reset, ``a_credit``, ``b_credit``, ``a_ready``,
-``b_ready`` and ``res_tvalid`` are 0 and the core's inputs are ignored. The
-reset discards every beat, queue entry and result in the core, including the
-result buffer, and clears the counters, the error bits, the high-water mark,
-the cycle count and the snapshot acknowledge. The ring keeps running. Reads
-return the last snapshot words while valid is 1, ``SNAPSHOT`` bit 2 reads 1 once the reset has
-been synchronized, and ``CONTROL`` keeps its value. A snapshot requested
-before or during the core reset is taken after the reset ends.
+``rst_n`` must stay low across at least one rising edge of ``clk``. The core
+reset is registered once after its synchronizer, so it takes effect at the
+first rising edge of ``clk`` after ``rst_n`` falls. In the first cycle of the
+reset, ``a_credit``, ``b_credit``, ``a_ready``, ``b_ready`` and ``res_tvalid``
+can still be 1, and a result beat shown in that cycle can still be taken. From
+the second cycle of the reset until it ends these outputs are 0. The core's
+inputs are ignored from the first cycle of the reset. The reset discards every
+beat, queue entry and result in the core, including the result buffer, and
+clears the counters, the error bits, the high-water mark, the cycle count and
+the snapshot acknowledge. The ring keeps running. Reads return the last
+snapshot words while valid is 1, ``SNAPSHOT`` bit 2 reads 1 once the reset has
+been synchronized, and ``CONTROL`` keeps its value. A snapshot requested before
+or during the core reset is taken after the reset ends.
 
-When the reset ends, ``a_ready`` and ``b_ready`` rise and the initial credits
-follow. In the first cycle after the ready outputs rise the sender holds no
-credit. A beat offered in that cycle is seen by the pipe as a beat without a
-credit, so it is dropped and raises the credit error. ``res_tvalid`` stays 0
-until a new result exists.
+When the reset ends, ``a_ready`` and ``b_ready`` rise one cycle later and the
+initial credits follow. A beat sent in the first cycle after the reset, the
+last in which ``a_ready[k]`` is 0, is not ignored. It reaches the pipe after
+the pipe's reset has ended, finds no credit, is dropped and raises the credit
+error. ``res_tvalid`` stays 0 until a new result exists.
 
 Ring reset alone
 ----------------
@@ -496,17 +512,19 @@ until the core reset. The block keeps running after every error.
      - The key is processed as given. The results of that job are not
        defined. The jobs that follow are joined correctly.
    * - Index
-     - A column reaches its 2^24-th key.
-     - The row index wraps to 0 and counting continues. Tuples of that job
-       carry the wrapped indices.
+     - A beat holds a key at column position 2^24 or later. The error is
+       raised for every such beat.
+     - Row indices wrap modulo 2^24 and counting continues. Tuples of that
+       job carry the wrapped indices.
    * - Credit
-     - A beat arrives while the lane's side has no credit outstanding.
+     - A beat is sent that the credit rule of the key streams does not take.
      - The beat is dropped and its keys are not counted in ``KEYS_A`` or
        ``KEYS_B``. If it had ``last`` set, its column continues into the next
        one, and the results of the jobs concerned are not defined.
 
-Beats that break the ``a_cnt`` rules are not detected, and the results of
-their job are not defined.
+Beats that break the ``a_cnt`` rules, including a last beat with no keys
+after keys of the same column, are not detected, and the results of their job
+are not defined.
 
 Requests that meet
 ==================
@@ -529,8 +547,7 @@ Requests that meet
        order of pipes on the result port is free.
    * - Pipe output FIFO
      - A pop and the write of new entries.
-     - Both take effect. ``res_avail`` counts the new entries when it next
-       changes.
+     - Both take effect, and ``res_avail`` of the next cycle counts both.
    * - Ring node
      - A flit in every cycle.
      - Every flit is served or forwarded, one a cycle, and none is dropped.
@@ -594,7 +611,7 @@ to ``clk``, which is its only clock, and each is registered at its pin.
    * - ``res_avail``
      - out
      - 5
-     - Entries (tuples and markers) in the output FIFO, up to 31.
+     - Entries (tuples and markers) waiting in the output FIFO.
    * - ``res_pop``
      - in
      - 1
@@ -603,6 +620,7 @@ to ``clk``, which is its only clock, and each is registered at its pin.
      - out
      - 2
      - Slots of the popped data that hold an entry: 2'b00, 2'b01 or 2'b11.
+       A slot whose bit is 0 carries zero data.
    * - ``res_data``
      - out
      - 256
@@ -645,9 +663,15 @@ to ``clk``, which is its only clock, and each is registered at its pin.
      - 12
      - Scan chains.
 
-The pipe's beats, columns, credits and errors follow the rules of the key
-streams above, for one lane. After ``rst`` the pipe returns its 16 initial
-credits a side one a cycle, and only while ``en`` is 1.
+The pipe's beats, columns and errors follow the rules of the key streams
+above, for one lane. After ``rst`` the pipe returns its 16 initial credits a
+side one a cycle, and only while ``en`` is 1. ``rst`` must be held for at
+least two cycles. A beat driven on ``a_valid`` in cycle t is taken only if the
+``a_credit`` pulses driven in cycle t - 5 or earlier, counted since ``rst``
+was last 1, outnumber the beats already taken on that side. Otherwise it is
+dropped and raises the credit error. The ``a_valid`` and ``b_valid`` pin
+registers run on the ungated clock and open the clock gate, so a beat without
+a credit raises the error also at a disabled, idle pipe.
 
 Pull port timing
 ----------------

@@ -48,26 +48,39 @@ Levels and names
      - Module
      - Instances
      - Planned cells
+     - Cells at first synthesis
+     - Registers at first synthesis
      - Macros
    * - Top
      - ``kaval_smj``
      - 1
      - 16,000
+     - 24,353
+     - 8,184
      - 4 ``fakeram_256x128``
    * - Partition
      - ``smj_pipe``
      - ``u_pipe0`` to ``u_pipe3``
      - 27,000 each
+     - 47,134 each
+     - 14,801 each
      - 32 ``fakeregfile_32x46`` each
 
-The block holds about 124,000 cells and 132 macros as placed. The cell counts
-are estimates until the first synthesis.
+The first synthesis was a synthesis of the RTL at 909 ps with registers kept.
+Both levels stand above their planned cell counts and within the cell limits
+given under Budgets. The block holds 132 macros.
 
 The merge width P is the number of banks in each queue and of slots in the
-merger. It is planned at 4, and 2 is allowed. It is set once, at the first
-synthesis of the pipe, to the value whose cell count is nearest 27,000 a pipe.
-The package ``kaval_pkg`` holds it, and every width and count in this document
-is given for P = 4.
+merger. It was planned at 4, with 2 allowed, and was to be set at the first
+synthesis to the value whose cell count is nearest 27,000 a pipe. That rule
+could not be applied as written, because P = 2 was not built. The front end
+delivers up to five entries a cycle into the queue, and a queue of two banks
+has two write ports, so P = 2 needs a front-end stall or wider write buffers
+that this plan does not describe. It would also halve the register files to 16
+a pipe, against the memory list of 32 a pipe and 132 in all. P therefore stays
+4, and the choice remains an open decision for the architects. The package
+``kaval_pkg`` holds P, and every width and count in this document is given for
+P = 4.
 
 The pipe
 ========
@@ -76,14 +89,16 @@ Every port of the pipe is registered at its pin, inputs on entry and outputs
 before they leave. The pipe has one clock and one synchronous reset ``rst``.
 The RTL modules of the pipe are ``smj_frontend`` (with ``smj_cogroup``,
 ``smj_range`` and ``smj_compact``), ``smj_queue`` (with ``smj_bank`` and
-``smj_queue_mem``), ``smj_merger``, the match stage and the output FIFO.
+``smj_queue_mem``), ``smj_merger``, the match stage ``smj_match`` and the
+output FIFO ``smj_result_fifo``.
 
 Front end
 ---------
 
 Each side has a front end that never stalls. It has three pipeline stages
-after the pin register, so a beat's entries reach the queue inputs three cycles
-after the pin register holds the beat.
+after the pin register, one for each row of the table below, so a beat's
+entries reach the queue inputs three cycles after the pin register holds the
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -93,11 +108,12 @@ after the pin register holds the beat.
      - Function
    * - Row index and co-grouping
      - Each key gets a 24-bit row index that counts from 0 at the first key of
-       its column. An index past 2^24 - 1 wraps and raises the index error. A
-       key is flagged as a first occurrence when it differs from the key on its
-       left. Key 0 of a beat is compared with the last key of the previous
-       beat, and the first key of a column is always a first occurrence. A key
-       smaller than its left neighbour raises the order error (section III-A).
+       its column and wraps modulo 2^24. A beat that holds a key at column
+       position 2^24 or later raises the index error. A key is flagged as a
+       first occurrence when it differs from the key on its left. Key 0 of a
+       beat is compared with the last key of the previous beat, and the first
+       key of a column is always a first occurrence. A key smaller than its
+       left neighbour raises the order error (section III-A).
    * - Range stage
      - Each range ends one index before the start of the next, and the last
        range of a column ends at the column's last index (section III-A,
@@ -110,7 +126,7 @@ after the pin register holds the beat.
        and the rotation starts again at bank 0 with every column. A fifth
        entry uses the second input of its bank.
 
-A beat with no credit outstanding is dropped at the pin register, before the
+A beat without a usable credit is dropped at the pin register, before the
 front end, and raises the credit error. A queue entry is 80 bits,
 {key[79:48], start[47:24], end[23:0]}, with an inclusive end.
 
@@ -130,20 +146,55 @@ at its head once it has delivered that share.
 Credits
 -------
 
-A credit lets the sender move one beat. Because the front end cannot stall,
-the space for a beat is reserved when its credit is issued. A beat adds at most
-two entries to any one bank, since five ranges over four banks put two in one
-bank. Any beat can end its column, so each beat also reserves one column-end
-FIFO slot. The credits that a side can issue are therefore the least of half
-the free entries of the fullest bank and the free column-end FIFO slots, less
-the credits outstanding and the beats still in the front end. A beat's
-reservation is released when its entries leave the front end.
+A credit lets the sender move one beat. Because the front end cannot stall, the
+space for a beat is reserved when its credit is issued. A beat adds at most two
+entries to any one bank, since five ranges over four banks put two in one bank.
+Any beat can end its column, so each beat also reserves one column-end FIFO
+slot. A side issues a credit, at most one a cycle and only while ``en`` is 1,
+when every bank has room for two entries beyond its stored entries and two for
+each reservation, and the column-end FIFO has a slot beyond its waiting columns
+and one for each reservation. A reservation is held from the moment the credit
+is issued until its beat leaves the front end.
 
 After a reset every bank has 64 free entries and the column-end FIFO has 16
-free slots, which gives min(64 / 2, 16) = 16 initial credits a side. Sixteen
-credits sustain one beat a cycle on a lane as long as the credit round trip,
-from the pipe's credit register through the top and the sender back to the
-pipe's pin register, stays within 16 cycles.
+free slots, which gives min(64 / 2, 16) = 16 initial credits a side.
+
+Acceptance uses a separate count of usable credits. A beat is taken only
+against a credit that the sender could have seen before it sent the beat, so a
+credit becomes usable seven cycles after its register is set. This
+credit loop of seven cycles runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Credit, then its beat
+   * - c
+     - The queue's credit register is set.
+   * - c + 1
+     - The pipe's ``a_credit`` output register.
+   * - c + 2
+     - The top's credit register.
+   * - c + 3
+     - The top's ``a_credit`` port register. The sender counts the credit at
+       the end of this cycle.
+   * - c + 4
+     - The sender drives the beat at the block's pins.
+   * - c + 5
+     - The top's input port register.
+   * - c + 6
+     - The top's register towards the pipe.
+   * - c + 7
+     - The pipe's pin register, where the beat is taken or dropped.
+
+The count of usable credits rises at the end of this loop and falls with every
+beat taken. A beat in the pin register while that
+count is 0 is dropped and raises the credit error. A reservation lasts eleven
+cycles, from the credit register through the seven cycles of the loop and the
+three front-end stages. The 16 credits of a side therefore sustain one beat a
+cycle while at most four columns wait in the column-end FIFO and no bank
+stores more than 40 entries.
 
 Queue read side
 ---------------
@@ -152,9 +203,13 @@ Each bank reads ahead of its head. The read path is the read pointer, the
 registered read of the macros, the depth mux, the read register, a prefetch
 buffer of four entries and the head register. A read is issued whenever the
 bank holds an unread entry and the prefetch buffer has a slot for it that no
-read in flight has taken. The replacement of a dequeued head reaches the head register or the prefetch buffer four cycles
-after the dequeue, the macro read and its register included. The prefetch
-buffer covers those four cycles, so a bank sustains one dequeue a cycle.
+read in flight has taken. A dequeue in cycle d loads the head from the
+prefetch buffer and frees a slot there. The replacement read is issued in
+d + 1, the macros' registered read data appears in d + 2, the depth mux feeds
+the read register, which holds the entry in d + 3, and the entry is written
+into the prefetch buffer, or straight into the head register, at the end of
+d + 3. This dequeue-to-refill path is four cycles, and the prefetch buffer
+covers it, so a bank sustains one dequeue a cycle.
 
 Each bank counts the entries that it has delivered in the current column. When
 the count reaches the bank's share and the column-end FIFO holds that column,
@@ -167,11 +222,12 @@ Merger
 ------
 
 The merger is FLiMS for four slots (section III-C, Algorithm 2), in ascending
-order. Entity MAX i compares the head of A bank i with the head of B bank
-3 - i on the 33-bit value {marker, key}, passes the smaller with its source
-bit and dequeues it. A wins a tie. Because the marker is the most significant
-bit, a side that has finished its column is never taken while the other still
-has entries. A MAX entity whose two heads are both markers passes an empty
+order. Entity MAX i compares the head of A bank i with the head of B bank 3 - i
+on the 33-bit value {marker, key}, passes the smaller with its source bit and
+dequeues it. A wins a tie. Because the marker is the most significant bit, a
+side that has finished its column is never taken while the other still has
+entries. The marker bits decide before the keys are read, because a marker head
+holds no key. A MAX entity whose two heads are both markers passes an empty
 slot, which sorts last, and dequeues nothing. A bitonic partial merger of four
 follows, with one compare-exchange level a cycle and two levels.
 
@@ -179,13 +235,14 @@ The loop from the head registers through the compare, the select of 81 bits
 (the entry and its source bit) and the head update closes in one cycle. It is
 the pipe's critical loop.
 
-The merger's output leaves three cycles after the heads that it took, one
-cycle for the MAX stage and one for each level. The merger advances only when
-all eight heads are present and the output FIFO has room. Both conditions come from registers, never from the compare of the
-same cycle. When all eight heads are markers and the FIFO has room, the merger
-pops the markers from both queues, passes four empty slots and marks the cycle
-as the end of the job. A cycle in which the merger cannot advance while at
-least one head holds an entry counts as a stall.
+The merger's output leaves three cycles after the heads that it took, one cycle
+for the MAX stage and one for each level. The merger advances only when all
+eight heads are present and the output FIFO has room. Both conditions come from
+registers, never from the compare of the same cycle. When all eight heads are
+markers and the FIFO has room, the merger pops the markers from both queues,
+passes four empty slots and marks the cycle as the end of the job. A cycle in
+which the merger cannot advance while at least one head holds an entry counts
+as a stall.
 
 Match stage and output FIFO
 ---------------------------
@@ -197,12 +254,25 @@ different sides make a tuple {key, A start, A end, B start, B end}. After
 co-grouping a key occurs at most once a side, so at most two tuples are made a
 cycle.
 
-A second compactor packs the tuples in order into the output FIFO, followed by
-the job-end marker when the job ends. A FIFO entry is an end flag and a
-128-bit tuple, which is zero for a marker. The FIFO's room signal to the merger
-keeps space for every entry that can be in flight between a merger advance and
-the FIFO write, and an assertion checks that the FIFO never overflows. The top
-takes entries through the pull port, two at a time.
+The match register holds the tuples one cycle after the merger's output. A
+second compactor packs them in order into the output FIFO, followed by the
+job-end marker when the job ends, and the FIFO writes them in that cycle. A
+FIFO entry is an end flag and a 128-bit tuple, which is zero for a marker. The
+FIFO holds 24 entries in an even and an odd store of 12, so that two
+neighbouring entries are written or read in one cycle.
+
+The FIFO's room signal to the merger is registered from the count after each
+cycle's writes and pops, and it is 1 while that count is at most 14. A merger
+step in cycle a, an advance or a job-end pop, writes at most two entries at
+the end of cycle a + 4, after the three merger stages and the match register.
+The room seen in cycle a counts the writes up to the end of a - 1, so the
+steps of cycles a - 4 to a, five in all, are not in it. The threshold is
+therefore 24 - 2 x 5 = 14, and an assertion checks that the FIFO never
+overflows.
+
+The top takes entries through the pull port, two at a time. The pop's pin
+register selects up to two entries in the cycle in which it holds the pop, and
+the output registers drive them in the next cycle.
 
 The top
 =======
@@ -223,8 +293,12 @@ Collector
    The collector makes at most one pop a cycle, in round-robin order among the
    pipes whose ``res_avail``, less two for each pop to that pipe still in
    flight, is at least one. It pops only while the result buffer has a free row
-   for every pop in flight and for the new one. The popped entries arrive a
-   fixed number of cycles later and are written as one row.
+   for every pop in flight and for the new one. A row stays reserved from its
+   pop until the cycle after its read. The eligibility and room flags are
+   registered a cycle ahead from the registered ``res_avail`` and a local copy
+   of the pop registers, so the arbitration starts from registers. The popped
+   entries pass through the collector's input register and are merged into one
+   row in the row register.
 
 Result buffer
    The buffer is a FIFO of 512 rows of two tuples, 1,024 tuples in all. Even
@@ -233,12 +307,19 @@ Result buffer
    Consecutive rows alternate between the pairs, so a read and a write
    normally use different pairs. When they fall on the same pair in one cycle,
    the read uses the macros and the row to be written waits in a one-row write
-   staging register, which writes it in the next cycle. The pipe number, the
-   slot 1 valid bit and the end flags of each row are kept in flops.
+   staging register, which writes it in the next cycle. Every access passes
+   through a register at the memory inputs. The pipe number, the slot 1 valid
+   bit and the end flags of each row are kept in flops, written and read a
+   cycle after the row.
 
 AXI4-Stream output
-   An output register and a skid buffer drive the result port, so that
-   ``res_tready`` is registered at the die edge.
+   An output register and a skid buffer of three rows drive the result port.
+   ``res_tready`` drives their load enables directly, and the output register
+   loads whenever ``res_tvalid`` is 0 or ``res_tready`` is 1. A read from the
+   buffer is issued only while the output register, the skid buffer and the
+   two reads in flight hold fewer than four rows, so ``res_tready`` never
+   reaches the read decision, and a row that cannot enter the output register
+   waits in the skid buffer.
 
 Counters
    Per pipe, the top counts accepted keys on each side, tuples, merger stall
@@ -251,6 +332,41 @@ Ring node and snapshot
    addressed to it from the registers. The per-pipe enables and the snapshot
    request cross to the core, and the snapshot words, copied from the counters
    in one core cycle, are read by the ring.
+
+Result path
+-----------
+
+The result path of the top runs as follows, counted from a pop that the
+collector drives at the pipe's pins in cycle t and from a read that the
+buffer decides in cycle r.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Result path
+   * - t
+     - The pop is at the pipe's ``res_pop`` pin, one cycle after the grant.
+   * - t + 2
+     - The pipe drives the popped entries.
+   * - t + 3
+     - The collector's input register.
+   * - t + 4
+     - The row register presents the row to the result buffer, which counts it
+       in its occupancy from t + 5.
+   * - t + 5
+     - The memory-input register. The macros store the row at the end of this
+       cycle, or one cycle later when the row waits in the staging register.
+   * - r
+     - The read is decided.
+   * - r + 1
+     - The memory-input register. The macros read at the end of this cycle.
+   * - r + 2
+     - The macros' registered read data is the row.
+   * - r + 3
+     - The output register drives the row, unless the row waits in the skid
+       buffer.
 
 Memories
 ========
@@ -313,8 +429,10 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are asynchronous
 and active low, and each passes through a ``kaval_reset_sync`` in its own
-domain, with asynchronous assertion and synchronous release. The core reset
-reaches each pipe as a registered synchronous reset ``rst``. All other
+domain, with asynchronous assertion and synchronous release, followed by one
+register that gives the domain's reset. A further register drives each pipe's
+synchronous reset ``rst``, which the pipe registers again at its pin, so the
+pipes enter and leave reset two cycles after the rest of the core. All other
 registers have a synchronous reset or none, because ASAP7 has no scan flop with
 an asynchronous reset. Datapath registers have no reset, and valid bits,
 pointers, counters and state machines have one. A reset of one domain alone
@@ -324,13 +442,17 @@ Clock gating
 ------------
 
 Each pipe has one ``kaval_clock_gate`` (an ``ICGx1_ASAP7_75t_R``) at its clock
-root. Its enable is ``en_q | rst_q | busy_q``. ``en_q`` and ``rst_q`` are the
-pin registers of ``en`` and ``rst``, which sit on the ungated clock. ``busy_q``
-is a register on the gated clock with a reset, and it stays high while the
-pipe holds work or any event output is still high. The clock therefore runs
-through every reset and until the event outputs have returned to 0. The test
-enable is ``scan_en``, so the clock runs during shift. No other clock gate is
-used, and any gate that synthesis infers must use the same wrapper cell.
+root. Its enable is ``en_q | rst_q | busy_q | a_valid_q | b_valid_q``.
+``en_q``, ``rst_q``, ``a_valid_q`` and ``b_valid_q`` are the pin registers of
+``en``, ``rst``, ``a_valid`` and ``b_valid``, which sit on the ungated clock.
+A beat without a credit can arrive at a disabled, idle pipe, and its valid pin
+register opens the gate so that the beat still raises the credit error.
+``busy_q`` is a register on the gated clock with a reset, and it stays high
+while the pipe holds work or any event output is still high. The clock
+therefore runs through every reset and until the event outputs have returned
+to 0. The test enable is ``scan_en``, so the clock runs during shift. No other
+clock gate is used, and any gate that synthesis infers must use the same
+wrapper cell.
 
 Crossings
 ---------
@@ -379,6 +501,8 @@ Budgets
 
    * - Budget
      - Limit
+   * - Cells
+     - 54,000 a pipe and 32,000 at the top, twice the planned counts
    * - Insertion delay, from the top's ``clk`` pin to every flop and SRAM clock
        pin, flat
      - 595 ps, planned as 250 ps from the top's pin to a pipe's clock pin and
@@ -413,20 +537,25 @@ Floorplan
 Pipe
 ----
 
-The pipe is square, and its side follows from 53% utilization (cells and macros
-over the core area). The 32 macros take 32 x 6.08 um x 16.8 um = 3,269 um^2,
-and the side is planned at about 130 um until the first synthesis gives the
-cell area.
+The figures in this section are those of the pipe's placement. The pipe is
+square, and its side follows from 53% utilization (cells and macros over the
+core area). The synthesized cells take 7,613.1 um^2 and the 32 macros
+32 x 6.08 um x 16.8 um = 3,268.6 um^2, so the side is
+sqrt((7613.1 + 3268.6) / 0.53) = 143.29 um. Rounded to whole row pairs of
+0.54 um, the core is 143.10 um square. With a margin of 2.16 um on each side,
+the die is 147.42 um square.
 
-All 152 signal pins of a ``fakeregfile_32x46`` are on M4 along its west
-16.8 um edge, and M1 to M4 are blocked over the macro. The macros therefore
-stand in columns of four, 67.2 um high, placed in face-to-face pairs
-(orientations N and FN) across a pin channel of about 6 um. Each column holds
-one bank, so that its depth mux and read register sit in the channel beside
-it. A queue's four columns take about 40 um of width. Queue A lies against the
-west edge and queue B against the east edge, with the merger, the match stage
-and the output FIFO between them and the front ends in the north band next to
-the input pins.
+All 152 signal pins of a ``fakeregfile_32x46`` are on M4 along one 16.8 um
+edge, and M1 to M4 are blocked over the macro. Each bank is a row of its four
+macros. The two depth halves of a wide slice share the address and write
+data, so they face each other (orientations MY and R0) across a pin channel
+of 6.016 um, and a row holds two such pairs. The four banks of a queue stand
+one above the other with 2.64 um between them, which gives a stack of
+36.75 x 75.12 um a side. The pin channels and the gaps between banks are kept
+free of cells. Queue A's stack lies against the west edge and queue B's,
+mirrored, against the east edge, both centred in height, with the merger, the
+match stage and the output FIFO between them and the front ends in the north
+band next to the input pins.
 
 The signal pins are on the north edge, the A and B lanes and credits on the
 west half and the result and status pins on the east half. The clock pin is at
@@ -436,23 +565,29 @@ M6, with straps on M5 over the macros' M4 rails and pins on M6.
 Top
 ---
 
-The top's outline is twice as wide as it is high. The four pipes form a 2 x 2
-cluster with channels of 12 um. ``u_pipe0`` (north-west) and ``u_pipe1``
-(north-east) are placed in orientation N, and ``u_pipe2`` (south-west) and
-``u_pipe3`` (south-east) in MX. Each pipe's signal pins then face a horizontal
-strip, the north strip for pipes 0 and 1 and the south strip for pipes 2 and 3,
-and each pipe's clock pin faces the middle channel, where the clock trunk runs.
-Each strip carries about 530 long signals, the east pipe's lanes and the west
-pipe's results, on M2, M4 and M6. The strip height is planned at 30 um and is
-set from global-route congestion.
+The figures in this section are those of the top's placement. The top's
+outline is twice as wide as it is high. The four pipes form a 2 x 2 cluster.
+``u_pipe0`` (north-west) and ``u_pipe1`` (north-east) are placed in
+orientation N, and ``u_pipe2`` (south-west) and ``u_pipe3`` (south-east) in
+MX. Each pipe's signal pins then face a horizontal strip, the north strip for
+pipes 0 and 1 and the south strip for pipes 2 and 3, and each pipe's clock pin
+faces the middle channel, where the clock trunk runs. The channel between the
+pipe columns is 11.664 um and the middle channel 11.88 um, the widest within
+12 um on the pipes' 0.432 um pin grid and on whole row pairs.
+
+Each strip carries 554 long signals, the east pipe's lanes and credits and
+the west pipe's result and status pins. With half of the M4 and M6 tracks,
+18.23 tracks per um, they need 30.39 um, which rounds up to 32.40 um on the
+2.16 um grid. The core height is 2 x 32.40 + 2 x 147.42 + 11.88 = 371.52 um,
+and with margins of 4.32 um the die is 760.32 x 380.16 um.
 
 The input stage lies west of the cluster next to the input pins. The collector
-and the four result macros lie east of it, the macros in orientation N so that
-their pins, on their west edge, face the collector. The ring node lies along
-the south edge next to the ring pins. The outline's height is twice the pipe
-side, plus the middle channel, the two strips and the margins, about 344 um
-for a 130 um pipe, and its width twice that. Signals use M1 to M7. M8 and M9
-carry power only, and the top grid on M7 to M9 joins the pipes' M6 pins.
+and the four result macros lie east of it. The two macros of a pair share
+their address and controls, so they face each other (orientations MY and R0)
+across a channel, and the two pairs sit one above and one below the middle
+channel's height. The ring node lies along the south edge next to the ring
+pins. Signals use M1 to M7. M8 and M9 carry power only, and the top grid on
+M7 to M9 joins the pipes' M6 pins.
 
 Port budgets of the pipe
 ------------------------
@@ -467,9 +602,6 @@ of the four instances, and written in the pipe's sign-off configuration.
 Status
 ======
 
-No figure in this document has been measured yet. The cell counts, the pipe
-side, the strip height and the outline are planned values until the first
-synthesis and floorplan. The stage counts of the front end, the merger and the
-bank read side and the prefetch depth are taken from the RTL as written. The
-depth of the output FIFO and its room threshold are set in the RTL of the
-output FIFO, which is not yet written, and are not given here.
+The cell counts are those of the first synthesis, and the floorplan figures
+those of the placement of each level. The stage counts, latencies and depths
+are taken from the RTL as it stands.

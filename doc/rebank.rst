@@ -48,9 +48,6 @@ from the queue.
    * - Dequeue-to-refill latency, target
      - 4 cycles
      - 4 cycles
-   * - Queue latency in the workload run
-     - not built
-     - measured: see README
 
 Refill path
 ===========
@@ -67,9 +64,25 @@ wire, the mux and the register's setup. The figure is an estimate until
 sign-off timing at the slow corner with the macro derate.
 
 The macros have all their signal pins on M4 along one 16.8 um edge. The
-floorplan therefore places each bank as a column of four macros and pairs the
-columns face to face across a pin channel, as the Kaval-SMJ specification
+floorplan therefore places each bank as a row of four macros, in two pairs
+that face each other across a pin channel, as the Kaval-SMJ specification
 describes.
+
+Measured queue latency
+======================
+
+The workload run of the top-level testbench printed these figures, and both
+equal the reference model's.
+
+.. code-block:: text
+
+   FIGURE pipe_keys_per_cycle 8.000
+   FIGURE refill_latency_cycles 4
+
+The first is the keys of both sides per pipe per cycle, and the second the
+largest dequeue-to-refill latency reported by any pipe. The run used the
+project's behavioural model of the register file. The register file's timing
+is its typical-only model, so the timing figures of this note are estimates.
 
 Withdrawn shape
 ===============
