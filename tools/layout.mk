@@ -17,11 +17,14 @@ layout_sdc_smj_pipe = $(PIPE_SDC)
 layout_netlist_kaval_smj = $(TOP_NETLIST)
 layout_sdc_kaval_smj = $(TOP_SDC)
 picture_lefs_smj_pipe = $(LAYOUT_PLATFORM)/lef/fakeregfile_32x46.lef
-picture_lefs_kaval_smj = $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef $(PIPE_LAYOUT)/smj_pipe.lef
+picture_lefs_kaval_smj = $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PIPE_ABSTRACT)
+
+# the top takes the routed pipe's abstract and views once they exist, else the placed pipe's
+TOP_PIPE_ABSTRACT = $(firstword $(wildcard $(PIPE_LAYOUT)/smj_pipe_routed.lef) $(PIPE_LAYOUT)/smj_pipe.lef)
 
 layout_run = mkdir -p $(@D) && \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) RESULTS_DIR=$(@D) \
-  NETLIST=$(layout_netlist_$*) SDC=$(layout_sdc_$*) PIPE_ABSTRACT=$(PIPE_LAYOUT)/smj_pipe.lef \
+  NETLIST=$(layout_netlist_$*) SDC=$(layout_sdc_$*) PIPE_ABSTRACT=$(TOP_PIPE_ABSTRACT) \
   $(LAYOUT_TOOL) -exit $< > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
 
 picture_run = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) \
@@ -42,7 +45,7 @@ $(LAYOUT_BUILD)/%/layout/place.odb: flow/%/place.tcl $(LAYOUT_BUILD)/%/layout/pd
 
 $(PIPE_LAYOUT)/smj_pipe.lef: $(PIPE_LAYOUT)/place.odb
 
-$(TOP_LAYOUT)/floorplan.odb: $(PIPE_LAYOUT)/smj_pipe.lef
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_PIPE_ABSTRACT)
 
 $(LAYOUT_BUILD)/%/layout/floorplan.png: $(LAYOUT_BUILD)/%/layout/floorplan.odb flow/lib/picture.tcl
 	$(picture_run)
@@ -97,3 +100,16 @@ $(LAYOUT_BUILD)/%/layout/final.png: $(LAYOUT_BUILD)/%/layout/final.odb flow/lib/
 .PHONY: route-pipe views-pipe
 route-pipe: $(PIPE_LAYOUT)/final.gds
 views-pipe: $(PIPE_LAYOUT)/views.done $(PIPE_LAYOUT)/final.gds
+
+# the top's stages after placement: chains through the pipes' own, the clock trunk, and the pipe's GDS in the merge
+$(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl
+$(TOP_LAYOUT)/clock.odb: flow/lib/chains.tcl flow/lib/trunk.tcl
+$(TOP_LAYOUT)/final.odb: flow/lib/chains.tcl $(PIPE_LAYOUT)/final.odb
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(PIPE_LAYOUT)/final.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --platform $(LAYOUT_PLATFORM) --def $(basename $<).def \
+	  --lef $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PIPE_ABSTRACT) --block-gds $(PIPE_LAYOUT)/final.gds \
+	  --black-box 'fake*' --out $@ > $(basename $@)_gds.log 2>&1 || { tail -n 20 $(basename $@)_gds.log; exit 1; }
+
+.PHONY: route-top
+route-top: $(TOP_LAYOUT)/final.gds
