@@ -101,8 +101,10 @@ PIPE_EARLY_SCRIPTS := flow/lib/setup.tcl flow/lib/procs.tcl $(foreach stage,setu
 $(STAMPS)/layout_pipe.hash: FORCE
 	@$(STAMP) $@ $(PIPE_EARLY_SCRIPTS) constraints/smj_pipe.sdc
 
+TOP_EARLY_SCRIPTS := flow/lib/setup.tcl flow/lib/procs.tcl $(foreach stage,setup floorplan pdn place,flow/kaval_smj/$(stage).tcl)
+
 $(STAMPS)/layout_top.hash: FORCE
-	@$(STAMP) $@ flow/lib flow/kaval_smj constraints/kaval_smj.sdc
+	@$(STAMP) $@ $(TOP_EARLY_SCRIPTS) constraints/kaval_smj.sdc
 
 $(PIPE_LAYOUT)/floorplan.odb: $(STAMPS)/layout_pipe.hash $(PLATFORM_DONE)
 $(TOP_LAYOUT)/floorplan.odb: $(STAMPS)/layout_top.hash $(PLATFORM_DONE)

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--lef", action="append", default=[], type=Path, help="macro abstracts beside the platform's")
     parser.add_argument("--black-box", action="append", default=[], help="pattern of cells that may stay without layout")
+    parser.add_argument("--block-gds", action="append", default=[], type=Path, help="GDS of a hardened block placed in the DEF")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -36,9 +37,36 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+    library_cells = set()
     for gds in sorted((platform / "gds").glob("*.gds")):
+        library = db.Layout()
+        library.read(str(gds))
+        library_cells.update(cell.name for cell in library.each_cell())
         layout.read(str(gds))
         print(f"merged {gds.name}")
+
+    # a block brings its own copies of the library cells, which are emptied so that the shapes are not doubled,
+    # and its own via cells, which are renamed where the top has a cell of the same name
+    for path in arguments.block_gds:
+        block = db.Layout()
+        block.read(str(path))
+        block_top = block.top_cell()
+        if layout.cell(block_top.name) is None:
+            print(f"{path}: block {block_top.name} is not placed in {arguments.def_file}", file=sys.stderr)
+            return 1
+        for cell in list(block.each_cell()):
+            if cell.cell_index() == block_top.cell_index():
+                continue
+            if cell.name in library_cells:
+                cell.clear()
+            elif layout.cell(cell.name) is not None:
+                cell.name = f"{block_top.name}_{cell.name}"
+        copy = arguments.out.parent / f"{block_top.name}_for_merge.gds"
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        block.write(str(copy))
+        layout.read(str(copy))
+        copy.unlink()
+        print(f"merged block {block_top.name} from {path}")
 
     merged = db.Layout()
     merged.dbu = layout.dbu

@@ -134,7 +134,22 @@ set_io_pin_constraint -pin_names $south_lanes -region left:$margin-[expr {$die_m
 set_io_pin_constraint -pin_names [port_names {rst_n}] -region left:[expr {$die_middle - $control_half}]-[expr {$die_middle + $control_half}]
 set_io_pin_constraint -pin_names [port_names {res_*}] \
   -region right:[expr {[lindex $ram_y 1] - $ram_gap}]-[expr {[lindex $ram_y 0] + $ram_height + $ram_gap}]
-set_io_pin_constraint -pin_names [port_names {ring_* scan_*}] -region bottom:$margin-[expr {$die_width - $margin}]
+
+# scan ports beside the pipe pins that they feed: the north pipes' at the north edge, the rest at the south edge with the ring
+set north_ports {}
+set south_ports [port_names {ring_* scan_en}]
+foreach name [port_names {scan_in* scan_out*}] {
+  set side south
+  foreach term [[[$block findBTerm $name] getNet] getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [lindex [$inst getLocation] 1]] > $die_middle} {
+      set side north
+    }
+  }
+  lappend ${side}_ports $name
+}
+set_io_pin_constraint -pin_names $north_ports -region top:$margin-[expr {$die_width - $margin}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:$margin-[expr {$die_width - $margin}]
 place_pin -pin_name clk -layer M4 -location [list 0 $middle_y] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 

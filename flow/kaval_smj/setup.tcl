@@ -2,11 +2,21 @@ set design kaval_smj
 set macro_masters {fakeram_256x128}
 set block_abstracts [list $::env(PIPE_ABSTRACT)]
 set block_models {}
-set pipe_model [file join [file dirname $::env(PIPE_ABSTRACT)] smj_pipe_placed_SS.lib]
-if {[file exists $pipe_model]} {
-  lappend block_models $pipe_model
-}
 source [file join [file dirname [info script]] .. lib setup.tcl]
+
+# the pipe's timing view of each corner: the routed views beside its routed abstract, else the placed slow view
+set pipe_views [file dirname $::env(PIPE_ABSTRACT)]
+foreach corner $corners {
+  set pipe_model_$corner $pipe_views/smj_pipe_placed_SS.lib
+  if {[string match *_routed.lef $::env(PIPE_ABSTRACT)]} {
+    set pipe_model_$corner $pipe_views/smj_pipe_$corner.lib
+  }
+  if {[llength $corners] > 1} {
+    read_liberty -corner $corner [set pipe_model_$corner]
+  } else {
+    read_liberty [set pipe_model_$corner]
+  }
+}
 
 set pipe_master smj_pipe
 set result_master fakeram_256x128

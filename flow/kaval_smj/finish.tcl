@@ -1,0 +1,31 @@
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib chains.tcl]
+set ::clock_tree_built 1
+open_stage route
+
+# filler in every gap of the rows; decap would have to be placed before routing
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+save_stage final
+write_verilog $results_dir/final.v
+
+# every chain end to end, the pipes' chains through the pipe's own chain file
+set clock_of_chain [dict create 55 ring_clk]
+for {set chain 0} {$chain < 55} {incr chain} {
+  dict set clock_of_chain $chain clk
+}
+write_chain_description $results_dir/scan_chains.json 56 $clock_of_chain scan_en scan_in scan_out \
+  [file join [file dirname $::env(PIPE_ABSTRACT)] scan_chains.json]
+
+# timing on the extracted wires, after the database is written, since extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+set_propagated_clock [all_clocks]
+report_stage_timing $corners
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1

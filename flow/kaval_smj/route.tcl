@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage groute
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $results_dir/route_congestion.rpt
+
+# pins on m1, wires up to m7; m8 and m9 carry power only
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $results_dir/route_drc.rpt -verbose 1
+save_stage route

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib chains.tcl]
+open_stage place
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFHQN*}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# scan flops, spread again around their wider outlines at the placement's density
+set flops [replace_with_scan_flops]
+puts "scan flops: [llength $flops]"
+global_placement -incremental -timing_driven -density 0.65
+
+# seven chains of clk flops on ports 48 to 54 and one of ring_clk flops on port 55, about 1,200 flops each at most;
+# the reset synchronizers' flops keep their asynchronous clear and stay out of the chains
+set groups [flops_by_clock $flops]
+if {[lsort [dict keys $groups]] ne {clk ring_clk}} {
+  error "scan flops on clocks [dict keys $groups], not clk and ring_clk"
+}
+set clock_of [dict create]
+dict for {clock members} $groups {
+  foreach flop $members {
+    dict set clock_of [$flop getName] $clock
+  }
+}
+set scan_chain_limit 1300
+set core_chains [stitch_chains_south [dict get $groups clk] {48 49 50 51 52 53 54} 4 scan_en scan_in scan_out $clock_of]
+set ring_chains [stitch_chains_south [dict get $groups ring_clk] {55} 2 scan_en scan_in scan_out $clock_of]
+foreach chain [concat $core_chains $ring_chains] {
+  if {[llength $chain] > $scan_chain_limit} {
+    error "a chain of [llength $chain] flops is over $scan_chain_limit"
+  }
+}
+
+# the top's chain ports on the south edge, below each chain's first and last flop
+foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55} {
+  foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] flop [list [lindex $chain 0] [lindex $chain end]] {
+    set x [ord::dbu_to_microns [lindex [cell_center $flop] 0]]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+  }
+}
+
+# scan enable tree and chain wires
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+set enable_loads [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
+puts "scan_en port drives $enable_loads pins"
+set clock_of_chain [dict create 55 ring_clk]
+for {set chain 0} {$chain < 55} {incr chain} {
+  dict set clock_of_chain $chain clk
+}
+write_chain_description $results_dir/scan_chains.json 56 $clock_of_chain scan_en scan_in scan_out \
+  [file join [file dirname $::env(PIPE_ABSTRACT)] scan_chains.json]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+save_stage scan

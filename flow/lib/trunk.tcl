@@ -1,0 +1,173 @@
+# a placed cell at a point in microns, legalized later
+proc add_clock_cell {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc term_point {term} {
+  set box [$term getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_point {port} {
+  set box [$port getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a buffer's input and output pins
+proc buffer_pins {inst} {
+  set input ""
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      set input $term
+    } elseif {[$term isOutputSignal]} {
+      set output $term
+    }
+  }
+  list $input $output
+}
+
+# a chain of buffers from a net to a point, evenly spaced; returns the net at the end
+proc buffer_line {net name master from to stage_length} {
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $stage_length)))}]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set share [expr {double($stage) / $count}]
+    set inst [add_clock_cell $master ${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    lassign [buffer_pins $inst] input output
+    $input connect $net
+    set net [odb::dbNet_create $block ${name}_$stage]
+    $net setSigType CLOCK
+    $output connect $net
+  }
+  puts [format "%s: %d buffers over %.1f um" $name $count $length]
+  return $net
+}
+
+# a buffer at a point that takes over the given pins from their net
+proc clock_tap {source name master point terms} {
+  set inst [add_clock_cell $master $name {*}$point]
+  lassign [buffer_pins $inst] input output
+  $input connect $source
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  $output connect $net
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+  return $net
+}
+
+# a buffer at a point right before a pin
+proc insert_before {term master name point} {
+  set inst [add_clock_cell $master $name {*}$point]
+  lassign [buffer_pins $inst] input output
+  set net [$term getNet]
+  set sig_type [$net getSigType]
+  $term disconnect
+  $input connect $net
+  set new_net [odb::dbNet_create [ord::get_db_block] $name]
+  $new_net setSigType $sig_type
+  $output connect $new_net
+  $term connect $new_net
+  return $inst
+}
+
+# largest clock arrival at the slow corner, mean over pins
+proc average_clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# earliest and latest clock arrival at the slow corner over pins
+proc clock_arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# clock pins of the registers and memories that a clock port reaches
+proc clock_sinks_of {clock} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      set term [$inst findITerm CLK]
+    } elseif {$master eq "fakeram_256x128"} {
+      set term [$inst findITerm clk]
+    } else {
+      continue
+    }
+    if {[$term getNet] ne "NULL" && [clock_port_of $term] eq $clock} {
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# insertion inside a block at a corner, from its timing model: {min max}, or {} where the model has none
+proc block_insertion {model} {
+  set stream [open $model]
+  set text [read $stream]
+  close $stream
+  set values {}
+  foreach kind {min max} {
+    set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    if {$start >= 0 && [regexp -start $start {values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] != 2 || [lindex $values 1] == 0} {
+    return {}
+  }
+  return $values
+}
+
+# each detached macro clock pin joins the nearest leaf net of a clock's register tree, a few pins a leaf
+proc hang_on_clock_tree {detached clock pins_per_leaf} {
+  set leaves {}
+  foreach inst [insts_of_masters {^SDFH}] {
+    set term [$inst findITerm CLK]
+    if {[clock_port_of $term] ne $clock} {
+      continue
+    }
+    set net [$term getNet]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set leaves [$net getName] [list $net {*}[term_center $driver]]
+      }
+    }
+  }
+  set used {}
+  foreach entry $detached {
+    lassign $entry term source
+    lassign [term_center $term] x y
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+      lassign $leaf net leaf_x leaf_y
+      if {[dict exists $used $name] && [dict get $used $name] >= $pins_per_leaf} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    $term connect [lindex [dict get $leaves $best] 0]
+    dict incr used $best
+  }
+  puts "[llength $detached] macro clock pins on [dict size $used] leaf nets of the $clock register tree"
+}
