@@ -50,7 +50,7 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "smj_pipe"
-lef = "build/smj_pipe/layout/smj_pipe.lef"
+lef = "build/smj_pipe/layout/smj_pipe_routed.lef"
 gds = "build/smj_pipe/layout/final.gds"
 lib = { slow = "build/smj_pipe/layout/smj_pipe_SS.lib", typical = "build/smj_pipe/layout/smj_pipe_TT.lib", fast = "build/smj_pipe/layout/smj_pipe_FF.lib" }
 

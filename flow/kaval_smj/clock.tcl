@@ -79,14 +79,15 @@ foreach port {clk ring_clk} {
 }
 
 # balance the top's registers against the pipes' registers: a pipe's flat insertion is the arrival at
-# its clock pin plus its own insertion, which its slow view gives once it has a tree, else the planned 300 ps
+# its clock pin plus its own insertion, which its slow view gives at the 20 ps slew of the taps once it has a tree,
+# else the planned 300 ps
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 # scan_en is constant in both modes at sign-off, so its setup at the functional period binds nothing; hold stays timed
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-set pipe_insertion [block_insertion $pipe_model_SS]
+set pipe_insertion [block_insertion $pipe_model_SS 20]
 if {$pipe_insertion eq {}} {
   set pipe_insertion {300 300}
   puts "pipe insertion: the planned 300 ps, since its view has no clock tree"
@@ -97,15 +98,26 @@ set pipe_middle [expr {([lindex $pipe_insertion 0] + [lindex $pipe_insertion 1])
 set pipe_clock_pins [lmap term $pipe_pins {get_pins [[$term getInst] getName]/clk}]
 set sinks [clock_sinks_of clk]
 set root_input [lindex [buffer_pins [$block findInst clock_registers]] 0]
+set split_input [lindex [buffer_pins [$block findInst clock_pipes]] 0]
+set first_sign 0
 for {set step 0} {$step < 40} {incr step} {
   set pipe_flat [expr {[average_clock_arrival $pipe_clock_pins] + $pipe_middle}]
   set top_mean [average_clock_arrival $sinks]
   puts [format "balance %d: pipe pins %.1f ps, pipe registers %.1f ps flat, top registers and memories %.1f ps" \
     $step [average_clock_arrival $pipe_clock_pins] $pipe_flat $top_mean]
-  if {$top_mean > $pipe_flat - 10} {
+
+  # a delay buffer goes before the root of the earlier side, until the gap is within half a buffer or changes sign
+  set gap [expr {$pipe_flat - $top_mean}]
+  set sign [expr {$gap > 0 ? 1 : -1}]
+  if {abs($gap) < 15 || ($first_sign != 0 && $sign != $first_sign)} {
     break
   }
-  insert_before $root_input $delay_buffer clock_balance_$step [list $centre_x $centre_y]
+  set first_sign $sign
+  if {$gap > 0} {
+    insert_before $root_input $delay_buffer clock_balance_$step [list $centre_x $centre_y]
+  } else {
+    insert_before $split_input $delay_buffer clock_balance_$step [list $centre_x $centre_y]
+  }
   estimate_parasitics -placement
 }
 detailed_placement

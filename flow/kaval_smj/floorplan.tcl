@@ -68,6 +68,11 @@ foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} x [list $cluster_x0 $east_x $clus
 }
 set cluster_x1 [expr {$cluster_x0 + $cluster_width}]
 
+# the channels between the pipes hold the clock trunk and only a few tracks beside the pipes' blocked layers:
+# soft blockages keep the placer's logic out of them and let the clock and repair cells legalize into them
+create_blockage -region [list [expr {$cluster_x0 + $pipe_width}] $south_y $east_x [expr {$north_y + $pipe_height}]] -soft
+create_blockage -region [list $cluster_x0 [expr {$south_y + $pipe_height}] $cluster_x1 $north_y] -soft
+
 # result buffer: the two memories of a pair share address and controls, so they face each other
 # across a channel that holds the write multiplexers and the hold buffers of their pins
 set rams {}
