@@ -16,6 +16,15 @@ WORKLOAD_MULTIPLICITY = (2, 5)
 WORKLOAD_LEAD_KEYS = 256
 WORKLOAD_WINDOW_MARGIN = 64
 
+LONG_SIDE_KEYS = 70000
+LONG_COLUMN_KEYS = 16500
+LONG_SHORT_FRACTION = 0.8
+LONG_SHORT_KEYS = 24
+LONG_MEDIUM_KEYS = 1100
+
+ENABLE_JOBS = 400
+ENABLE_JOB_KEYS = 40
+
 
 def balanced_job(rng, keys_per_side, match_fraction, multiplicity, base, lead):
     # A opens with keys of its own, so that B runs ahead in key space and keeps a steady backlog in its banks
@@ -148,20 +157,76 @@ def short_case():
     return [short_jobs(random.Random(4000 + pipe)) for pipe in range(PIPES)]
 
 
+def out_of_order(rng, keys):
+    # one key repeated further on, so that it is smaller than its left neighbour
+    position = rng.randrange(4, len(keys) - 4)
+    return keys[:position] + [keys[rng.randrange(position - 1)]] + keys[position:]
+
+
 def unsorted_case():
     jobs = []
     for pipe in range(PIPES):
         rng = random.Random(5000 + pipe)
         normal = (with_duplicates(rng, sorted_sample(rng, 40, 0, 200), 1, 3), with_duplicates(rng, sorted_sample(rng, 40, 0, 200), 1, 3))
-        if pipe == 1:
-            # disjoint sides, so the job gives no tuple whatever the merge order
-            odd = list(range(101, 161, 2))
-            out_of_order = odd[:12] + [odd[3]] + odd[12:]
-            even = list(range(100, 160, 2))
-            jobs.append([(out_of_order, even), normal])
+        # disjoint sides, so an unsorted job gives no tuple whatever the merge order
+        odd = list(range(101 + 2 * pipe, 161 + 2 * pipe, 2))
+        even = list(range(100 + 2 * pipe, 160 + 2 * pipe, 2))
+        a_unsorted = (out_of_order(rng, odd), even)
+        b_unsorted = (odd, out_of_order(rng, even))
+        swapped = (list(normal[1]), list(normal[0]))
+        if pipe % 2 == 0:
+            jobs.append([a_unsorted, normal, b_unsorted, swapped])
         else:
-            jobs.append([normal, (list(normal[1]), list(normal[0]))])
+            jobs.append([normal, b_unsorted, swapped, a_unsorted])
     return jobs
+
+
+def varied_job(rng, longest):
+    # sorted columns with repeats over a narrow key range, so that the sides share keys
+    base = rng.randrange(1 << 31)
+    span = max(4, 2 * longest)
+    a_keys = sorted(base + rng.randrange(span) for _ in range(rng.randint(0, longest)))
+    b_keys = sorted(base + rng.randrange(span) for _ in range(rng.randint(0, longest)))
+    return a_keys, b_keys
+
+
+def medium_column(rng, length, base):
+    # a length that is a multiple of four ends with five distinct keys, so the last beat closes five ranges
+    tail = 5 if length % 4 == 0 and length >= 8 else 0
+    keys = []
+    key = base
+    while len(keys) < length - tail:
+        key += rng.randint(1, 5)
+        keys.extend([key] * min(rng.randint(1, 3), length - tail - len(keys)))
+    keys.extend(key + step for step in range(1, tail + 1))
+    return keys
+
+
+def long_jobs(rng):
+    jobs = []
+    a_total = 0
+    b_total = 0
+    while a_total < LONG_SIDE_KEYS - LONG_COLUMN_KEYS or b_total < LONG_SIDE_KEYS - LONG_COLUMN_KEYS:
+        if rng.random() < LONG_SHORT_FRACTION:
+            job = varied_job(rng, LONG_SHORT_KEYS)
+        else:
+            base = rng.randrange(1 << 31)
+            job = (medium_column(rng, rng.randint(1, LONG_MEDIUM_KEYS), base), medium_column(rng, rng.randint(1, LONG_MEDIUM_KEYS), base))
+        jobs.append(job)
+        a_total += len(job[0])
+        b_total += len(job[1])
+    # one job with more than 16,384 distinct keys a side
+    big = balanced_job(rng, LONG_COLUMN_KEYS, 0.1, (1, 1), rng.randrange(1 << 28), 0)
+    jobs.insert(rng.randrange(len(jobs) // 4, len(jobs) // 2), big)
+    return jobs
+
+
+def long_case():
+    return [long_jobs(random.Random(6000 + pipe)) for pipe in range(PIPES)]
+
+
+def enable_case():
+    return [[varied_job(random.Random(7000 + 1000 * pipe + job), ENABLE_JOB_KEYS) for job in range(ENABLE_JOBS)] for pipe in range(PIPES)]
 
 
 CASES = {
@@ -172,6 +237,8 @@ CASES = {
     "oneside": oneside_case,
     "short": short_case,
     "unsorted": unsorted_case,
+    "long": long_case,
+    "enable": enable_case,
 }
 
 
@@ -179,6 +246,8 @@ def expected_entries(jobs):
     entries = []
     for a_keys, b_keys in jobs:
         if join.column_errors(a_keys) or join.column_errors(b_keys):
+            if set(a_keys) & set(b_keys):
+                raise ValueError("a job with a column out of order must have sides without a common key")
             entries.append(join.JOB_END)
         else:
             entries.extend(join.pipe_entries([(a_keys, b_keys)]))
@@ -193,7 +262,7 @@ def figures_for(name, run):
         start = 0
         end = run.last_accept_cycle
     rate = run.keys_per_pipe_per_cycle_x1000(start, end)
-    return [rate, run.refill_latency_max, start, end]
+    return [rate, run.refill_latency_max, start, end] + run.pipe_refill_latency_max
 
 
 def write_case(name, jobs):
@@ -209,7 +278,7 @@ def write_case(name, jobs):
                 comments.append(f"job {number} has a column out of order and sides without a common key: only its job-end marker")
         casefile.write_results(folder / f"r_p{pipe}.hex", expected_entries(jobs[pipe]), comments)
     figures = figures_for(name, run)
-    comments = ["keys per pipe per cycle x 1000, refill latency, first and last cycle of the window",
+    comments = ["keys per pipe per cycle x 1000, refill latency, first and last cycle of the window, refill latency of pipes 0 to 3",
                 "for a run that sends every beat a credit allows and holds res_tready high"]
     casefile.write_figures(folder / "figures.hex", figures, comments)
     return run, figures

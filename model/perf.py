@@ -287,6 +287,7 @@ class Run:
     keys_accepted: list
     side_beats: list
     refill_latency_max: int
+    pipe_refill_latency_max: list
     last_accept_cycle: int
     last_result_cycle: int
     order_violations: list
@@ -376,6 +377,7 @@ def simulate(jobs_per_pipe, overrides=None, cycle_limit=200000):
         keys_accepted=keys,
         side_beats=[tuple(len(side.beats) for side in pipe.sides) for pipe in pipes],
         refill_latency_max=max(bank.largest_refill for pipe in pipes for side in pipe.sides for bank in side.banks),
+        pipe_refill_latency_max=[max(bank.largest_refill for side in pipe.sides for bank in side.banks) for pipe in pipes],
         last_accept_cycle=max(max(accepted) for accepted in keys if accepted),
         last_result_cycle=last_result_cycle - start,
         order_violations=[pipe.order_violations for pipe in pipes],

@@ -158,12 +158,42 @@ def test_special_cases():
     for pipe, pipe_jobs in enumerate(gen_cases.onepipe_case()):
         tuples = sum(len(join.join(a, b)) for a, b in pipe_jobs)
         assert (tuples > 0) == (pipe == 2)
-    for pipe, pipe_jobs in enumerate(gen_cases.unsorted_case()):
-        errors = [join.column_errors(a) | join.column_errors(b) for a, b in pipe_jobs]
-        assert errors[0] == ({"order"} if pipe == 1 else set())
-        assert not any(errors[1:])
+    for pipe_jobs in gen_cases.unsorted_case():
+        a_errors = [join.column_errors(a) for a, _ in pipe_jobs]
+        b_errors = [join.column_errors(b) for _, b in pipe_jobs]
+        assert a_errors.count({"order"}) == 1 and b_errors.count({"order"}) == 1
+        assert a_errors.index({"order"}) != b_errors.index({"order"})
+        assert any(join.join(a, b) for a, b in pipe_jobs if not join.column_errors(a) | join.column_errors(b))
     oneside = gen_cases.oneside_case()[0]
     assert {len(join.cogroup(a)) for a, _ in oneside} == {1, 5, 8}
+
+
+def test_long_shape():
+    for pipe_jobs in gen_cases.long_case():
+        assert sum(len(a) for a, _ in pipe_jobs) > 65536 and sum(len(b) for _, b in pipe_jobs) > 65536
+        assert any(len(set(a)) > 16400 and len(set(b)) > 16400 for a, b in pipe_jobs)
+        assert len(pipe_jobs) > 300
+        # last beats that close five ranges, with the last start index at 256 or above modulo 512
+        five = [keys for job in pipe_jobs for keys in job
+                if len(keys) >= 8 and len(keys) % 4 == 0 and len(set(keys[-5:])) == 5 and keys[-6] != keys[-5]]
+        assert sum(1 for keys in five if (len(keys) - 1) & 256) >= 8
+        for side in (0, 1):
+            assert {len(join.cogroup(job[side])) % 4 for job in pipe_jobs} == {0, 1, 2, 3}
+
+
+def test_enable_shape():
+    for pipe_jobs in gen_cases.enable_case():
+        assert len(pipe_jobs) == gen_cases.ENABLE_JOBS
+        assert any(join.join(a, b) for a, b in pipe_jobs)
+        assert any(not a for a, _ in pipe_jobs) and any(not b for _, b in pipe_jobs)
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_refill_figures_follow_the_specification(name):
+    # the dequeue-to-refill path is four cycles; a pipe without a counted replacement reports 0
+    figures = casefile.read_figures(CASES / name / "figures.hex")
+    assert all(figure in (0, 4) for figure in figures[4:])
+    assert figures[1] == max(figures[4:])
 
 
 def test_reader_rejects_corrupt_files(tmp_path):
