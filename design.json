@@ -69,6 +69,7 @@
       "+test=matchall",
       "+test=onepipe",
       "+test=oneside",
+      "+test=long",
       "+test=enable",
       "+test=core_reset",
       "+test=ring_reset",

@@ -6,6 +6,7 @@ module kaval_smj_tb;
   localparam int LANE_DEPTH = 1 << 16;
   localparam int RESULT_DEPTH = 1 << 16;
   localparam int INITIAL_CREDITS = 16;
+  localparam logic [31:0] REFILL_CYCLES = 32'd4;
   localparam logic [131:0] END_WORD = {132{1'b1}};
   localparam logic [3:0] NODE_ID = 4'd9;
 
@@ -252,6 +253,11 @@ module kaval_smj_tb;
     path = $sformatf("%s/%s/figures.hex", case_dir, case_name);
     if (file_exists(path)) $readmemh(path, figures);
     else fail($sformatf("case: %s missing", path));
+    // the refill path is four cycles, and a pipe without a counted replacement reports 0
+    for (int p = 0; p < PIPES; p++) begin
+      if (figures[4+p] != 32'd0 && figures[4+p] != REFILL_CYCLES) fail($sformatf("case: model refill latency %0d for pipe %0d, the specification gives 0 or %0d", figures[4+p], p, REFILL_CYCLES));
+      if (figures[4+p] > figures[1]) fail($sformatf("case: pipe %0d refill latency %0d above the case's %0d", p, figures[4+p], figures[1]));
+    end
 
     // totals and expected error bits from the case itself
     for (int p = 0; p < PIPES; p++) begin
@@ -432,6 +438,14 @@ module kaval_smj_tb;
         end
       end
       3: res_tready <= 1'b0;
+      4: begin
+        if (tready_run > 0) begin
+          tready_run <= tready_run - 1;
+        end else begin
+          res_tready <= !res_tready;
+          tready_run <= res_tready ? 1300 + int'(tready_lfsr[7:0]) : 4000 + 8 * int'(tready_lfsr[7:0]);
+        end
+      end
       default: res_tready <= 1'b1;
     endcase
   end
@@ -575,7 +589,7 @@ module kaval_smj_tb;
   logic [31:0] snap_cycles;
   logic [31:0] snap_pipe [PIPES][6];
 
-  task automatic take_snapshot();
+  task automatic take_snapshot(input logic [3:0] pipes = 4'hf);
     logic [31:0] status;
     int polls;
     ring_write(REG_SNAPSHOT, 32'd1);
@@ -593,7 +607,7 @@ module kaval_smj_tb;
     ring_read(REG_CYCLES, snap_cycles);
     for (int p = 0; p < PIPES; p++) begin
       for (int k = 0; k < 6; k++) begin
-        ring_read(REG_PIPE_BASE + 16'(8 * p + k), snap_pipe[p][k]);
+        if (pipes[p]) ring_read(REG_PIPE_BASE + 16'(8 * p + k), snap_pipe[p][k]);
       end
     end
   endtask
@@ -611,7 +625,7 @@ module kaval_smj_tb;
       if (keys_exact && snap_pipe[p][KEYS_B] != 32'(keys_b[p])) fail($sformatf("counters: pipe %0d KEYS_B %0d, expected %0d", p, snap_pipe[p][KEYS_B], keys_b[p]));
       if (snap_pipe[p][RESULTS] != 32'(expected_tuples[p])) fail($sformatf("counters: pipe %0d RESULTS %0d, expected %0d", p, snap_pipe[p][RESULTS], expected_tuples[p]));
       if (snap_pipe[p][JOBS] != 32'(expected_jobs[p])) fail($sformatf("counters: pipe %0d JOBS %0d, expected %0d", p, snap_pipe[p][JOBS], expected_jobs[p]));
-      if (snap_pipe[p][REFILL_MAX] > 32'd15) fail($sformatf("counters: pipe %0d REFILL_MAX %0d above 15", p, snap_pipe[p][REFILL_MAX]));
+      if (snap_pipe[p][REFILL_MAX] != figures[4+p]) fail($sformatf("counters: pipe %0d REFILL_MAX %0d, the model gives %0d", p, snap_pipe[p][REFILL_MAX], figures[4+p]));
       $display("counters pipe %0d: keys %0d %0d, results %0d, stalls %0d, refill max %0d, jobs %0d", p,
                snap_pipe[p][KEYS_A], snap_pipe[p][KEYS_B], snap_pipe[p][RESULTS], snap_pipe[p][STALLS],
                snap_pipe[p][REFILL_MAX], snap_pipe[p][JOBS]);
@@ -881,6 +895,40 @@ module kaval_smj_tb;
     if (busy != 1) fail($sformatf("onepipe: the case has results in %0d pipes", busy));
   endtask
 
+  // snapshot words read again while traffic continues must not change
+  task automatic reread_snapshot();
+    logic [31:0] value;
+    ring_read(REG_ERRORS, value);
+    if (value != snap_errors) fail($sformatf("snapshot: ERRORS changed from %08h to %08h without a new snapshot", snap_errors, value));
+    ring_read(REG_RESULT_HWM, value);
+    if (value != snap_hwm) fail($sformatf("snapshot: RESULT_HWM changed from %0d to %0d without a new snapshot", snap_hwm, value));
+    ring_read(REG_CYCLES, value);
+    if (value != snap_cycles) fail($sformatf("snapshot: CYCLES changed from %0d to %0d without a new snapshot", snap_cycles, value));
+    for (int p = 0; p < PIPES; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        ring_read(REG_PIPE_BASE + 16'(8 * p + k), value);
+        if (value != snap_pipe[p][k]) fail($sformatf("snapshot: word %0d of pipe %0d changed from %0d to %0d without a new snapshot", k, p, snap_pipe[p][k], value));
+      end
+    end
+  endtask
+
+  task automatic run_long();
+    tready_mode = 4;
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    while (int'(index_a[0]) < lane_beats_a[0] / 2 && cycle < watchdog_cycles) clk_edge();
+    take_snapshot();
+    wait_cycles(300);
+    reread_snapshot();
+    run_plain();
+    for (int p = 0; p < PIPES; p++) begin
+      if (snap_pipe[p][KEYS_A] <= 32'd65536 || snap_pipe[p][KEYS_B] <= 32'd65536)
+        fail($sformatf("long: pipe %0d took %0d and %0d keys, not more than 65,536 a side", p, snap_pipe[p][KEYS_A], snap_pipe[p][KEYS_B]));
+    end
+    if (snap_hwm != 32'd512) fail($sformatf("long: result buffer high-water mark %0d rows, expected it full at 512", snap_hwm));
+    $display("long: %0d beats taken, result buffer high-water mark %0d rows", beats_seen, snap_hwm);
+  endtask
+
   task automatic run_oneside();
     int idle;
     hold_a = 4'h0;
@@ -902,23 +950,82 @@ module kaval_smj_tb;
     check_counters(24'd0, 1'b1);
   endtask
 
+  // keys and complete columns in the first beats of a lane
+  function automatic int sent_keys(int pipe, int side, int beats);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < beats; i++) begin
+      sum += int'(side == 0 ? beats_a[pipe*LANE_DEPTH+i][130:128] : beats_b[pipe*LANE_DEPTH+i][130:128]);
+    end
+    return sum;
+  endfunction
+
+  function automatic int sent_columns(int pipe, int side, int beats);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < beats; i++) begin
+      sum += int'(side == 0 ? beats_a[pipe*LANE_DEPTH+i][131] : beats_b[pipe*LANE_DEPTH+i][131]);
+    end
+    return sum;
+  endfunction
+
+  // expected entries up to the end of the first jobs of a pipe
+  function automatic int entries_through(int pipe, int jobs);
+    int count;
+    int ended;
+    count = 0;
+    ended = 0;
+    while (count < expected_entries[pipe] && ended < jobs) begin
+      if (expected[pipe*RESULT_DEPTH+count][128]) ended++;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // pipes disabled mid-job: no new credit, every credited beat taken, every job it completes delivered
+  task automatic disable_window(input logic [3:0] off);
+    int pulses [PIPES];
+    int jobs;
+    int seen;
+    $display("enable: CONTROL %h at cycle %0d", ~off, cycle);
+    for (int p = 0; p < PIPES; p++) begin
+      if (off[p] && done_a[p] && done_b[p]) fail($sformatf("enable: pipe %0d had no beats left when disabled", p));
+    end
+    ring_write(REG_CONTROL, {28'd0, ~off});
+    wait_cycles(30);
+    for (int p = 0; p < PIPES; p++) pulses[p] = int'(pulses_a[p] + pulses_b[p]);
+    wait_cycles(500);
+    take_snapshot(off);
+    if (snap_errors != 32'd0) fail($sformatf("enable: ERRORS %08h while pipes %h were disabled", snap_errors, off));
+    for (int p = 0; p < PIPES; p++) begin
+      if (!off[p]) continue;
+      if (int'(pulses_a[p] + pulses_b[p]) != pulses[p]) fail($sformatf("enable: pipe %0d returned %0d credits while disabled", p, int'(pulses_a[p] + pulses_b[p]) - pulses[p]));
+      if ((credits_a[p] != 0 && !done_a[p]) || (credits_b[p] != 0 && !done_b[p])) fail($sformatf("enable: lane %0d kept credits while disabled", p));
+      if (snap_pipe[p][KEYS_A] != 32'(sent_keys(p, 0, int'(index_a[p])))) fail($sformatf("enable: pipe %0d KEYS_A %0d while disabled, %0d keys were sent", p, snap_pipe[p][KEYS_A], sent_keys(p, 0, int'(index_a[p]))));
+      if (snap_pipe[p][KEYS_B] != 32'(sent_keys(p, 1, int'(index_b[p])))) fail($sformatf("enable: pipe %0d KEYS_B %0d while disabled, %0d keys were sent", p, snap_pipe[p][KEYS_B], sent_keys(p, 1, int'(index_b[p]))));
+      jobs = sent_columns(p, 0, int'(index_a[p]));
+      if (sent_columns(p, 1, int'(index_b[p])) < jobs) jobs = sent_columns(p, 1, int'(index_b[p]));
+      if (jobs >= expected_jobs[p]) fail($sformatf("enable: pipe %0d had every column sent when disabled", p));
+      if (snap_pipe[p][JOBS] != 32'(jobs)) fail($sformatf("enable: pipe %0d JOBS %0d while disabled, %0d jobs were sent complete", p, snap_pipe[p][JOBS], jobs));
+      seen = entries_through(p, jobs);
+      if (received[p] < seen || received[p] >= entries_through(p, jobs + 1))
+        fail($sformatf("enable: pipe %0d delivered %0d entries while disabled, expected the %0d of its %0d complete jobs and no later marker", p, received[p], seen, jobs));
+      if (snap_pipe[p][RESULTS] != 32'(tuples_seen[p])) fail($sformatf("enable: pipe %0d RESULTS %0d while disabled, %0d tuples delivered", p, snap_pipe[p][RESULTS], tuples_seen[p]));
+      $display("enable: pipe %0d disabled at A beat %0d and B beat %0d, %0d complete jobs, %0d entries delivered", p, index_a[p], index_b[p], jobs, received[p]);
+    end
+    ring_write(REG_CONTROL, 32'h0000_000f);
+  endtask
+
   task automatic run_enable();
-    int disabled_credits;
-    int pulses;
-    // pipe 1 is disabled at about a third of its beats
+    // every pipe together, then each pipe in turn
     hold_a = 4'h0;
     hold_b = 4'h0;
-    while (int'(index_a[1]) < lane_beats_a[1] / 3 && cycle < watchdog_cycles) clk_edge();
-    ring_write(REG_CONTROL, 32'h0000_000d);
-    wait_cycles(30);
-    pulses = int'(pulses_a[1] + pulses_b[1]);
-    wait_cycles(600);
-    disabled_credits = int'(pulses_a[1] + pulses_b[1]) - pulses;
-    if (disabled_credits != 0) fail($sformatf("enable: pipe 1 returned %0d credits while disabled", disabled_credits));
-    if (done_a[1] && done_b[1]) fail("enable: pipe 1 had no beats left while disabled");
-    $display("enable: pipe 1 disabled at A beat %0d of %0d, %0d results checked so far", index_a[1], lane_beats_a[1], received[1]);
-    expect_read(REG_CONTROL, 32'h0000_000d, 32'hffff_ffff);
-    ring_write(REG_CONTROL, 32'h0000_000f);
+    while (int'(index_a[0]) < lane_beats_a[0] / 6 && cycle < watchdog_cycles) clk_edge();
+    disable_window(4'hf);
+    for (int p = 0; p < PIPES; p++) begin
+      wait_cycles(60);
+      disable_window(4'(1 << p));
+    end
     wait_results(watchdog_cycles);
     check_counters(24'd0, 1'b1);
 
@@ -1062,7 +1169,9 @@ module kaval_smj_tb;
     hold_b = 4'h0;
     wait_results(watchdog_cycles);
     errors = {order_errors[3], order_errors[2], order_errors[1], order_errors[0]};
-    if (errors == 24'd0) fail("errors: the case has no unsorted column");
+    for (int p = 0; p < PIPES; p++) begin
+      if (order_errors[p][1:0] != 2'b11) fail($sformatf("errors: pipe %0d of the case lacks an unsorted column on a side", p));
+    end
     errors[6*2+4] = 1'b1;
     check_counters(errors, 1'b1);
   endtask
@@ -1132,14 +1241,14 @@ module kaval_smj_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
-        "enable", "ring_reset": case_name = "workload";
+        "ring_reset": case_name = "workload";
         "core_reset": case_name = "mixed";
         "errors": case_name = "unsorted";
         default: case_name = test_name;
       endcase
     end
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 60000;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = test_name == "long" ? 150000 : 60000;
     $display("run %s on case %s/%s, clk period %0.3f ns", test_name, case_dir, case_name, period_ns);
     load_case();
 
@@ -1150,6 +1259,7 @@ module kaval_smj_tb;
       "matchall": run_matchall();
       "onepipe": run_onepipe();
       "oneside": run_oneside();
+      "long": run_long();
       "enable": run_enable();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
