@@ -78,3 +78,51 @@ proc report_stage_timing {corners} {
   report_tns -min -digits 1
   report_design_area
 }
+
+# a port whose net also reaches logic gets a buffer of its own at the port: an input that drives
+# a gate other than a buffer, flop or clock gate, an output whose net has loads besides the port
+proc buffer_ports_at_logic {master} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set core [$block getCoreArea]
+  set count 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[$port getIoType] eq "INPUT"} {
+      set logic 0
+      foreach term $terms {
+        if {![regexp {^(BUF|HB|INV|DFF|SDF|ICG)} [[[$term getInst] getMaster] getName]]} {
+          set logic 1
+        }
+      }
+      if {!$logic} {
+        continue
+      }
+    } elseif {[$port getIoType] ne "OUTPUT" || [llength $terms] < 2} {
+      continue
+    }
+    set name [regsub -all {\W} [$port getName] _]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $port disconnect
+    $port connect $port_net
+    if {[$port getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "$count ports that meet logic got a buffer"
+}

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 open_stage route
 
 # filler in every gap of the rows; decap would have to be placed before routing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

@@ -22,7 +22,9 @@ foreach chain $chains {
   }
 }
 
-# scan enable tree and chain wires
+# ports that meet logic, the chain outputs among them, get a buffer; then the scan enable tree and chain wires
+buffer_ports_at_logic BUFx4_ASAP7_75t_R
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
