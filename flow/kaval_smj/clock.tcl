@@ -97,8 +97,8 @@ if {$pipe_insertion eq {}} {
 set pipe_middle [expr {([lindex $pipe_insertion 0] + [lindex $pipe_insertion 1]) / 2.0}]
 set pipe_clock_pins [lmap term $pipe_pins {get_pins [[$term getInst] getName]/clk}]
 set sinks [clock_sinks_of clk]
-set root_input [lindex [buffer_pins [$block findInst clock_registers]] 0]
-set split_input [lindex [buffer_pins [$block findInst clock_pipes]] 0]
+set root_input [lindex [buffer_pins [$block findInst clock_registers_buffer]] 0]
+set split_input [lindex [buffer_pins [$block findInst clock_pipes_buffer]] 0]
 set first_sign 0
 for {set step 0} {$step < 40} {incr step} {
   set pipe_flat [expr {[average_clock_arrival $pipe_clock_pins] + $pipe_middle}]

@@ -5,13 +5,15 @@ source [file join [file dirname [info script]] .. lib chains.tcl]
 set ::clock_tree_built 1
 open_stage route
 
-# filler in every gap of the rows; decap would have to be placed before routing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the gate netlist without the filler, which would make it six million instances longer
+write_verilog $results_dir/final.v
+
+# filler of each threshold voltage in every gap of the rows; decap would have to be placed before routing
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
 save_stage final
-write_verilog $results_dir/final.v
 
 # every chain end to end, the pipes' chains through the pipe's own chain file
 set clock_of_chain [dict create 55 ring_clk]

@@ -60,7 +60,8 @@ set cluster_width [expr {2 * $pipe_width + $channel_x}]
 set cluster_x0 [expr {floor(($die_width - $cluster_width) / 2 / $x_grid) * $x_grid}]
 set south_y [expr {$margin + $strip_height}]
 set north_y [expr {$south_y + $pipe_height + $channel_y}]
-set east_x [expr {$cluster_x0 + $pipe_width + $channel_x}]
+# the east pipes' pins stay on the top's m5 tracks only if their origin is on the same grid as the west pipes'
+set east_x [expr {floor(($cluster_x0 + $pipe_width + $channel_x) / $x_grid) * $x_grid}]
 foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} x [list $cluster_x0 $east_x $cluster_x0 $east_x] \
   y [list $north_y $north_y $south_y $south_y] orientation {R0 R0 MX MX} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

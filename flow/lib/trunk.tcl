@@ -1,4 +1,5 @@
-# a placed cell at a point in microns, legalized later
+# a placed cell at a point in microns, legalized later; the callers give cells and nets different names,
+# since a parasitics file reads a net's node "name:1" as pin 1 of an instance of the same name
 proc add_clock_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -41,7 +42,7 @@ proc buffer_line {net name master from to stage_length} {
   set count [expr {max(1, int(ceil($length / $stage_length)))}]
   for {set stage 1} {$stage <= $count} {incr stage} {
     set share [expr {double($stage) / $count}]
-    set inst [add_clock_cell $master ${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    set inst [add_clock_cell $master ${name}_buffer_$stage [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
     lassign [buffer_pins $inst] input output
     $input connect $net
     set net [odb::dbNet_create $block ${name}_$stage]
@@ -54,7 +55,7 @@ proc buffer_line {net name master from to stage_length} {
 
 # a buffer at a point that takes over the given pins from their net
 proc clock_tap {source name master point terms} {
-  set inst [add_clock_cell $master $name {*}$point]
+  set inst [add_clock_cell $master ${name}_buffer {*}$point]
   lassign [buffer_pins $inst] input output
   $input connect $source
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -69,7 +70,7 @@ proc clock_tap {source name master point terms} {
 
 # a buffer at a point right before a pin
 proc insert_before {term master name point} {
-  set inst [add_clock_cell $master $name {*}$point]
+  set inst [add_clock_cell $master ${name}_buffer {*}$point]
   lassign [buffer_pins $inst] input output
   set net [$term getNet]
   set sig_type [$net getSigType]
