@@ -200,3 +200,60 @@ proc write_scan_chains {file chain_count clock scan_enable scan_in scan_out} {
   puts $stream "\]}"
   close $stream
 }
+
+# a port whose net also reaches logic gets a buffer of its own at the port: an input that drives
+# a gate other than a buffer, flop or clock gate, an output whose net has loads besides the port
+proc buffer_ports_at_logic {master} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set core [$block getCoreArea]
+  set count 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[$port getIoType] eq "INPUT"} {
+      set logic 0
+      foreach term $terms {
+        if {![regexp {^(BUF|HB|INV|DFF|SDF|ICG)} [[[$term getInst] getMaster] getName]]} {
+          set logic 1
+        }
+      }
+      if {!$logic} {
+        continue
+      }
+    } elseif {[$port getIoType] ne "OUTPUT" || [llength $terms] < 2} {
+      continue
+    }
+    # the net at the port keeps the port's name, which the written netlist joins to the port
+    set name [regsub -all {\W} [$port getName] _]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    if {[$port getIoType] eq "INPUT"} {
+      set loads [odb::dbNet_create $block port_loads_$name]
+      foreach term $terms {
+        $term disconnect
+        $term connect $loads
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $loads
+    } else {
+      if {[$net getName] eq [$port getName]} {
+        $net rename port_driver_$name
+      }
+      set outer [odb::dbNet_create $block [$port getName]]
+      $port disconnect
+      $port connect $outer
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "$count ports that meet logic got a buffer"
+}
