@@ -1,0 +1,192 @@
+=====================================
+Pipe back end: scan, clock tree, route
+=====================================
+
+The pipe's layout goes on from its placement in six stages, each saved as a
+database and a DEF under ``build/smj_pipe/layout``: ``scan``, ``clock``,
+``groute``, ``route``, ``final`` (with ``final.gds``) and the timing views.
+Timing in the stages is the router's own estimate or extraction with the slow
+and fast corners loaded together. Sign-off figures are marked as such. Every
+figure through a register file rests on its typical-only Liberty and is an
+estimate.
+
+Scan
+====
+
+All 14,333 flops are replaced by ``SDFHx1`` to ``SDFHx3`` of the same drive
+and threshold voltage, and the cells are spread again around their wider
+outlines (cell area from 52% to 62% of the rows). The chains are cut by
+location into twelve vertical slices of equal size, and each slice is walked in
+four lanes, down and up in turn, so that every chain starts and ends at the
+north edge where ``scan_in`` and ``scan_out`` lie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops a chain
+     - Inversions a chain
+     - Clock
+   * - 12
+     - 1,194 or 1,195
+     - equal to the length (``SI`` to ``QN``)
+     - ``clk``
+
+The chain description is traced again from the final database into
+``build/smj_pipe/layout/scan_chains.json``.
+
+Clock tree
+==========
+
+The clock gate is placed at the clock pin in the middle of the south edge and
+the tree is built below it with ``BUFx12f`` and ``BUFx16f`` in SLVT, clock
+wires estimated on M5 and a skew bound of 30 ps. The 64 clock pins of the
+register files are taken off the gated clock before the tree is built and then
+joined to the nearest leaf buffer of the register tree.
+
+First build, two register-file clock pins on a leaf buffer
+   Each pin loads 25 fF, against about 0.6 fF for a flop. The register files
+   were clocked at 311 ps (SS, late) against 233 to 240 ps for the flops, and
+   hold repair needed 3,235 buffers, most of them in front of the register
+   files' inputs (hold time 50 ps).
+
+Fix, one pin on a leaf buffer
+   The latest register-file clock fell to 290 ps and the hold buffers to
+   2,370 (2,431 in the final run). The register files still see their clock
+   about 50 ps after the flops, which helps the write paths' setup and costs
+   hold buffers at their inputs.
+
+::
+
+   [INFO CTS-0901]  Latency 232.5 - 242.1 ps, skew 9.6 ps, largest slew at a register 37.5 ps, wire 14296 um
+   64 macro clock pins on 64 leaf nets of the register tree
+
+Routing
+=======
+
+Global routing ends without overflow after its extra rounds. The tightest
+places lie at the inner edge of the B side's register files (123% of what the
+detailed router can fill, 3.3% of the die above 100%).
+
+First detailed route
+   The first call left two shorts on M6 over
+   ``u_b_queue.g_bank[2].u_bank.u_mem.g_depth[1].g_width[1].u_regfile``, where
+   the buses cross the register files between the M6 supply straps::
+
+      violation type: Short  srcs: net:net5650 net:net5736  (114.757, 67.200) - (115.187, 67.232) on M6
+      violation type: Short  srcs: net:net5660 net:net5682  (114.805, 64.896) - (114.947, 64.928) on M6
+      [WARNING DRT-9910] 2 violations are left after 30 rounds; this call does not close the route.
+
+Fix
+   A second call that goes on from the first one's wires opened the knots
+   (0 violations). In the final run the first call already ended clean in 24 s
+   and the second took under a second.
+
+Sign-off timing
+===============
+
+``signoff run signoff/smj_pipe.toml --only slack,electrical,clocks`` on the
+first routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ns)
+     - 0.052
+     - 0.302
+     - 0.381
+   * - Hold slack, func (ns)
+     - 0.026
+     - 0.016
+     - 0.009
+   * - Mean clock arrival (ns)
+     - 0.217
+     - 0.167
+     - 0.141
+
+Skew 22 ps, port skew 9.6 ps (limit 45 ps), clock slew 54.3 ps at TT (limit
+60 ps). Electrical failed only on port buffers::
+
+   fail port_buffers: 14 ports meet logic with no buffer or pad between: a_valid, res_pop, scan_out[0], scan_out[10], scan_out[11] and 9 more
+
+``a_valid``, ``b_valid`` and ``res_pop`` drive an AND gate in front of their
+pin registers, and each chain's last flop drives its ``scan_out`` port and its
+functional loads on one net. The scan stage now puts a ``BUFx4`` at each port
+whose net reaches a gate (15 ports). The first version of that step moved the
+port onto a new net, and the written netlist then joined the old net to the
+port by name, which the whole sign-off run reported as three undriven buffer
+inputs and three nets with two drivers. The step now keeps the port on the net
+of its name and moves the loads.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/smj_pipe.toml --record`` on the layout with the port
+buffers (37 minutes on 6 cores). Verdict SIGNOFF FAIL, with every check but
+four passing. The other failures were pending rows under which nothing failed
+any more, and they have been removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (ns)
+     - 0.086
+     - 0.316
+     - 0.377
+   * - Hold slack, func (ns)
+     - 0.031
+     - 0.014
+     - 0.002
+   * - Mean clock arrival (ns)
+     - 0.215
+     - 0.162
+     - 0.135
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells (no fill or taps)
+     - 57,557 (48,040 after synthesis)
+   * - Cell area, utilization
+     - 9,524 um2, 62.3% of the core with the register files
+   * - Wire length, vias
+     - 445,446 um, 619,516
+   * - Router violations
+     - 0
+   * - Clock skew, port skew
+     - 22 ps, 8.2 ps
+   * - Clock slew at TT
+     - 59.5 ps (limit 60)
+   * - Power (workload, TT)
+     - 257.6 mW, 228.6 mW of it in the register files
+
+What still fails::
+
+   ir    fail drop/VSS: 1.3593 % (at most 1.2), 9.51 mV at u_a_queue.g_bank[1].u_bank.u_mem.g_depth[0].g_width[1].u_regfile (23.776, 81.216)
+   drc   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (34.89, 26.05)
+   gatesim   synth/test=* and final/test=*: kaval_collector.sv:201: Assertion failed in kaval_smj_tb.dut.u_collector.g_check[0].slot_order
+   mutants   83.333 % (at least 85), 25 of 30 caught
+
+The DRC marker lies on net ``_011274_`` at the B pin of ``_076136_``
+(``OR2x2``), where the router dropped a 36 nm M1 wire between two ``VIA12``
+onto the pin, over the cell's own V0. Keeping signal wires off M1, with pin
+access from M2 alone, is the next fix to try. The drop on VSS is the grid's,
+over the A side's register files. The gate-level runs fail in the same way on
+the synthesized netlist, so their cause lies before the layout. None of these
+has been rerun since.
+
+Weak points, not failures: the clock slew at the register files' pins is
+0.5 ps under its limit at TT, and hold at FF keeps 2 ps. The views written
+without the driving cell show -11 ps of hold at FF from ``scan_in[0]`` and
+-4 ps from ``b_data`` pins to their pin registers. These are boundary paths
+whose real drive is the top's.
