@@ -1,0 +1,178 @@
+=====================================
+Top layout after placement, first run
+=====================================
+
+The top was taken from its placement to a merged GDS on the routed pipe's
+abstract and timing views. Figures at the slow corner (SS) and the fast corner
+(FF) come from the layout tool's own estimate at each stage and, for the routed
+layout, from the sign-off timing run. Every figure through a macro rests on the
+typical-only Liberty of ``fakeram_256x128`` and on the pipe's timing views, and
+is an estimate.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS setup (ps)
+     - TNS setup (ps)
+     - WNS hold (ps)
+     - Overflow (gcell edges)
+     - DRC
+     - Top cells
+   * - 1, placed pipe abstract
+     - global route, failed
+     - +28 after the tree
+     - 0
+     - +10
+     - 1,300 (3 tracks at most)
+     - not routed
+     - 38,007 after the tree
+   * - 2, channels blocked
+     - detailed route, failed
+     - +92 at global route
+     - 0
+     - +2
+     - 0
+     - no pin access on the east pipes
+     - 42,247
+   * - 3, east pipes on the track grid
+     - GDS
+     - +77 at global route
+     - 0
+     - +6
+     - 0
+     - 0
+     - 42,247
+   * - 4, clock cells renamed, new pipe views
+     - GDS
+     - +28 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 41,347
+
+Run 1: congestion in the middle channel
+=======================================
+
+Global routing ended with 1,300 gcell edges short of tracks, all of them in the
+middle channel beside ``u_pipe1`` and ``u_pipe3``::
+
+   M2  4.78%  1 / 0 / 481
+   M4  7.26%  1 / 0 / 307
+   M6  7.27%  1 / 0 / 512
+   [INFO GRT-9011] Tightest area (489.1, 196.1) (491.3, 198.4) um: 161% of what detailed routing can fill
+
+The placer had put 2,566 cells into the middle channel, 1,102 of them of the
+collector, and 1,594 into the vertical channel. The pipes block M1 to M6, so a
+channel of 12 um has only its own tracks on those layers. Soft placement
+blockages now keep the placer's logic out of both channels, and the clock
+cells and repair buffers still legalize into them. Global routing then had no
+overflow. The collector moved east of the cluster, and its arbitration path
+fell from 0 to -353 ps at placement, which the repair after the tree closed.
+
+Run 2: no pin access on the east pipes
+======================================
+
+Detailed routing stopped at pin access::
+
+   [ERROR DRT-0073] No access point for u_pipe3/stat_refill_max[0] (smj_pipe). 1164 pins have none
+
+The 582 signal pins of ``u_pipe1`` and ``u_pipe3`` were off the top's M5
+tracks. The west pipes stand on the 0.432 um grid, but the east pipes' origin
+was the west origin plus the pipe's side and the channel, and the pipe's side
+is a whole number of 0.54 um row pairs. The east origin is now rounded down to
+the same grid, which leaves a vertical channel of 11.23 to 11.66 um. Routing
+then ended with no violation.
+
+Run 3: parasitics of the clock trunk
+====================================
+
+The sign-off extraction read nodes such as ``clock_trunk_5:10`` as pins of the
+instance ``clock_trunk_5``, because the trunk's buffers and nets had the same
+names, and left those nets without their parasitics::
+
+   [WARNING STA-1652] .../parasitics/SS.spef line 7721823, pin clock_trunk_5:10 not found.
+
+The clock cells now end in ``_buffer``. The pipe had been rebuilt in the
+meantime, so run 4 also times against its new views (insertion 177 to 227 ps
+inside the pipe at SS, against 198 to 250 ps before).
+
+Clock tree
+==========
+
+The clk pin is at the middle of the west edge. Five BUFx16f buffers carry the
+trunk along the middle channel to the centre of the four pipe clock pins
+(382 um). There the trunk splits into a symmetric branch of 80 um to each pair
+of pipe pins and into the root of the register tree, which the tree builder
+grows from the centre to the top's 9,047 registers. The four result memories
+are hung on the nearest leaves after the tree is built. The pipes' insertion is
+read from their slow view at a 20 ps clock slew, and a delay buffer goes in
+front of the earlier side until the two sides are within 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, estimate after the tree
+     - Run 3
+     - Run 4
+   * - Pipe clock pins
+     - 263 ps
+     - 309 ps (one balance buffer)
+   * - Top registers and memories
+     - 489 to 516 ps
+     - 488 to 515 ps
+   * - Pipe registers, flat (pin plus the view's insertion)
+     - 460 to 514 ps
+     - 487 to 537 ps
+   * - Flat range and skew
+     - 460 to 516 ps, 55 ps
+     - 487 to 537 ps, 49 ps
+
+Sign-off timing
+===============
+
+``signoff run signoff/kaval_smj.toml --only slack,electrical,clocks`` on run 4,
+worst slack of the functional mode by corner, from its timing tables::
+
+   func SS  worst max 0.028344  worst min 0.019070
+   func TT  worst max 0.104016  worst min 0.009833
+   func FF  worst max 0.144397  worst min 0.003540
+
+The extracted clock of the top's own 9,047 registers arrives at 386 to 438 ps
+at SS and ``ring_clk`` at 52 to 55 ps. The extraction puts the top's register
+tree about 80 ps earlier than the estimate at which it was balanced, so the
+flat figures, taken by the project's flat timing check with the top's and the
+pipe's extracted parasitics, are close to the limit::
+
+   kaval_smj func SS clk: 66639 sinks, insertion 506.7 ps (u_pipe3/.../u_regfile/wclk),
+     earliest 411.4 ps (u_input_a.port_ready[2]$_DFF_P_/CLK), skew 95.4 ps
+   kaval_smj func FF clk: 66639 sinks, insertion 339.9 ps, earliest 285.4 ps, skew 54.4 ps
+   flat: setup worst 0.488 (b_valid[1] to u_input_b.port_valid_q[1]), hold worst 18.739 (SS)
+   841 drivers have no parasitics, so these figures are estimates
+
+The check fails on the 841 drivers without parasitics, although insertion and
+skew are within 595 and 100 ps. Balancing the two sides of the split on the
+global route's or the extraction's parasitics, with two more delay buffers
+before the register tree, would take the skew to about 50 ps.
+
+Open points
+===========
+
+- Top cells are 41,347 against a ceiling of 32,000. Of the cells added after
+  synthesis (27,019), 5,928 are buffers of the timing-driven placement, 4,951
+  hold buffers (3,345 of them at global route, mostly on the collector's
+  registers of the pipes' results and on the lane port registers) and 2,928
+  slew buffers, many on the scan enable and the chains.
+- The seven clk chains hold 1,292 or 1,293 flops each, over the planned 1,200:
+  the contract fixes seven chains for 9,045 scan flops.
+- The scan enable is false for setup in the layout flow only, because both
+  sign-off modes hold it constant.
+- The top's rows take 6.1 million filler cells, so the final DEF is 600 MB and
+  every sign-off step that reads it is slow.
+- The scan flush passed on all 56 chains (64 bits each, no wrong or unknown
+  bit), on the top's and the pipe's layout netlists.
