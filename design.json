@@ -2,6 +2,7 @@
   "top": "kaval_smj",
   "files": [
     "rtl/kaval_pkg.sv",
+    "rtl/kaval_check_arm.sv",
     "rtl/kaval_clock_gate.sv",
     "rtl/smj_cogroup.sv",
     "rtl/smj_compact.sv",

@@ -2,6 +2,7 @@
   "top": "smj_pipe",
   "files": [
     "rtl/kaval_pkg.sv",
+    "rtl/kaval_check_arm.sv",
     "rtl/kaval_clock_gate.sv",
     "rtl/smj_cogroup.sv",
     "rtl/smj_compact.sv",
@@ -31,6 +32,7 @@
   "bench": {
     "top": "kaval_smj_tb",
     "files": [
+      "rtl/kaval_check_arm.sv",
       "rtl/kaval_sync.sv",
       "rtl/kaval_reset_sync.sv",
       "rtl/kaval_result_ram.sv",

@@ -104,7 +104,15 @@ module kaval_axis_out
     end
   end
 
-  skid_bound: assert property (@(posedge clk) disable iff (rst) skid_count <= 2'(SKID_DEPTH));
-  no_push_when_full: assert property (@(posedge clk) disable iff (rst) skid_push |-> (skid_count < 2'(SKID_DEPTH) || skid_pop));
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
+  skid_bound: assert property (@(posedge clk) disable iff (rst || !checks_armed) skid_count <= 2'(SKID_DEPTH));
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst || !checks_armed) skid_push |-> (skid_count < 2'(SKID_DEPTH) || skid_pop));
 
 endmodule

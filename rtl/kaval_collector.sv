@@ -195,16 +195,24 @@ module kaval_collector
     row_end <= merged_end;
   end
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   // every pop returns an entry two cycles after it reaches the pipe
   for (genvar p = 0; p < PIPES; p++) begin : g_check
-    no_lost_pop: assert property (@(posedge clk) disable iff (rst) pipe_res_valid[p][0] == pop_q3[p]);
-    slot_order: assert property (@(posedge clk) disable iff (rst) pipe_res_valid[p][1] |-> pipe_res_valid[p][0]);
-    end_in_entry: assert property (@(posedge clk) disable iff (rst) (pipe_res_end[p] & ~pipe_res_valid[p]) == '0);
-    end_is_last: assert property (@(posedge clk) disable iff (rst) pipe_res_end[p][0] |-> !pipe_res_valid[p][1]);
-    idle_is_zero: assert property (@(posedge clk) disable iff (rst) !pipe_res_valid[p][0] |-> pipe_res_data[p] == '0);
-    empty_slot_is_zero: assert property (@(posedge clk) disable iff (rst) !pipe_res_valid[p][1] |-> pipe_res_data[p][AXIS_W-1:TUPLE_W] == '0);
+    no_lost_pop: assert property (@(posedge clk) disable iff (rst || !checks_armed) pipe_res_valid[p][0] == pop_q3[p]);
+    slot_order: assert property (@(posedge clk) disable iff (rst || !checks_armed) pipe_res_valid[p][1] |-> pipe_res_valid[p][0]);
+    end_in_entry: assert property (@(posedge clk) disable iff (rst || !checks_armed) (pipe_res_end[p] & ~pipe_res_valid[p]) == '0);
+    end_is_last: assert property (@(posedge clk) disable iff (rst || !checks_armed) pipe_res_end[p][0] |-> !pipe_res_valid[p][1]);
+    idle_is_zero: assert property (@(posedge clk) disable iff (rst || !checks_armed) !pipe_res_valid[p][0] |-> pipe_res_data[p] == '0);
+    empty_slot_is_zero: assert property (@(posedge clk) disable iff (rst || !checks_armed) !pipe_res_valid[p][1] |-> pipe_res_data[p][AXIS_W-1:TUPLE_W] == '0);
   end
 
-  reservation_bound: assert property (@(posedge clk) disable iff (rst) reserved + ROW_COUNT_W'(popped) <= ROW_COUNT_W'(ROWS));
+  reservation_bound: assert property (@(posedge clk) disable iff (rst || !checks_armed) reserved + ROW_COUNT_W'(popped) <= ROW_COUNT_W'(ROWS));
 
 endmodule

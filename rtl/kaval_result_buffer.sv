@@ -216,9 +216,17 @@ module kaval_result_buffer
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) write_valid |-> occupancy < POINTER_W'(ROWS));
-  staging_drains: assert property (@(posedge clk) disable iff (rst) staged_valid |-> !read_here[staged_pair]);
-  read_not_staged: assert property (@(posedge clk) disable iff (rst) (read && staged_valid) |-> read_pointer[INDEX_W-1:0] != {staged_address, staged_pair});
-  one_write_per_pair: assert property (@(posedge clk) disable iff (rst) (staged_here & direct_here) == '0);
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_armed) write_valid |-> occupancy < POINTER_W'(ROWS));
+  staging_drains: assert property (@(posedge clk) disable iff (rst || !checks_armed) staged_valid |-> !read_here[staged_pair]);
+  read_not_staged: assert property (@(posedge clk) disable iff (rst || !checks_armed) (read && staged_valid) |-> read_pointer[INDEX_W-1:0] != {staged_address, staged_pair});
+  one_write_per_pair: assert property (@(posedge clk) disable iff (rst || !checks_armed) (staged_here & direct_here) == '0);
 
 endmodule

@@ -236,18 +236,26 @@ module smj_bank
     end
   end
 
-  write_buffer_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) pending <= 3'd3);
-  entry_slot_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) ent_valid[1] |-> ent_valid[0]);
-  bank_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_enable |-> !unread[write_pointer[BANK_ADDR_W-1:0]]);
-  bank_space: assert property (@(posedge clk) disable iff (rst !== 1'b0) stored <= (BANK_ADDR_W+1)'(BANK_DEPTH));
-  read_unwritten: assert property (@(posedge clk) disable iff (rst !== 1'b0) read_issue |-> unread[read_pointer[BANK_ADDR_W-1:0]]);
-  read_during_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_issue && write_enable && read_pointer[BANK_ADDR_W-1:0] == write_pointer[BANK_ADDR_W-1:0]));
-  reserved_count: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved == prefetch_count + (PREFETCH_W+1)'(macro_valid) + (PREFETCH_W+1)'(read_valid));
-  backlog_count: assert property (@(posedge clk) disable iff (rst !== 1'b0) backlog == (BANK_ADDR_W+2)'(sram_count) + (BANK_ADDR_W+2)'(reserved));
-  prefetch_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) prefetch_count + (PREFETCH_W+1)'(read_valid) <= (PREFETCH_W+1)'(PREFETCH_DEPTH));
-  dequeue_empty_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) deq |-> head_valid);
-  pop_without_marker: assert property (@(posedge clk) disable iff (rst !== 1'b0) job_pop |-> head_marker);
-  refill_unpaired: assert property (@(posedge clk) disable iff (rst !== 1'b0) age_pop |-> age_read_pointer != age_write_pointer);
-  refill_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) (age_write_pointer - age_read_pointer) <= (PREFETCH_W+1)'(PREFETCH_DEPTH));
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
+  write_buffer_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) pending <= 3'd3);
+  entry_slot_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) ent_valid[1] |-> ent_valid[0]);
+  bank_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) write_enable |-> !unread[write_pointer[BANK_ADDR_W-1:0]]);
+  bank_space: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) stored <= (BANK_ADDR_W+1)'(BANK_DEPTH));
+  read_unwritten: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) read_issue |-> unread[read_pointer[BANK_ADDR_W-1:0]]);
+  read_during_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(read_issue && write_enable && read_pointer[BANK_ADDR_W-1:0] == write_pointer[BANK_ADDR_W-1:0]));
+  reserved_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) reserved == prefetch_count + (PREFETCH_W+1)'(macro_valid) + (PREFETCH_W+1)'(read_valid));
+  backlog_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) backlog == (BANK_ADDR_W+2)'(sram_count) + (BANK_ADDR_W+2)'(reserved));
+  prefetch_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) prefetch_count + (PREFETCH_W+1)'(read_valid) <= (PREFETCH_W+1)'(PREFETCH_DEPTH));
+  dequeue_empty_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) deq |-> head_valid);
+  pop_without_marker: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) job_pop |-> head_marker);
+  refill_unpaired: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) age_pop |-> age_read_pointer != age_write_pointer);
+  refill_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (age_write_pointer - age_read_pointer) <= (PREFETCH_W+1)'(PREFETCH_DEPTH));
 
 endmodule

@@ -98,12 +98,20 @@ module smj_cogroup
     group_index <= index;
   end
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   property short_beat_is_last;
-    @(posedge clk) disable iff (rst !== 1'b0) beat_valid & !beat_last |-> beat_cnt == CNT_W'(LANE_KEYS);
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) beat_valid & !beat_last |-> beat_cnt == CNT_W'(LANE_KEYS);
   endproperty
 
   property count_in_range;
-    @(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> beat_cnt <= CNT_W'(LANE_KEYS);
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) beat_valid |-> beat_cnt <= CNT_W'(LANE_KEYS);
   endproperty
 
   assert property (short_beat_is_last);

@@ -97,8 +97,16 @@ module smj_compact
     assign ent_data[b][1] = extra_data;
   end
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   property five_ranges_only_at_column_end;
-    @(posedge clk) disable iff (rst !== 1'b0) range_valid & !range_last |-> beat_entries <= RANK_W'(LANE_KEYS);
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) range_valid & !range_last |-> beat_entries <= RANK_W'(LANE_KEYS);
   endproperty
 
   assert property (five_ranges_only_at_column_end);

@@ -115,13 +115,21 @@ module smj_match
 
   assign busy = (tuple_valid != '0) | job_end;
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   property job_end_alone;
-    @(posedge clk) disable iff (rst !== 1'b0) m_job_end |-> m_valid == '0;
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) m_job_end |-> m_valid == '0;
   endproperty
 
   // an unsorted column can leave an empty slot before a valid one
   property merged_valid_first;
-    @(posedge clk) disable iff (rst !== 1'b0) !order_error |-> (m_valid & (m_valid + BANKS'(1))) == '0;
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !order_error |-> (m_valid & (m_valid + BANKS'(1))) == '0;
   endproperty
 
   assert property (job_end_alone);

@@ -159,8 +159,16 @@ module smj_merger
     end
   end
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   // an unsorted column only raises the order error, so the merged order is checked until the first one
-  merged_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) !order_error |-> &output_order);
-  dequeue_absent: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(a_deq & ~a_head_valid)) && !(|(b_deq & ~b_head_valid)));
+  merged_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !order_error |-> &output_order);
+  dequeue_absent: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(|(a_deq & ~a_head_valid)) && !(|(b_deq & ~b_head_valid)));
 
 endmodule

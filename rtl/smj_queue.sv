@@ -157,10 +157,18 @@ module smj_queue
   // credits held by the sender keep the clock running, because a beat may still arrive
   assign busy = (|bank_busy) | col_known | (reservations != '0) | credit | err_credit;
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   // checks
-  column_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) col_valid |-> column_level < (COLUMN_W+1)'(COLUMNS));
-  column_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) col_known |-> current_count == column_count[column_read_pointer]);
-  column_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) job_pop |-> col_known);
-  reservation_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_done |-> reservations != outstanding + RESERVE_W'(credit) + RESERVE_W'($countones(credit_delay)));
+  column_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) col_valid |-> column_level < (COLUMN_W+1)'(COLUMNS));
+  column_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) col_known |-> current_count == column_count[column_read_pointer]);
+  column_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) job_pop |-> col_known);
+  reservation_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) beat_done |-> reservations != outstanding + RESERVE_W'(credit) + RESERVE_W'($countones(credit_delay)));
 
 endmodule

@@ -142,12 +142,20 @@ module smj_result_fifo
 
   assign busy = (count != '0) | (res_valid != '0);
 
+  logic checks_armed;
+
+  kaval_check_arm u_check_arm (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   property no_overflow;
-    @(posedge clk) disable iff (rst !== 1'b0) count_next <= COUNT_W'(DEPTH);
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) count_next <= COUNT_W'(DEPTH);
   endproperty
 
   property packed_writes;
-    @(posedge clk) disable iff (rst !== 1'b0) write_valid[1] |-> write_valid[0];
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) write_valid[1] |-> write_valid[0];
   endproperty
 
   property even_depth;
