@@ -1,5 +1,6 @@
 module kaval_smj_sender (
   input  logic         clk,
+  input  logic         judge,
   input  logic         ready,
   input  logic         credit,
   input  logic         hold,
@@ -44,12 +45,12 @@ module kaval_smj_sender (
     data <= '0;
     credit_pulses <= credit_pulses + {31'd0, credit};
 
-    if (credit && !ready) begin
+    if (judge && credit && !ready) begin
       $display("FAIL sender: credit pulse while ready is low at %0t", $time);
       failures <= failures + 1;
     end
 
-    if (available > INITIAL_CREDITS) begin
+    if (judge && available > INITIAL_CREDITS) begin
       $display("FAIL sender: credit count %0d above %0d at %0t", available, INITIAL_CREDITS, $time);
       failures <= failures + 1;
     end

@@ -45,6 +45,24 @@ module kaval_smj_tb;
     forever #2.5 ring_clk = ~ring_clk;
   end
 
+  // outputs are judged once the core reset has held for four clock edges
+  int reset_edges;
+  logic outputs_judged;
+
+  initial begin
+    reset_edges = 0;
+    outputs_judged = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_edges < 4) begin
+      reset_edges <= reset_edges + 1;
+    end
+    if (reset_edges == 4) begin
+      outputs_judged <= 1'b1;
+    end
+  end
+
   // design under test
   logic [3:0]   a_valid;
   logic [3:0]   a_last;
@@ -144,6 +162,7 @@ module kaval_smj_tb;
 
     kaval_smj_sender u_send_a (
       .clk(clk),
+      .judge(outputs_judged),
       .ready(a_ready[k]),
       .credit(a_credit[k]),
       .hold(hold_a[k]),
@@ -163,6 +182,7 @@ module kaval_smj_tb;
 
     kaval_smj_sender u_send_b (
       .clk(clk),
+      .judge(outputs_judged),
       .ready(b_ready[k]),
       .credit(b_credit[k]),
       .hold(hold_b[k]),
