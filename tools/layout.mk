@@ -34,7 +34,11 @@ picture_run = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 .SECONDEXPANSION:
 .SECONDARY:
 
-$(LAYOUT_BUILD)/%/layout/floorplan.odb: flow/%/floorplan.tcl flow/%/setup.tcl flow/lib/setup.tcl $$(layout_netlist_$$*)
+# a layout starts again when its netlist's content changes, not its date
+$(STAMPS)/netlist_%.hash: FORCE $$(layout_netlist_$$*)
+	@$(STAMP) $@ $(layout_netlist_$*)
+
+$(LAYOUT_BUILD)/%/layout/floorplan.odb: flow/%/floorplan.tcl flow/%/setup.tcl flow/lib/setup.tcl $(STAMPS)/netlist_%.hash
 	$(layout_run)
 
 $(LAYOUT_BUILD)/%/layout/pdn.odb: flow/%/pdn.tcl $(LAYOUT_BUILD)/%/layout/floorplan.odb
