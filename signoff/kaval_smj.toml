@@ -68,17 +68,17 @@ reason = "while the chains shift, the tester holds rst_n and ring_rst_n inactive
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["control"]
+from = ["u_ring_node.control"]
 reason = "per-pipe enables from the ring's CONTROL register, synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["snapshot_request"]
+from = ["u_ring_node.snapshot_request"]
 reason = "snapshot request, a level of the four-phase handshake, synchronized into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["snapshot_acknowledge"]
+from = ["u_snapshot.acknowledge"]
 reason = "snapshot acknowledge, a level of the four-phase handshake, synchronized into ring_clk"
 
 [[crossing]]
@@ -88,7 +88,11 @@ reason = "core-in-reset status, synchronized into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["snapshot_counters", "snapshot_errors", "snapshot_high_water", "snapshot_cycles"]
+from = ["g_counters[*].u_counters.u_keys_a.snapshot", "g_counters[*].u_counters.u_keys_b.snapshot",
+        "g_counters[*].u_counters.u_results.snapshot", "g_counters[*].u_counters.u_stalls.snapshot",
+        "g_counters[*].u_counters.u_jobs.snapshot", "g_counters[*].u_counters.refill_max_snapshot",
+        "g_counters[*].u_counters.snapshot_errors", "u_snapshot.snapshot_high_water", "u_snapshot.u_cycles.snapshot"]
+to = ["u_ring_node.ring_out_data"]
 reason = "snapshot words, held in clk from the capture until the next request, read in ring_clk only behind the synchronized acknowledge"
 
 [[inserted]]
