@@ -190,3 +190,14 @@ Weak points, not failures: the clock slew at the register files' pins is
 without the driving cell show -11 ps of hold at FF from ``scan_in[0]`` and
 -4 ps from ``b_data`` pins to their pin registers. These are boundary paths
 whose real drive is the top's.
+
+DRC fix
+=======
+
+The detailed router now lays wires on M2 to M6 and reaches the M1 pins from
+above. On a copy routed so from the same global route, ``signoff run
+--only drc,routing`` passed (0 markers beyond the stock ones, 0 router
+violations, M1 wire length 0, total 446,051 um), and the make flow then
+produced a final DEF identical to that copy from its components on. Laypnr's
+extracted slack moved from 69.9 to 74.2 ps (setup) and from 1.3 to 0.8 ps
+(hold). The whole sign-off run has not been repeated on this layout.
