@@ -5,11 +5,11 @@ SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
-.PHONY: all ci test platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed views-sdc \
+.PHONY: all ci test layout signoff platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed views-sdc \
 	bench bench-pipe bench-top place-pipe place-top \
 	early early-pipe early-top early-synth early-pipe-synth early-top-synth FORCE
 
-all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early
+all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early layout
 
 include tools/tools.mk
 
@@ -181,6 +181,14 @@ test: $(PLATFORM_DONE)
 # the project's own checks of the routed levels
 include tools/checks.mk
 include tools/sim.mk
+
+# every level to GDS with the pipe's views, then the whole sign-off of each level and the project's own checks
+layout: route-pipe views-pipe route-top
+
+signoff: layout
+	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml
+	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml
+	$(MAKE) checks
 
 # what continuous integration runs
 ci: test xcheck bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
