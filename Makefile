@@ -153,10 +153,10 @@ $(BUILD)/smj_pipe/views.sdc: $(STAMPS)/views_sdc.hash
 bench: bench-pipe bench-top
 
 bench-pipe:
-	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/smj_pipe.function
+	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/smj_pipe.function
 
 bench-top:
-	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/kaval_smj.function
+	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/kaval_smj.function
 
 # sign-off: constraints before routing, on the placed layouts and on the netlists
 early: early-pipe early-top
