@@ -160,6 +160,30 @@ skew are within 595 and 100 ps. Balancing the two sides of the split on the
 global route's or the extraction's parasitics, with two more delay buffers
 before the register tree, would take the skew to about 50 ps.
 
+Whole sign-off run
+==================
+
+The first whole run on this layout, ``signoff run signoff/kaval_smj.toml``,
+was still in its timing checks when this record was written. What it had
+judged by then::
+
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   FAIL  structure    6 of 7 items passed   (only the stale pending row)
+   FAIL  equiv        6 of 7 items passed   (only the stale pending row)
+   FAIL  rtl          6 of 7 items passed   (only the stale pending row)
+   FAIL  antenna      0 of 1 items passed   (only the stale pending row; the kit has no antenna rules)
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   OPEN  gatesim      0 of 20 items passed  (smj_cogroup.sv line 110 in u_pipe3, synthesized netlist too)
+   PASS  mutants      2 of 2 items passed
+   OPEN  crossings    4 of 9 items passed   (the entries' register names matched nothing)
+
+Its functional timing at SS shows ten max-slew misses, up to 62 ps over the
+320 ps limit, on long nets that the pipes' outputs drive
+(``u_pipe2/stat_refill_max[0]``, ``u_pipe0/res_data[229]``) and on a few repair
+buffers. Buffering the pipes' output nets at their pins is the next fix.
+
 Open points
 ===========
 
