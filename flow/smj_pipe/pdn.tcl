@@ -16,11 +16,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# m5 straps over each register file join its m4 rails; the halo on the pin side keeps core straps out of the pin channel
-foreach orientation {R0 MY} halo {{3.1 1.0 1.0 1.0} {1.0 1.0 3.1 1.0}} {
+# m5 straps over each register file join its m4 rails; the halo on the pin side keeps core straps out of the
+# pin channel, and 0.2 on the other sides stays under half of the 0.4 um gap between abutting columns, where
+# a halo of 1.0 took the first ground strap off the neighbour
+# width 0.216: the kit's wide power vias then apply, two bar cuts into each m4 rail and four into each m6 strap
+# pitch 2.016: three straps a net over the 6.08 um width; offset 0.88: the middle pair on the register file's centre
+foreach orientation {R0 MY} halo {{3.1 0.2 0.2 0.2} {0.2 0.2 3.1 0.2}} {
   define_pdn_grid -name queue_macros_$orientation -voltage_domains CORE -macro -cells $queue_master \
     -orient $orientation -halo $halo
-  add_pdn_stripe -grid queue_macros_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 2.016 -offset 0.6
+  add_pdn_stripe -grid queue_macros_$orientation -layer M5 -width 0.216 -spacing 0.072 -pitch 2.016 -offset 0.88
   add_pdn_connect -grid queue_macros_$orientation -layers {M4 M5}
   add_pdn_connect -grid queue_macros_$orientation -layers {M5 M6}
 }
