@@ -29,5 +29,6 @@ write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
 set_propagated_clock [all_clocks]
 report_stage_timing $corners
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
