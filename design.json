@@ -74,7 +74,8 @@
       "+test=enable",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/plan.rst",

@@ -632,7 +632,7 @@ module kaval_smj_tb;
     end
   endtask
 
-  task automatic check_counters(input logic [23:0] errors_expected, input bit keys_exact);
+  task automatic check_counters(input logic [23:0] errors_expected, input bit keys_exact, input logic [3:0] refill_open = 4'h0);
     take_snapshot();
     if (snap_errors != {8'd0, errors_expected}) begin
       fail($sformatf("counters: ERRORS %08h, expected %08h", snap_errors, errors_expected));
@@ -645,7 +645,9 @@ module kaval_smj_tb;
       if (keys_exact && snap_pipe[p][KEYS_B] != 32'(keys_b[p])) fail($sformatf("counters: pipe %0d KEYS_B %0d, expected %0d", p, snap_pipe[p][KEYS_B], keys_b[p]));
       if (snap_pipe[p][RESULTS] != 32'(expected_tuples[p])) fail($sformatf("counters: pipe %0d RESULTS %0d, expected %0d", p, snap_pipe[p][RESULTS], expected_tuples[p]));
       if (snap_pipe[p][JOBS] != 32'(expected_jobs[p])) fail($sformatf("counters: pipe %0d JOBS %0d, expected %0d", p, snap_pipe[p][JOBS], expected_jobs[p]));
-      if (snap_pipe[p][REFILL_MAX] != figures[4+p]) fail($sformatf("counters: pipe %0d REFILL_MAX %0d, the model gives %0d", p, snap_pipe[p][REFILL_MAX], figures[4+p]));
+      if (refill_open[p]) begin
+        if (snap_pipe[p][REFILL_MAX] != 32'd0 && snap_pipe[p][REFILL_MAX] != REFILL_CYCLES) fail($sformatf("counters: pipe %0d REFILL_MAX %0d, the specification gives 0 or %0d", p, snap_pipe[p][REFILL_MAX], REFILL_CYCLES));
+      end else if (snap_pipe[p][REFILL_MAX] != figures[4+p]) fail($sformatf("counters: pipe %0d REFILL_MAX %0d, the model gives %0d", p, snap_pipe[p][REFILL_MAX], figures[4+p]));
       $display("counters pipe %0d: keys %0d %0d, results %0d, stalls %0d, refill max %0d, jobs %0d", p,
                snap_pipe[p][KEYS_A], snap_pipe[p][KEYS_B], snap_pipe[p][RESULTS], snap_pipe[p][STALLS],
                snap_pipe[p][REFILL_MAX], snap_pipe[p][JOBS]);
@@ -1196,6 +1198,139 @@ module kaval_smj_tb;
     check_counters(errors, 1'b1);
   endtask
 
+  // pipe 0 carries one-key jobs, one beat a side every PACE_CYCLES cycles
+  localparam int PACED_JOBS = 1200;
+  localparam int PACE_CYCLES = 3;
+  localparam int PACED_SNAPSHOTS = 8;
+  // cycles from a last beat's acceptance to its job's end, bounds derived in run_snapshot
+  localparam int JOB_LAG_MIN = 7;
+  localparam int JOB_LAG_MAX = 24;
+
+  int clocks;
+  bit trace_on;
+  int sent_at_a [$];
+  int sent_at_b [$];
+  int offset_low;
+  int offset_high;
+
+  always @(posedge clk) begin
+    if (trace_on && a_valid[0]) sent_at_a.push_back(clocks);
+    if (trace_on && b_valid[0]) sent_at_b.push_back(clocks);
+    clocks <= clocks + 1;
+  end
+
+  function automatic void paced_lane();
+    logic [31:0] key;
+    int count;
+    count = 0;
+    expected_tuples[0] = 0;
+    for (int n = 0; n < PACED_JOBS; n++) begin
+      key = 32'(7 * n + 3);
+      beats_a[n] = {1'b1, 3'd1, 96'd0, key};
+      // every third job matches
+      beats_b[n] = {1'b1, 3'd1, 96'd0, n % 3 == 0 ? key : key + 32'd1};
+      if (n % 3 == 0) begin
+        expected[count] = {4'b0000, key, 96'd0};
+        expected_tuples[0]++;
+        count++;
+      end
+      expected[count] = {4'b0001, 128'd0};
+      count++;
+    end
+    beats_a[PACED_JOBS] = END_WORD;
+    beats_b[PACED_JOBS] = END_WORD;
+    expected[count] = END_WORD;
+    lane_beats_a[0] = PACED_JOBS;
+    lane_beats_b[0] = PACED_JOBS;
+    keys_a[0] = PACED_JOBS;
+    keys_b[0] = PACED_JOBS;
+    expected_jobs[0] = PACED_JOBS;
+    expected_entries[0] = count;
+    order_errors[0] = 6'd0;
+    $display("case pipe 0 replaced: %0d one-key jobs a beat a side every %0d cycles, %0d tuples", PACED_JOBS, PACE_CYCLES, expected_tuples[0]);
+  endfunction
+
+  // relate JOBS, KEYS_A, KEYS_B and CYCLES of pipe 0 from one snapshot.
+  // a beat sent at the pins in cycle s is counted in KEYS from a fixed cycle s + d. job n ends at
+  // least 8 cycles after its last beats are accepted: entries reach the queue 3 cycles after the
+  // pin register, are written in that cycle, read from the next, reach the head 3 cycles after
+  // the read (p + 7), and the marker follows the dequeued entry (p + 8). JOB_LAG_MIN allows one
+  // cycle for where the pipe registers each event. in a pipe that keeps up with the pace the job
+  // ends within about 16 cycles (two register decisions, marker, four merger and match stages),
+  // and JOB_LAG_MAX adds eight cycles for a job still ahead of it.
+  task automatic check_paced_snapshot(int index);
+    int keys_a_seen;
+    int keys_b_seen;
+    int jobs_seen_now;
+    int low;
+    int high;
+    int ended_most;
+    int ended_least;
+    int last_beat;
+    keys_a_seen = int'(snap_pipe[0][KEYS_A]);
+    keys_b_seen = int'(snap_pipe[0][KEYS_B]);
+    jobs_seen_now = int'(snap_pipe[0][JOBS]);
+    if (keys_a_seen > sent_at_a.size() || keys_b_seen > sent_at_b.size()) begin
+      fail($sformatf("snapshot %0d: pipe 0 KEYS_A %0d and KEYS_B %0d above the %0d and %0d keys sent", index, keys_a_seen, keys_b_seen, sent_at_a.size(), sent_at_b.size()));
+      return;
+    end
+    if (keys_a_seen >= PACED_JOBS || keys_b_seen >= PACED_JOBS || keys_a_seen < 20) fail($sformatf("snapshot %0d: taken outside pipe 0's paced traffic", index));
+    // the capture cycle, in send cycles: every beat sent up to low is counted, none from high on
+    low = -1000000;
+    high = clocks;
+    if (keys_a_seen > 0 && sent_at_a[keys_a_seen-1] > low) low = sent_at_a[keys_a_seen-1];
+    if (keys_b_seen > 0 && sent_at_b[keys_b_seen-1] > low) low = sent_at_b[keys_b_seen-1];
+    if (keys_a_seen < sent_at_a.size() && sent_at_a[keys_a_seen] < high) high = sent_at_a[keys_a_seen];
+    if (keys_b_seen < sent_at_b.size() && sent_at_b[keys_b_seen] < high) high = sent_at_b[keys_b_seen];
+    if (low >= high) fail($sformatf("snapshot %0d: pipe 0 KEYS_A %0d and KEYS_B %0d cannot come from one cycle", index, keys_a_seen, keys_b_seen));
+    ended_most = 0;
+    ended_least = 0;
+    for (int n = 0; n < sent_at_a.size() && n < sent_at_b.size(); n++) begin
+      last_beat = sent_at_a[n] > sent_at_b[n] ? sent_at_a[n] : sent_at_b[n];
+      if (last_beat + JOB_LAG_MIN < high) ended_most++;
+      if (last_beat + JOB_LAG_MAX <= low) ended_least++;
+    end
+    $display("snapshot %0d: pipe 0 keys %0d %0d, jobs %0d within %0d..%0d, cycles %0d", index, keys_a_seen, keys_b_seen, jobs_seen_now, ended_least, ended_most, snap_cycles);
+    if (jobs_seen_now > ended_most) fail($sformatf("snapshot %0d: pipe 0 JOBS %0d, but only %0d jobs had their last beats counted %0d cycles before KEYS_A %0d and KEYS_B %0d", index, jobs_seen_now, ended_most, JOB_LAG_MIN, keys_a_seen, keys_b_seen));
+    if (jobs_seen_now < ended_least) fail($sformatf("snapshot %0d: pipe 0 JOBS %0d, but %0d jobs had their last beats counted %0d cycles before KEYS_A %0d and KEYS_B %0d", index, jobs_seen_now, ended_least, JOB_LAG_MAX, keys_a_seen, keys_b_seen));
+    // CYCLES less the capture cycle is the same in every snapshot
+    if (int'(snap_cycles) - high + 1 > offset_low) offset_low = int'(snap_cycles) - high + 1;
+    if (int'(snap_cycles) - low < offset_high) offset_high = int'(snap_cycles) - low;
+    if (offset_low > offset_high) fail($sformatf("snapshot %0d: CYCLES %0d does not fit the keys counted in the same snapshot", index, snap_cycles));
+  endtask
+
+  task automatic run_snapshot();
+    offset_low = -1000000;
+    offset_high = 1000000;
+    trace_on = 1'b1;
+    hold_a = 4'he;
+    hold_b = 4'he;
+    fork
+      begin
+        while (!(done_a[0] && done_b[0]) && cycle < watchdog_cycles) begin
+          hold_a[0] = 1'b0;
+          hold_b[0] = 1'b0;
+          clk_edge();
+          hold_a[0] = 1'b1;
+          hold_b[0] = 1'b1;
+          repeat (PACE_CYCLES - 1) clk_edge();
+        end
+      end
+      begin
+        while (sent_at_a.size() < 40) clk_edge();
+        for (int i = 0; i < PACED_SNAPSHOTS; i++) begin
+          take_snapshot(4'h1);
+          check_paced_snapshot(i);
+          wait_cycles(17 * i + 5);
+        end
+      end
+    join
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait_results(watchdog_cycles);
+    check_counters(24'd0, 1'b1, 4'h1);
+  endtask
+
   // run selection and watchdog
   int watchdog_cycles;
 
@@ -1238,6 +1373,8 @@ module kaval_smj_tb;
     ring_reset_edges = 0;
     ring_release_edges = 0;
     ring_dropped = 0;
+    clocks = 0;
+    trace_on = 1'b0;
     for (int p = 0; p < PIPES; p++) begin
       received[p] = 0;
       tuples_seen[p] = 0;
@@ -1264,6 +1401,7 @@ module kaval_smj_tb;
         "ring_reset": case_name = "workload";
         "core_reset": case_name = "mixed";
         "errors": case_name = "unsorted";
+        "snapshot": case_name = "long";
         default: case_name = test_name;
       endcase
     end
@@ -1271,6 +1409,7 @@ module kaval_smj_tb;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = test_name == "long" ? 150000 : 60000;
     $display("run %s on case %s/%s, clk period %0.3f ns", test_name, case_dir, case_name, period_ns);
     load_case();
+    if (test_name == "snapshot") paced_lane();
 
     start_up(test_name == "errors" ? 4'h0 : 4'hf);
     case (test_name)
@@ -1284,6 +1423,7 @@ module kaval_smj_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "errors": run_errors();
+      "snapshot": run_snapshot();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
