@@ -56,9 +56,17 @@ lib = { slow = "build/smj_pipe/layout/smj_pipe_SS.lib", typical = "build/smj_pip
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.metastable", "u_core_reset_sync.rst_n_sync"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
+reason = "asynchronous core reset pin, asserted at once and released through the two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.metastable", "u_ring_reset_sync.rst_n_sync"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, asserted at once and released through the two-flop reset synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "other"
@@ -69,22 +77,26 @@ reason = "while the chains shift, the tester holds rst_n and ring_rst_n inactive
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.control"]
-reason = "per-pipe enables from the ring's CONTROL register, synchronized into clk"
+to = ["u_enable_sync.metastable"]
+reason = "per-pipe enables from the ring's CONTROL register, levels that change only on a ring write, each through a two-flop synchronizer into clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.snapshot_request"]
-reason = "snapshot request, a level of the four-phase handshake, synchronized into clk"
+to = ["u_snapshot.u_request_sync.metastable"]
+reason = "snapshot request, a level of the four-phase handshake that falls only after the acknowledge is seen, through a two-flop synchronizer into clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_snapshot.acknowledge"]
-reason = "snapshot acknowledge, a level of the four-phase handshake, synchronized into ring_clk"
+to = ["u_ring_node.u_acknowledge_sync.metastable"]
+reason = "snapshot acknowledge, a level of the four-phase handshake that follows the synchronized request, through a two-flop synchronizer into ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst"]
-reason = "core-in-reset status, synchronized into ring_clk"
+to = ["u_ring_node.u_core_reset_sync.metastable"]
+reason = "core-in-reset status, the registered core reset, a slow level read by the ring's SNAPSHOT register, through a two-flop synchronizer into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,7 +105,8 @@ from = ["g_counters[*].u_counters.u_keys_a.snapshot", "g_counters[*].u_counters.
         "g_counters[*].u_counters.u_jobs.snapshot", "g_counters[*].u_counters.refill_max_snapshot",
         "g_counters[*].u_counters.snapshot_errors", "u_snapshot.snapshot_high_water", "u_snapshot.u_cycles.snapshot"]
 to = ["u_ring_node.ring_out_data"]
-reason = "snapshot words, held in clk from the capture until the next request, read in ring_clk only behind the synchronized acknowledge"
+gated_by = ["u_ring_node.snapshot_valid"]
+reason = "snapshot words, loaded in clk only at a capture and then held until the next request; the ring reads them as zero unless snapshot_valid is set, and snapshot_valid is set only from the synchronized acknowledge and cleared before the next request goes out"
 
 [[inserted]]
 hold = { scan_en = 0 }
