@@ -201,3 +201,67 @@ violations, M1 wire length 0, total 446,051 um), and the make flow then
 produced a final DEF identical to that copy from its components on. Laypnr's
 extracted slack moved from 69.9 to 74.2 ps (setup) and from 1.3 to 0.8 ps
 (hold). The whole sign-off run has not been repeated on this layout.
+
+Drop on VSS
+===========
+
+The whole sign-off run found 9.51 mV (1.36%) on VSS and 6.65 mV (0.95%) on
+VDD, both at register files. The grid is fed at its M6 pins, so the drop at a
+register file lies between its M4 rails and the M6 straps over it. Each of the
+32 register files draws 7.1 mW in the workload (5.9 mW from its Liberty and
+1.2 mW added), 10.2 mA into its eleven rails of each net. The currents of the
+worst register file (A side, bank 1, the FN one at x = 20.7 um) split as
+follows on VSS: 3.4 mV in the two-cut vias from M4 to M5, 2.5 mV in the
+0.12 um M5 straps, 2.3 mV along the M4 rails and 1.2 mV in the vias to M6.
+
+Cause
+   Columns 1 and 2 of each side abut 0.4 um apart, and the macro grid's halo
+   of 1.0 um on the sides without pins reached over the neighbour's first
+   strap, a VSS strap 0.6 um inside its edge, which pdngen then left out. The
+   eight register files of column 2 on the A side and of its mirror on the B
+   side kept two VSS straps against three VDD straps (9.51 against 7.54 mV on
+   the other columns). On all columns the middle VSS strap lay 0.42 um from
+   the register file's centre and the VDD strap 0.23 um, which made VSS the
+   worse rail there too.
+
+Fix
+   The side halos are 0.2 um, under half the gap. The M5 straps over the
+   register files are 0.216 um wide, the width at which the kit's wide power
+   vias apply: two bar cuts into each M4 rail and four into each M6 strap, in
+   place of two square cuts each. The pitch stays 2.016 um, three straps a net
+   over each register file, and the offset of 0.88 um puts the middle pair on
+   the register file's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Drop on VSS
+     - 9.51 mV, 1.36%, at a register file
+     - 3.67 mV, 0.52%, at ``clkbuf_leaf_274__015806_`` (96.1, 65.9 um)
+   * - Drop on VDD
+     - 6.65 mV, 0.95%, at a register file
+     - 3.39 mV, 0.48%, at ``clkbuf_leaf_63__015806_`` (10.7, 125.0 um)
+   * - Worst register file, VSS and VDD
+     - 9.51 and 6.65 mV
+     - 2.88 and 2.89 mV
+   * - Setup slack at SS, hold slack at FF (sign-off)
+     - +85.7 ps, +2.2 ps
+     - +37.7 ps, +3.6 ps
+   * - Router violations, wire length
+     - 0, 445,446 um
+     - 0, 455,407 um
+   * - Cell area with the register files, utilization (router's report)
+     - 12,850 um2, 62%
+     - 12,827 um2, 62%
+
+The figures after come from ``signoff run --only
+ir,power,grid,routing,drc,slack`` on the rebuilt layout, all passing but for
+the pending row of the drop (257.7 mW in the workload). The worst points are
+now clock leaf buffers in the core grid, as they were at 3.66 and 3.41 mV
+before. Placement and the clock tree came out as before, and timing before the
+repair at global route was better (setup 27.4 against 9.7 ps), but that repair
+took another course: it sized cells for area down to 21.6 ps instead of
+rebuilding logic up to 65.7 ps, which cost the 48 ps of setup slack at SS.
