@@ -109,6 +109,7 @@ views-pipe: $(PIPE_LAYOUT)/views.done $(PIPE_LAYOUT)/final.gds
 $(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl
 $(TOP_LAYOUT)/clock.odb: flow/lib/chains.tcl flow/lib/trunk.tcl $(PIPE_LAYOUT)/views.done
 $(TOP_LAYOUT)/groute.odb: flow/lib/trunk.tcl
+$(TOP_LAYOUT)/route.odb: flow/lib/trunk.tcl
 $(TOP_LAYOUT)/final.odb: flow/lib/chains.tcl $(PIPE_LAYOUT)/final.odb
 
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(PIPE_LAYOUT)/final.gds scripts/merge_gds.py
