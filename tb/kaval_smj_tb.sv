@@ -478,6 +478,7 @@ module kaval_smj_tb;
   logic [7:0]  ring_response_tag;
   logic [31:0] ring_log_data [0:63];
   logic        ring_log_error [0:63];
+  int          ring_log_clock [0:63];
   bit          ring_extra;
   bit          ring_check;
   logic [64:0] ring_sent [0:1];
@@ -507,6 +508,7 @@ module kaval_smj_tb;
         ring_response_tag <= ring_out_data[55:48];
         ring_log_data[ring_responses % 64] <= ring_out_data[31:0];
         ring_log_error[ring_responses % 64] <= ring_out_data[57];
+        ring_log_clock[ring_responses % 64] <= clocks;
         ring_responses <= ring_responses + 1;
       end else if (ring_out_data != flit[63:0]) begin
         fail($sformatf("ring: flit %016h forwarded as %016h", flit[63:0], ring_out_data));
@@ -762,6 +764,7 @@ module kaval_smj_tb;
     check_register_map();
     #0.23;
     rst_n = 1'b1;
+    release_clock = clocks;
     core_quiet = 1'b0;
     wait_ready();
     check_stream = 1'b1;
@@ -1258,6 +1261,41 @@ module kaval_smj_tb;
   // cycle for where the pipe registers each event. in a pipe that keeps up with the pace the job
   // ends within about 16 cycles (two register decisions, marker, four merger and match stages),
   // and JOB_LAG_MAX adds eight cycles for a job still ahead of it.
+  // a snapshot request followed by a read of SNAPSHOT in every ring cycle; gives the core cycle
+  // of the first response that shows valid
+  int release_clock;
+  int valid_clock;
+
+  task automatic take_snapshot_polled();
+    int first;
+    int waited;
+    first = ring_responses;
+    ring_edge();
+    ring_in_valid = 1'b1;
+    ring_in_data = {NODE_ID, 2'd1, 2'b00, 8'hc0, REG_SNAPSHOT, 32'd1};
+    for (int i = 0; i < 24; i++) begin
+      ring_edge();
+      ring_in_data = {NODE_ID, 2'd0, 2'b00, 8'hc1 + 8'(i), REG_SNAPSHOT, 32'd0};
+    end
+    ring_edge();
+    ring_in_valid = 1'b0;
+    waited = 0;
+    while (ring_responses < first + 25 && waited < 12) begin
+      ring_edge();
+      waited++;
+    end
+    valid_clock = -1;
+    if (ring_responses != first + 25) fail($sformatf("snapshot: %0d responses to a request and 24 reads", ring_responses - first));
+    for (int i = 1; i < 25 && valid_clock < 0; i++) begin
+      if (ring_log_data[(first + i) % 64][1:0] == 2'b10) valid_clock = ring_log_clock[(first + i) % 64];
+    end
+    if (valid_clock < 0) fail("snapshot: not valid within 24 ring cycles of the request");
+    ring_read(REG_ERRORS, snap_errors);
+    ring_read(REG_RESULT_HWM, snap_hwm);
+    ring_read(REG_CYCLES, snap_cycles);
+    for (int k = 0; k < 6; k++) ring_read(REG_PIPE_BASE + 16'(k), snap_pipe[0][k]);
+  endtask
+
   task automatic check_paced_snapshot(int index);
     int keys_a_seen;
     int keys_b_seen;
@@ -1290,9 +1328,15 @@ module kaval_smj_tb;
       if (last_beat + JOB_LAG_MIN < high) ended_most++;
       if (last_beat + JOB_LAG_MAX <= low) ended_least++;
     end
-    $display("snapshot %0d: pipe 0 keys %0d %0d, jobs %0d within %0d..%0d, cycles %0d", index, keys_a_seen, keys_b_seen, jobs_seen_now, ended_least, ended_most, snap_cycles);
+    $display("snapshot %0d: pipe 0 keys %0d %0d, jobs %0d within %0d..%0d, cycles %0d, valid seen %0d cycles after the reset release", index, keys_a_seen, keys_b_seen, jobs_seen_now, ended_least, ended_most, snap_cycles, valid_clock - release_clock);
     if (jobs_seen_now > ended_most) fail($sformatf("snapshot %0d: pipe 0 JOBS %0d, but only %0d jobs had their last beats counted %0d cycles before KEYS_A %0d and KEYS_B %0d", index, jobs_seen_now, ended_most, JOB_LAG_MIN, keys_a_seen, keys_b_seen));
     if (jobs_seen_now < ended_least) fail($sformatf("snapshot %0d: pipe 0 JOBS %0d, but %0d jobs had their last beats counted %0d cycles before KEYS_A %0d and KEYS_B %0d", index, jobs_seen_now, ended_least, JOB_LAG_MAX, keys_a_seen, keys_b_seen));
+    // the acknowledge rises at the capture edge and crosses two ring flops, valid is a ring register
+    // set from it, a read's response register takes valid a ring cycle later and the monitor sees
+    // it at the next ring edge: at least 20 ns. the capture edge is no earlier than CYCLES core
+    // cycles after rst_n rose.
+    if (real'(valid_clock - release_clock - int'(snap_cycles)) * period_ns < 20.0)
+      fail($sformatf("snapshot %0d: valid seen %0d core cycles after a capture that counted %0d cycles, less than 20 ns", index, valid_clock - release_clock, snap_cycles));
     // CYCLES less the capture cycle is the same in every snapshot
     if (int'(snap_cycles) - high + 1 > offset_low) offset_low = int'(snap_cycles) - high + 1;
     if (int'(snap_cycles) - low < offset_high) offset_high = int'(snap_cycles) - low;
@@ -1319,7 +1363,7 @@ module kaval_smj_tb;
       begin
         while (sent_at_a.size() < 40) clk_edge();
         for (int i = 0; i < PACED_SNAPSHOTS; i++) begin
-          take_snapshot(4'h1);
+          take_snapshot_polled();
           check_paced_snapshot(i);
           wait_cycles(17 * i + 5);
         end
