@@ -60,10 +60,12 @@
       "+test=matchall",
       "+test=onepipe",
       "+test=oneside",
+      "+test=long",
       "+test=enable",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/plan.rst",
