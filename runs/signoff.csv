@@ -2,15 +2,15 @@ name,figure,value
 smj_pipe,bench_cycles,1117
 smj_pipe,bench_pipe_keys_per_cycle,8
 smj_pipe,bench_refill_latency_cycles,4
-smj_pipe,cell_area_um2,9524.01
+smj_pipe,cell_area_um2,9500.62
 smj_pipe,core_area_um2,20632.4
 smj_pipe,die_area_um2,21892.2
 smj_pipe,excepted_endpoints,0
 smj_pipe,exceptions,2
-smj_pipe,hold_slack_ns,0.002169
+smj_pipe,hold_slack_ns,0.003594
 smj_pipe,period_ns,0.909
-smj_pipe,power_mw,257.649
-smj_pipe,setup_slack_ns,0.085731
+smj_pipe,power_mw,257.659
+smj_pipe,setup_slack_ns,0.037709
 smj_pipe,synth_cells,48040
 smj_pipe,timed_endpoints,61260
-smj_pipe,wire_length_um,445446
+smj_pipe,wire_length_um,455407
