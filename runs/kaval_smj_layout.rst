@@ -184,6 +184,114 @@ Its functional timing at SS shows ten max-slew misses, up to 62 ps over the
 (``u_pipe2/stat_refill_max[0]``, ``u_pipe0/res_data[229]``) and on a few repair
 buffers. Buffering the pipes' output nets at their pins is the next fix.
 
+Run 5: crossings and slew on the pipes' outputs
+===============================================
+
+The top was built again from its floorplan on the pipe's views of 01:57 (the
+pipe's insertion is now 178 to 230 ps at SS). The clock stage put the top's
+registers at 485.5 to 510.9 ps and the pipes' registers at 487.5 to 539.6 ps
+flat, with one balance buffer.
+
+Crossings
+---------
+
+The crossing entries now name the registers at both ends as the final netlist
+has them: one reset entry for each reset synchronizer, a synchronizer entry for
+the enables, the snapshot request, the snapshot acknowledge and the
+core-in-reset status, each to its first stage, and one qualified entry for the
+snapshot words into ``u_ring_node.ring_out_data``, gated by
+``u_ring_node.snapshot_valid``. The ring reads a snapshot word as zero unless
+that flag is set, and only the synchronized acknowledge sets it.
+``signoff run --only crossings`` on the final layout of run 4::
+
+   PASS  unlisted/func                0 crossings with no [[crossing]] entry
+   PASS  reset/rst_n, reset/ring_rst_n                  2 and 2 crossings
+   PASS  synchroniser/u_ring_node.control                      4 crossings
+   PASS  synchroniser/u_ring_node.snapshot_request             1 crossing
+   PASS  synchroniser/u_snapshot.acknowledge                   1 crossing
+   PASS  synchroniser/rst                                      1 crossing
+   PASS  qualified/g_counters[*].u_counters.u_keys_a.snapshot  722 crossings
+
+Before, 728 crossings had no entry. The one item that failed was the pending
+row, which has been removed since.
+
+Slew
+----
+
+All ten max-slew misses of the last sign-off timing were on nets that a pipe
+output drives. The pipe's outputs are weak: the view gives
+``stat_refill_max[0]`` a 161 ps transition at its own 23 fF and 374 ps at
+46 fF. Two steps now follow:
+
+- Global route: each pipe output whose slew on the global routes is over 80%
+  of the 320 ps limit gets a BUFx4 just outside the pin, toward its loads.
+  Firm placement and dont-touch keep the timing repair from moving, sizing or
+  removing it. The first try had neither, and the repair moved one buffer
+  43 um off its pin and removed another.
+- Detailed route: the global route's estimate missed long nets in the
+  channel south of the pipes by up to four times (103 ps estimated and 409 ps
+  extracted at ``load_slew14156/A``, over 120 um). So each load over 90% of the
+  limit on the extracted wires gets a buffer halfway from its driver, and the
+  changed nets are routed again.
+
+``repair_design`` with a 20% slew margin, which would have been the stock
+step, adds 5,715 buffers on the old layout and 10,346 on this one, so it is
+not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew at SS
+     - Violations
+     - Worst
+   * - Run 4, sign-off timing
+     - 10
+     - 382.1 ps (``_40372_/B``, net of ``u_pipe2/stat_refill_max[0]``)
+   * - Run 4, global route estimate
+     - 34
+     - 408.5 ps (``load_slew14069/A``)
+   * - Run 5, global route, pipe outputs before the buffers
+     - 14 (43 over 256 ps, all buffered)
+     - 389.2 ps (``u_pipe0/stat_refill_max[1]``)
+   * - Run 5, first try, buffers free to the repair
+     - 6
+     - 362.9 ps (a buffer moved 43 um off ``u_pipe0/stat_refill_max[3]``)
+   * - Run 5, global route, after the output buffers and the repair
+     - 0
+     -
+   * - Run 5 without the repeaters, extracted in the flow
+     - 5
+     - 409.4 ps (``load_slew14156/A``, south channel)
+   * - Run 5, extracted in the flow
+     - 0
+     - 10 repeaters
+
+Run 5 routed with no DRC violation. The sign-off figures come from the whole
+run below.
+
+Whole run on run 5
+------------------
+
+``signoff run -j 5 signoff/kaval_smj.toml`` started at 02:33 on run 5's layout
+and the pipe's views of 01:57. It had not reached the timing checks when this
+record was written. What it had judged by then::
+
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed
+   FAIL  gatesim      22 of 23 items passed   (only the stale pending row)
+   FAIL  placement    4 of 5 items passed     (only the stale pending row)
+   FAIL  mutants      2 of 3 items passed     (only a pending row, removed since)
+   PASS  crossings    10 of 10 items passed
+
+So the buffers and repeaters keep the final netlist equivalent to the
+synthesized one and to the RTL, and the crossings pass on the new netlist too.
+
 Open points
 ===========
 
