@@ -59,6 +59,7 @@ proc buffer_block_output {term master name} {
   }
   $input connect $net
   $output connect $outer
+  return $buffer
 }
 
 # the pipes' outputs are weak, and their views count the inner wire as the pin's load (23 fF on stat_refill_max);
@@ -67,7 +68,7 @@ proc buffer_block_output {term master name} {
 set slew_limit 320.0
 set output_slew_target [expr {0.8 * $slew_limit}]
 set pipe_output_buffer BUFx4_ASAP7_75t_R
-set buffered 0
+set pipe_output_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $pipe_master} {
     continue
@@ -82,13 +83,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$slew > $output_slew_target} {
       set name [regsub -all {\W} [$inst getName]_[[$term getMTerm] getName] _]
       puts [format "pipe output %s: %.1f ps, buffered" [get_full_name $pin] $slew]
-      buffer_block_output $term $pipe_output_buffer pipe_output_$name
-      incr buffered
+      lappend pipe_output_buffers [buffer_block_output $term $pipe_output_buffer pipe_output_$name]
     }
   }
 }
-puts "$buffered pipe outputs over [format %.0f $output_slew_target] ps got a buffer"
+puts "[llength $pipe_output_buffers] pipe outputs over [format %.0f $output_slew_target] ps got a buffer"
 detailed_placement
+# the timing repair below would otherwise size, move or remove them and lengthen the pins' nets again
+foreach buffer $pipe_output_buffers {
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [[[lindex [buffer_pins $buffer] 0] getNet] getName]]
+}
 global_route -verbose -congestion_report_file $results_dir/groute_congestion.rpt
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators -digits 1
