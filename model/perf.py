@@ -13,15 +13,15 @@ PARAMETERS = {
     "read_latency": (3, "queue RTL: macro read register, read register, head or prefetch write"),
     "prefetch_depth": (4, "specification"),
     "marker_cycles": (2, "queue RTL: column-end FIFO level register, head marker register"),
-    "merger_to_fifo_cycles": (5, "merger RTL: three cycles; guess: match stage and compactor, one each"),
-    "fifo_depth": (32, "guess"),
-    "out_room_reserve": (12, "guess: two entries a cycle over merger_to_fifo_cycles + 1 cycles"),
+    "merger_to_fifo_cycles": (5, "specification: three merger cycles, the match register and the FIFO write"),
+    "fifo_depth": (24, "specification: output FIFO entries"),
+    "out_room_reserve": (10, "specification: two entries for each of the five advances in flight"),
     "avail_cycles": (1, "collector RTL: res_avail register"),
     "grant_to_pop_cycles": (1, "collector RTL: res_pop register"),
-    "pop_to_data_cycles": (2, "contract: res_pop to res_data at the pipe pins"),
+    "pop_to_data_cycles": (2, "interface: res_pop to res_data at the pipe pins"),
     "bank_depth": (64, "package"),
-    "column_fifo_depth": (16, "contract"),
-    "result_rows": (512, "contract"),
+    "column_fifo_depth": (16, "specification"),
+    "result_rows": (512, "specification"),
 }
 
 BANKS = 4
