@@ -295,13 +295,16 @@ synthesized one and to the RTL, and the crossings pass on the new netlist too.
 Open points
 ===========
 
-- Top cells are 41,347 against a ceiling of 32,000. Of the cells added after
+- The routed top has 41,347 cells, above the 32,000 that the limits plan for
+  its synthesized netlist (27,027 after synthesis, which the size check
+  passes). Of the cells added after
   synthesis (27,019), 5,928 are buffers of the timing-driven placement, 4,951
   hold buffers (3,345 of them at global route, mostly on the collector's
   registers of the pipes' results and on the lane port registers) and 2,928
   slew buffers, many on the scan enable and the chains.
 - The seven clk chains hold 1,292 or 1,293 flops each, over the planned 1,200:
-  the contract fixes seven chains for 9,045 scan flops.
+  the top has seven scan ports on ``clk`` for its 9,045 scan flops, so an
+  eighth chain needs a port more.
 - The scan enable is false for setup in the layout flow only, because both
   sign-off modes hold it constant.
 - The top's rows take 6.1 million filler cells, so the final DEF is 600 MB and
