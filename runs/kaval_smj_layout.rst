@@ -288,6 +288,11 @@ record was written. What it had judged by then::
    FAIL  placement    4 of 5 items passed     (only the stale pending row)
    FAIL  mutants      2 of 3 items passed     (only a pending row, removed since)
    PASS  crossings    10 of 10 items passed
+   FAIL  lvs          7 of 8 items passed     (only the stale pending row)
+
+Its timing of the shift mode at TT shows no slew violation, worst 239.8 ps at
+``_29306_/A``. The functional mode at SS, where the ten misses were, had not
+been timed yet.
 
 So the buffers and repeaters keep the final netlist equivalent to the
 synthesized one and to the RTL, and the crossings pass on the new netlist too.
