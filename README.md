@@ -55,7 +55,7 @@ that P takes the value whose cell count is nearest 27,000 a pipe was not
 applied: the pipe had 47,134 cells at its first synthesis (the RTL of commit
 fc4f4da), and P = 2 was not built, because it needs a front-end stall or wider
 write buffers that the plan does not describe and would halve the register
-files against the memory list. The specification (`doc/plan.rst`, Levels and
+files against the memory list. The Kaval-SMJ specification (section Levels and
 names) records this as an open decision.
 
 Closed:
