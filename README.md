@@ -30,7 +30,7 @@ typical-only timing views and are estimates.
 |---|---|---|---|---|
 | Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +37.7 ps | +28 ps on the layout of run 4 | pipe whole run; for the top, `signoff run --only slack,electrical,clocks` on run 4 (`runs/kaval_smj_layout.rst`) |
 | Setup at SS after placement, ideal clocks, before the tree | about -45 ps or better | +34.1 ps | -415.0 ps, closed by the repair after the clock tree (+35 ps) | placement logs of the current layouts (`build/*/layout/place.log`); the top read +40.8 ps before its channels were kept free of logic, which moved the collector east |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | +3.5 ps on the layout of run 4 (SS +19, TT +9.8) | pipe whole run; for the top, `signoff run --only slack,electrical,clocks` on run 4 (`runs/kaval_smj_layout.rst`) |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | +3.5 ps on the layout of run 4 (SS +19, TT +9.8); +4.5 ps at FF on run 5 in the FF session of its unfinished whole run | pipe whole run; for the top, `signoff run --only slack,electrical,clocks` on run 4 (`runs/kaval_smj_layout.rst`) |
 | Clock insertion from the top's `clk` pin, flat | at most 595 ps | 217 ps mean arrival at the pipe's registers (SS) | 506.7 ps at SS, 339.9 ps at FF | flat clock check on the routed top of run 4 (`runs/kaval_smj_layout.rst`); it fails because 841 drivers had no parasitics, so these are estimates |
 | Clock skew, flat | at most 100 ps | 22 ps | 95.4 ps at SS, 54.4 ps at FF | as above |
 | SLVT share | at most 35% of cells | 3.4% (placed pipe) | 4.2% of the routed top, 3.1% flat (placed) | `make vt-area` on the placed layouts; the top's share from its run 4 record |
