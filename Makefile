@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
-.PHONY: all ci test layout signoff platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed views-sdc \
+.PHONY: all ci test layout signoff platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed reset-stages views-sdc \
 	bench bench-pipe bench-top place-pipe place-top \
 	early early-pipe early-top early-synth early-pipe-synth early-top-synth FORCE
 
@@ -149,6 +149,10 @@ $(BUILD)/smj_pipe/views.sdc: $(STAMPS)/views_sdc.hash
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/smj_pipe.sdc > $@
 
+# reset stages: each reset synchronizer of the top feeds one plain flop, which feeds one more
+reset-stages: $(TOP_SYNTH)/synth.v
+	$(PYTHON) scripts/check_reset_stages.py $(TOP_SYNTH)/synth.v --sync u_core_reset_sync.rst_n_sync --sync u_ring_reset_sync.rst_n_sync
+
 # sign-off: sources and bench
 bench: bench-pipe bench-top
 
@@ -191,6 +195,6 @@ signoff: layout
 	$(MAKE) checks
 
 # what continuous integration runs
-ci: test xcheck bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
+ci: test xcheck reset-stages bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
 
 FORCE:

@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=errors",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=review",
+      "+test=standby"
     ]
   },
   "spec": "doc/plan.rst",

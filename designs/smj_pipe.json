@@ -65,7 +65,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=errors",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=review",
+      "+test=standby"
     ]
   },
   "spec": "doc/plan.rst",

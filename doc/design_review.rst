@@ -8,7 +8,10 @@ through the plan and recomputed its budgets, and it kept only faults that it
 could show with a failing case. Findings R1 to R9 come from that review and
 were fixed in the plan before the design started. Findings D1 and D2 were made
 during the design, changed the architecture and were handled in the same way.
-Findings D3 to D5 were made in verification and were fixed in the RTL. Any
+Findings D3 to D5 were made in verification and were fixed in the RTL.
+Findings R10 to R13 come from a second review of the plan, made from the plan
+and the requirements without running anything; each was checked on the design
+by the test named beside it, and the table says which needed a change. Any
 later change of the architecture is reviewed and recorded here likewise.
 
 The runs named below belong to the top-level testbench, except the route check
@@ -171,6 +174,56 @@ finding and does not record its result.
      - Low
      - The marker bits decide before the keys are read.
      - The four-state run of ``kaval_smj_xcheck_tb``.
+   * - R10
+     - The plan's bank rotation ran on across columns (the case of D1): after
+       a job of one A entry and an empty B column, job 2 with A = B =
+       {10, 20, 30, 40} paired A and B heads that were not the four smallest,
+       and the match stage lost 20 and 40 without an error.
+     - High
+     - Already fixed by D1: every column starts at bank 0 on both sides. No
+       change.
+     - Run ``review`` (this case and jobs with every remainder of the entry
+       total mod 4), passing on the RTL frozen at commit 85efb34.
+   * - R11
+     - In the plan, a disabled pipe whose queues and output FIFO were empty
+       stopped its clock although its senders still held credits. A credited
+       beat sent then was registered only by its valid bit, since the data
+       pin registers sat on the gated clock, so its keys were lost.
+     - High
+     - Already handled in the design: the queue's busy term includes every
+       issued credit not yet matched by a beat, so the clock runs until each
+       credited beat has been taken, and the valid pin registers on the
+       free-running clock cover a beat without a credit (D4). A probe of the
+       gated clock in this run counted no stopped cycle while a pipe was
+       disabled with credits out. No change; the specification now states
+       the rule.
+     - Run ``standby`` (pipes disabled while idle with credits held, then
+       back-to-back credited beats), passing on the frozen RTL.
+   * - R12
+     - The plan's job end rode on a tuple or on ``res_avail``'s count of
+       tuples (the case of D2): a job such as A = {1}, B = {2} had no result,
+       so its end was never fetched or had no defined beat.
+     - Medium
+     - Already fixed by D2: the job-end marker is a FIFO entry of its own,
+       counted in ``res_avail``, sent in its own slot with the job-end bit in
+       ``res_tuser``. No change.
+     - Run ``review`` (pipes 1 and 3: jobs without a tuple among jobs with
+       tuples, and two empty columns), passing on the frozen RTL.
+   * - R13
+     - Each reset synchronizer's output asserts at any phase of the clock and
+       drove one plain register whose output was already the domain's
+       synchronous reset. That register could change late or go metastable,
+       and the registers it resets (``res_tvalid``, the credit outputs, the
+       pipes' reset register, ``ring_out_valid``) could then disagree about a
+       transfer in the reset's first cycle.
+     - Medium
+     - Two plain registers after each synchronizer: the first feeds only the
+       second, and every synchronous reset comes from the second or a
+       register after it. Reset assertion and release at the ports take one
+       cycle more (interface specification, section Resets).
+     - The project's reset-stage check on the top's synthesized netlist, which
+       fails on the frozen RTL (the first register reached 1,004 registers
+       through 1,015 gates) and passes after the change.
 
 Besides the findings, run ``errors`` covers unsorted keys and credit overrun,
 and a separate overflow testbench covers the overflow of the 24-bit row index.

@@ -449,12 +449,12 @@ Core reset alone
 ----------------
 
 ``rst_n`` must stay low across at least one rising edge of ``clk``. The core
-reset is registered once after its synchronizer, so it takes effect at the
-first rising edge of ``clk`` after ``rst_n`` falls. In the first cycle of the
-reset, ``a_credit``, ``b_credit``, ``a_ready``, ``b_ready`` and ``res_tvalid``
-can still be 1, and a result beat shown in that cycle can still be taken. From
-the second cycle of the reset until it ends these outputs are 0. The core's
-inputs are ignored from the first cycle of the reset. The reset discards every
+reset is registered twice after its synchronizer, so it takes effect at the
+second rising edge of ``clk`` after ``rst_n`` falls. In the first two cycles of
+the reset, ``a_credit``, ``b_credit``, ``a_ready``, ``b_ready`` and
+``res_tvalid`` can still be 1, and a result beat shown in those cycles can
+still be taken. From the third cycle of the reset until it ends these outputs
+are 0. The core's inputs are ignored from the first cycle of the reset. The reset discards every
 beat, queue entry and result in the core, including the result buffer, and
 clears the counters, the error bits, the high-water mark, the cycle count and
 the snapshot acknowledge. The ring keeps running. Reads return the last
@@ -478,8 +478,8 @@ credits but finish the beats already credited, and their results continue to
 leave on the result port. The core drops the acknowledge when it sees the
 request low. The counters keep counting.
 
-The node leaves reset when its synchronized reset is released, at least two
-``ring_clk`` edges after ``ring_rst_n`` rises. A flit presented in the first
+The node leaves reset when its synchronized reset has passed its two plain
+registers, at least three ``ring_clk`` edges after ``ring_rst_n`` rises. A flit presented in the first
 cycle after that is taken, and served or forwarded like any other. Flits
 presented earlier are lost, so the ring's neighbours must hold back until the
 ring reset has ended on every node. Snapshot words read 0 until the ring's

@@ -429,10 +429,15 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are asynchronous
 and active low, and each passes through a ``kaval_reset_sync`` in its own
-domain, with asynchronous assertion and synchronous release, followed by one
-register that gives the domain's reset. A further register drives each pipe's
-synchronous reset ``rst``, which the pipe registers again at its pin, so the
-pipes enter and leave reset two cycles after the rest of the core. All other
+domain, with asynchronous assertion and synchronous release. The
+synchronizer's output falls at any phase of the domain's clock, so it feeds the
+D pin of one plain register only, whose output settles within a cycle and feeds
+a second plain register that gives the domain's reset. Every synchronous reset
+of the domain comes from that second register or from a register after it, so
+no register but the first sees the reset change inside its setup window. A
+further register after the second drives each pipe's synchronous reset
+``rst``, which the pipe registers again at its pin, so the pipes enter and
+leave reset two cycles after the rest of the core. All other
 registers have a synchronous reset or none, because ASAP7 has no scan flop with
 an asynchronous reset. Datapath registers have no reset, and valid bits,
 pointers, counters and state machines have one. A reset of one domain alone
@@ -448,7 +453,11 @@ root. Its enable is ``en_q | rst_q | busy_q | a_valid_q | b_valid_q``.
 A beat without a credit can arrive at a disabled, idle pipe, and its valid pin
 register opens the gate so that the beat still raises the credit error.
 ``busy_q`` is a register on the gated clock with a reset, and it stays high
-while the pipe holds work or any event output is still high. The clock
+while the pipe holds work, while any credit that it has issued is not yet
+matched by a beat, or while any event output is still high. A disabled pipe
+whose senders still hold credits therefore keeps its clock running until those
+beats have arrived and been taken, and a credited beat never meets a stopped
+clock. The clock
 therefore runs through every reset and until the event outputs have returned
 to 0. The test enable is ``scan_en``, so the clock runs during shift. No other
 clock gate is used, and any gate that synthesis infers must use the same

@@ -39,9 +39,11 @@ module kaval_smj
 );
 
   logic                            core_rst_n;
+  logic                            rst_settle;
   logic                            rst;
   logic [PIPES-1:0]                pipe_rst;
   logic                            ring_rst_n_sync;
+  logic                            ring_rst_settle;
   logic                            ring_rst;
   logic [PIPES-1:0]                control;
   logic [PIPES-1:0]                pipe_enable;
@@ -100,8 +102,14 @@ module kaval_smj
     .rst_n_sync(core_rst_n)
   );
 
+  // the synchronizer's output falls at any phase of clk, so it reaches one plain flop only; every
+  // synchronous reset, the pipes' included, comes from the second plain flop or a register after it
   always_ff @(posedge clk) begin
-    rst <= !core_rst_n;
+    rst_settle <= !core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    rst <= rst_settle;
     pipe_rst <= {PIPES{rst}};
   end
 
@@ -112,8 +120,13 @@ module kaval_smj
     .rst_n_sync(ring_rst_n_sync)
   );
 
+  // the same two plain flops on ring_clk
   always_ff @(posedge ring_clk) begin
-    ring_rst <= !ring_rst_n_sync;
+    ring_rst_settle <= !ring_rst_n_sync;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst <= ring_rst_settle;
   end
 
   // pipe enables from the ring

@@ -518,7 +518,7 @@ module kaval_smj_tb;
     ring_sent[1] <= ring_sent[0];
     ring_loose[1] <= ring_loose[0];
     ring_sent[0] <= {ring_in_valid, ring_in_data};
-    ring_loose[0] <= !ring_rst_n || ring_release_edges < 3;
+    ring_loose[0] <= !ring_rst_n || ring_release_edges < 4;
     if (!ring_rst_n) begin
       ring_reset_edges <= ring_reset_edges + 1;
       ring_release_edges <= 0;
@@ -1076,6 +1076,70 @@ module kaval_smj_tb;
     end
   endtask
 
+  // directed jobs of the plan's second review (design review, findings R10 and R12); pipe 3's jobs of one
+  // entry a side put a replacement's write in the cycle of its dequeue, where the reference model counts the
+  // refill differently from the queue (REFILL_MAX 0 in the model, 4 in the queue): that pipe's REFILL_MAX is
+  // judged against the specification's 0 or 4 only, and the difference is listed as open
+  task automatic run_review();
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait_results(watchdog_cycles);
+    check_counters(24'd0, 1'b1, 4'h8);
+  endtask
+
+  // every lane stopped at a job boundary: a lane's sender is held once both its sides have sent the given jobs
+  task automatic send_jobs(input int jobs);
+    bit reached;
+    reached = 1'b0;
+    while (!reached && cycle < watchdog_cycles) begin
+      reached = 1'b1;
+      for (int p = 0; p < PIPES; p++) begin
+        hold_a[p] = sent_columns(p, 0, int'(index_a[p])) >= jobs || done_a[p];
+        hold_b[p] = sent_columns(p, 1, int'(index_b[p])) >= jobs || done_b[p];
+        if (!hold_a[p] || !hold_b[p]) reached = 1'b0;
+      end
+      if (!reached) clk_edge();
+    end
+  endtask
+
+  // pipes disabled while idle between jobs, with their senders holding credits (design review, finding R11): the
+  // pipes' clocks stop, and the credited beats that the senders then send back to back must be taken whole
+  task automatic run_standby();
+    int jobs;
+    int credited_a [PIPES];
+    int credited_b [PIPES];
+    for (int round = 1; round <= 4; round++) begin
+      jobs = 2 * round;
+      send_jobs(jobs);
+      for (int p = 0; p < PIPES; p++) begin
+        while (received[p] < entries_through(p, jobs) && cycle < watchdog_cycles) clk_edge();
+      end
+      wait_cycles(60);
+      ring_write(REG_CONTROL, 32'h0000_0000);
+      wait_cycles(40);
+      for (int p = 0; p < PIPES; p++) begin
+        credited_a[p] = int'(credits_a[p]);
+        credited_b[p] = int'(credits_b[p]);
+        if (credits_a[p] < 2 || credits_b[p] < 2) fail($sformatf("standby: lane %0d holds %0d and %0d credits when its idle pipe is disabled, too few for back-to-back beats", p, credits_a[p], credits_b[p]));
+      end
+      $display("standby: round %0d, pipes idle after %0d jobs and disabled at cycle %0d", round, jobs, cycle);
+      send_jobs(jobs + 2);
+      wait_cycles(300);
+      take_snapshot();
+      if (snap_errors != 32'd0) fail($sformatf("standby: ERRORS %08h after credited beats reached disabled idle pipes", snap_errors));
+      for (int p = 0; p < PIPES; p++) begin
+        if (int'(credits_a[p]) >= credited_a[p] && !done_a[p]) fail($sformatf("standby: lane %0d sent no A beat while its pipe was disabled", p));
+        if (snap_pipe[p][KEYS_A] != 32'(sent_keys(p, 0, int'(index_a[p])))) fail($sformatf("standby: pipe %0d KEYS_A %0d, %0d keys were sent", p, snap_pipe[p][KEYS_A], sent_keys(p, 0, int'(index_a[p]))));
+        if (snap_pipe[p][KEYS_B] != 32'(sent_keys(p, 1, int'(index_b[p])))) fail($sformatf("standby: pipe %0d KEYS_B %0d, %0d keys were sent", p, snap_pipe[p][KEYS_B], sent_keys(p, 1, int'(index_b[p]))));
+        $display("standby: pipe %0d took %0d A and %0d B beats while disabled", p, credited_a[p] - int'(credits_a[p]), credited_b[p] - int'(credits_b[p]));
+      end
+      ring_write(REG_CONTROL, 32'h0000_000f);
+    end
+    hold_a = 4'h0;
+    hold_b = 4'h0;
+    wait_results(watchdog_cycles);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
     int release_cycle;
@@ -1464,6 +1528,8 @@ module kaval_smj_tb;
       "oneside": run_oneside();
       "long": run_long();
       "enable": run_enable();
+      "review": run_review();
+      "standby": run_standby();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "errors": run_errors();

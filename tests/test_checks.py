@@ -187,3 +187,27 @@ def test_ir_report_with_changed_inputs_fails(tmp_path):
     run = script("check_ir_split.py", "--pipe", stale, "--top", IR / "top.json", "--max-pct", 2.0)
     assert run.returncode != 0
     assert "inputs changed since the run" in run.stdout
+
+
+# reset stages
+
+RESET = CASES / "reset_stages"
+
+
+def test_reset_stages_fail_with_one_plain_flop():
+    run = script("check_reset_stages.py", RESET / "one_stage.v", "--sync", "u_core_reset_sync.rst_n_sync")
+    assert run.returncode == 1, run.stdout
+    assert "first plain flop \\rst$_DFF_P_ reaches 2 sinks" in run.stdout
+    assert "check_reset_stages: FAIL" in run.stdout
+
+
+def test_reset_stages_pass_with_two_plain_flops():
+    run = script("check_reset_stages.py", RESET / "two_stages.v", "--sync", "u_core_reset_sync.rst_n_sync")
+    assert run.returncode == 0, run.stdout
+    assert "-> \\rst_settle$_DFF_P_ -> \\rst$_DFF_P_: two plain flops" in run.stdout
+
+
+def test_reset_stages_fail_without_the_synchronizer():
+    run = script("check_reset_stages.py", RESET / "two_stages.v", "--sync", "u_ring_reset_sync.rst_n_sync")
+    assert run.returncode == 1, run.stdout
+    assert "0 sequential cells match" in run.stdout
