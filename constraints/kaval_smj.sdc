@@ -60,13 +60,13 @@ set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan ports
-# chains 0 to 54 shift on clk and chain 55 on ring_clk; each side of a scan
+# chains 0 to 55 shift on clk and chain 56 on ring_clk; each side of a scan
 # port gets 40% of its clock's period, as the pipes' ports do
 set core_scan_budget [expr {round(0.4 * $clk_period)}]
 set ring_scan_budget [expr {round(0.4 * $ring_clk_period)}]
 set core_scan_input_names {scan_en}
 set core_scan_output_names {}
-for {set chain 0} {$chain < 55} {incr chain} {
+for {set chain 0} {$chain < 56} {incr chain} {
   lappend core_scan_input_names "scan_in\[$chain\]"
   lappend core_scan_output_names "scan_out\[$chain\]"
 }
@@ -76,10 +76,10 @@ set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max $ring_scan_budget [get_ports {scan_in[55]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[55]}]
-set_output_delay {*}$ring -max $ring_scan_budget [get_ports {scan_out[55]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[55]}]
+set_input_delay {*}$ring -max $ring_scan_budget [get_ports {scan_in[56]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[56]}]
+set_output_delay {*}$ring -max $ring_scan_budget [get_ports {scan_out[56]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[56]}]
 
 # asynchronous resets
 # rst_n and ring_rst_n are asynchronous and reach only the reset synchronizers,

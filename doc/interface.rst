@@ -145,10 +145,10 @@ register.
      - Scan shift enable.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 56
+     - 57
      -
-     - Scan chains. Chain 12p + c is chain c of pipe p, chains 48 to 54 are
-       the top's on ``clk`` and chain 55 the top's on ``ring_clk``.
+     - Scan chains. Chain 12p + c is chain c of pipe p, chains 48 to 55 are
+       the top's on ``clk`` and chain 56 the top's on ``ring_clk``.
 
 Port timing
 -----------

@@ -498,7 +498,7 @@ Crossings
 Scan
 ----
 
-The block has 56 scan chains. Each pipe has 12, the top 7 on ``clk`` and one
+The block has 57 scan chains. Each pipe has 12, the top 8 on ``clk`` and one
 on ``ring_clk``. ``scan_en`` also drives the test enable of the pipe clock
 gates.
 

@@ -28,7 +28,7 @@ package kaval_pkg;
 
   // scan chains
   localparam int PIPE_SCAN_CHAINS = 12;
-  localparam int TOP_CLK_SCAN_CHAINS = 7;
+  localparam int TOP_CLK_SCAN_CHAINS = 8;
   localparam int TOP_RING_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = PIPES * PIPE_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_RING_SCAN_CHAINS;
 

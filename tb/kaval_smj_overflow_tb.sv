@@ -49,7 +49,7 @@ module kaval_smj_overflow_tb;
   logic [63:0]  ring_in_data;
   logic         ring_out_valid;
   logic [63:0]  ring_out_data;
-  logic [55:0]  scan_out;
+  logic [56:0]  scan_out;
 
   kaval_smj dut (
     .clk(clk),
@@ -80,7 +80,7 @@ module kaval_smj_overflow_tb;
     .ring_out_data(ring_out_data),
     .ring_node_id(NODE_ID),
     .scan_en(1'b0),
-    .scan_in(56'd0),
+    .scan_in(57'd0),
     .scan_out(scan_out)
   );
 

@@ -16,11 +16,11 @@ check_placement -verbose
 save_stage final
 
 # every chain end to end, the pipes' chains through the pipe's own chain file
-set clock_of_chain [dict create 55 ring_clk]
-for {set chain 0} {$chain < 55} {incr chain} {
+set clock_of_chain [dict create 56 ring_clk]
+for {set chain 0} {$chain < 56} {incr chain} {
   dict set clock_of_chain $chain clk
 }
-write_chain_description $results_dir/scan_chains.json 56 $clock_of_chain scan_en scan_in scan_out \
+write_chain_description $results_dir/scan_chains.json 57 $clock_of_chain scan_en scan_in scan_out \
   [file join [file dirname $::env(PIPE_ABSTRACT)] scan_chains.json]
 
 # timing on the extracted wires, after the database is written, since extraction drops the router's patches

@@ -11,7 +11,7 @@ set flops [replace_with_scan_flops]
 puts "scan flops: [llength $flops]"
 global_placement -incremental -timing_driven -density 0.65
 
-# seven chains of clk flops on ports 48 to 54 and one of ring_clk flops on port 55, about 1,200 flops each at most;
+# eight chains of clk flops on ports 48 to 55 and one of ring_clk flops on port 56, about 1,200 flops each at most;
 # the reset synchronizers' flops keep their asynchronous clear and stay out of the chains
 set groups [flops_by_clock $flops]
 if {[lsort [dict keys $groups]] ne {clk ring_clk}} {
@@ -23,9 +23,9 @@ dict for {clock members} $groups {
     dict set clock_of [$flop getName] $clock
   }
 }
-set scan_chain_limit 1300
-set core_chains [stitch_chains_south [dict get $groups clk] {48 49 50 51 52 53 54} 4 scan_en scan_in scan_out $clock_of]
-set ring_chains [stitch_chains_south [dict get $groups ring_clk] {55} 2 scan_en scan_in scan_out $clock_of]
+set scan_chain_limit 1200
+set core_chains [stitch_chains_south [dict get $groups clk] {48 49 50 51 52 53 54 55} 4 scan_en scan_in scan_out $clock_of]
+set ring_chains [stitch_chains_south [dict get $groups ring_clk] {56} 2 scan_en scan_in scan_out $clock_of]
 foreach chain [concat $core_chains $ring_chains] {
   if {[llength $chain] > $scan_chain_limit} {
     error "a chain of [llength $chain] flops is over $scan_chain_limit"
@@ -33,7 +33,7 @@ foreach chain [concat $core_chains $ring_chains] {
 }
 
 # the top's chain ports on the south edge, below each chain's first and last flop
-foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55} {
+foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55 56} {
   foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] flop [list [lindex $chain 0] [lindex $chain end]] {
     set x [ord::dbu_to_microns [lindex [cell_center $flop] 0]]
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
@@ -48,11 +48,11 @@ check_placement -verbose
 
 set enable_loads [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]]
 puts "scan_en port drives $enable_loads pins"
-set clock_of_chain [dict create 55 ring_clk]
-for {set chain 0} {$chain < 55} {incr chain} {
+set clock_of_chain [dict create 56 ring_clk]
+for {set chain 0} {$chain < 56} {incr chain} {
   dict set clock_of_chain $chain clk
 }
-write_chain_description $results_dir/scan_chains.json 56 $clock_of_chain scan_en scan_in scan_out \
+write_chain_description $results_dir/scan_chains.json 57 $clock_of_chain scan_en scan_in scan_out \
   [file join [file dirname $::env(PIPE_ABSTRACT)] scan_chains.json]
 
 estimate_parasitics -placement
