@@ -76,8 +76,7 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=snapshot",
-      "+test=review",
-      "+test=standby"
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

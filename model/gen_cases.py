@@ -25,9 +25,6 @@ LONG_MEDIUM_KEYS = 1100
 ENABLE_JOBS = 400
 ENABLE_JOB_KEYS = 40
 
-STANDBY_JOBS = 12
-STANDBY_JOB_KEYS = 30
-
 
 def balanced_job(rng, keys_per_side, match_fraction, multiplicity, base, lead):
     # A opens with keys of its own, so that B runs ahead in key space and keeps a steady backlog in its banks
@@ -233,17 +230,21 @@ def enable_case():
 
 
 def review_jobs(pipe):
-    # directed jobs for the cases of the plan's second review (design review, findings R10 to R12)
+    # directed jobs for the cases of the plan's second review (design review, findings R10 to R12), at least ten
+    # a pipe, so that the bench can stop the senders at a job boundary four times
     if pipe == 0:
         # R10: a job whose entry total is not a multiple of four, then one whose four keys all match
         return [([5], []), ([10, 20, 30, 40], [10, 20, 30, 40]), ([1, 2, 3], [2]), ([7, 8, 9, 10, 11], [7, 9, 11]),
-                ([], [3]), ([100, 101, 102, 103, 104, 105], [100, 102, 104, 106, 108]), ([50, 60], [50, 60])]
+                ([], [3]), ([100, 101, 102, 103, 104, 105], [100, 102, 104, 106, 108]), ([50, 60], [50, 60]),
+                ([5, 6, 7], []), ([10, 20, 30, 40], [10, 20, 30, 40]), ([1], [1, 1, 1]), ([2, 4, 6, 8, 10], [4, 8])]
     if pipe == 1:
         # R12: jobs that end without a tuple, among others that give some
-        return [([1], [2]), ([3], [3]), ([], []), ([4, 5], [6]), ([7], [7, 7]), ([9], [8]), ([], [10])]
+        return [([1], [2]), ([3], [3]), ([], []), ([4, 5], [6]), ([7], [7, 7]), ([9], [8]), ([], [10]),
+                ([11, 12], [13, 14]), ([15], [15]), ([16], []), ([17, 19], [18])]
     if pipe == 3:
         # R12: a run of jobs without a tuple before one with four
-        return [([2 * k], [2 * k + 1]) for k in range(6)] + [([20, 21], [20, 20, 21])]
+        return [([2 * k], [2 * k + 1]) for k in range(6)] + [([20, 21], [20, 20, 21])] + \
+               [([2 * k], [2 * k + 1]) for k in range(30, 33)] + [([70, 71, 72], [71])]
     # R10: every remainder of the entry total in turn, with keys shared between the sides
     rng = random.Random(8000)
     jobs = []
@@ -259,11 +260,6 @@ def review_case():
     return [review_jobs(pipe) for pipe in range(PIPES)]
 
 
-def standby_case():
-    # short jobs, so that the bench can stop a sender at any job boundary and let the pipe go idle
-    return [[varied_job(random.Random(9000 + 100 * pipe + job), STANDBY_JOB_KEYS) for job in range(STANDBY_JOBS)] for pipe in range(PIPES)]
-
-
 CASES = {
     "workload": workload_case,
     "mixed": mixed_case,
@@ -275,7 +271,6 @@ CASES = {
     "long": long_case,
     "enable": enable_case,
     "review": review_case,
-    "standby": standby_case,
 }
 
 

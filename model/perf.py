@@ -9,7 +9,7 @@ PARAMETERS = {
     "beat_forward_cycles": (3, "top port register, input stage register, pipe pin register"),
     "credit_return_cycles": (5, "queue credit register, pipe pin register, two top credit registers, sender"),
     "frontend_latency": (3, "specification: three front end stages after the pin register"),
-    "read_issue_cycles": (1, "queue RTL: prefetch count register after a dequeue"),
+    "read_issue_cycles": (1, "queue RTL: reserved count register after a head load"),
     "read_latency": (3, "queue RTL: macro read register, read register, head or prefetch write"),
     "prefetch_depth": (4, "specification"),
     "marker_cycles": (2, "queue RTL: column-end FIFO level register, head marker register"),
@@ -46,6 +46,7 @@ class QueueEntry:
     column: int
     side: int
     visible: int = 0
+    loaded: bool = False
 
 
 @dataclass
@@ -85,7 +86,8 @@ class Bank:
         self.memory = deque()
         self.window = deque()
         self.releases = deque()
-        self.dequeues = deque()
+        self.loads = deque()
+        self.reads = 0
         self.column = 0
         self.delivered = 0
         self.largest_refill = 0
@@ -178,7 +180,8 @@ class PipeModel:
                     side.column_fifo.append((cycle + parameter("marker_cycles", self.params), beat.column, beat.column_count))
 
     def step_banks(self, cycle):
-        capacity = 1 + parameter("prefetch_depth", self.params)
+        prefetch_depth = parameter("prefetch_depth", self.params)
+        read_issue = parameter("read_issue_cycles", self.params)
         read_latency = parameter("read_latency", self.params)
         for side in self.sides:
             for bank in side.banks:
@@ -187,17 +190,28 @@ class PipeModel:
                     raise AssertionError("write buffer overflow")
                 if bank.occupancy() > parameter("bank_depth", self.params):
                     raise AssertionError("bank overflow")
+                # a head load in the last cycle took its entry out of the prefetch buffer and freed the entry's slot;
+                # a head that shows the end marker loads nothing and frees no slot
+                load_cycle = cycle - 1
+                head = side.head(bank, cycle)
+                if isinstance(head, QueueEntry) and not head.loaded:
+                    head.loaded = True
+                    bank.releases.append(load_cycle + read_issue)
+                    bank.loads.append((load_cycle, bool(bank.memory) and bank.memory[0][0] < load_cycle))
                 while bank.releases and bank.releases[0] <= cycle:
                     bank.releases.popleft()
                 ready = bank.memory and bank.memory[0][0] < cycle
-                if ready and len(bank.window) + len(bank.releases) < capacity:
+                reserved = sum(1 for entry in bank.window if not entry.loaded) + len(bank.releases)
+                if ready and reserved < prefetch_depth:
                     _, entry = bank.memory.popleft()
                     entry.visible = cycle + read_latency
                     bank.window.append(entry)
-                    if bank.dequeues:
-                        dequeue_cycle, counted = bank.dequeues.popleft()
+                    bank.reads += 1
+                    # the n-th read refills the slot that the (n - prefetch_depth)-th head load freed
+                    if bank.reads > prefetch_depth:
+                        load_cycle, counted = bank.loads.popleft()
                         if counted:
-                            bank.largest_refill = max(bank.largest_refill, entry.visible - dequeue_cycle)
+                            bank.largest_refill = max(bank.largest_refill, entry.visible - load_cycle)
                 if bank.write_buffer:
                     bank.memory.append((cycle, bank.write_buffer.popleft()))
 
@@ -212,7 +226,6 @@ class PipeModel:
             if any(isinstance(head, QueueEntry) for side_heads in heads for head in side_heads):
                 self.stalls += 1
             return
-        release = cycle + parameter("read_issue_cycles", self.params)
         write_cycle = cycle + parameter("merger_to_fifo_cycles", self.params)
         if all(head == "marker" for side_heads in heads for head in side_heads):
             for side in self.sides:
@@ -239,8 +252,6 @@ class PipeModel:
             bank = side.banks[taken[1]]
             entry = bank.window.popleft()
             bank.delivered += 1
-            bank.releases.append(release)
-            bank.dequeues.append((cycle, bool(bank.memory) and bank.memory[0][0] < cycle))
             slots.append(entry)
         slots.sort(key=lambda entry: (entry.key, entry.side))
         if self.last_merged_key is not None and slots[0].key < self.last_merged_key:

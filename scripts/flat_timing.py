@@ -10,6 +10,11 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 SUMMARY = "summary.json"
+DRIVERS = "unannotated.tsv"
+# why a driver has no parasitics: only a driver that reaches no load pin is harmless, as no wire of it can delay a path
+REASONS = ("no_net", "no_load", "loaded")
+HARMLESS = {"no_net": "no net on the pin", "no_load": "a net with no load pin"}
+LISTED = 10
 
 
 def read_session_log(log):
@@ -22,6 +27,10 @@ def read_session_log(log):
             summary["done"] = True
         elif words[0] == "unannotated" and len(words) == 2:
             summary["unannotated"] = int(words[1])
+        elif words[0] == "partially_unannotated" and len(words) == 2:
+            summary["partially_unannotated"] = int(words[1])
+        elif words[0] == "unannotated_reason" and len(words) == 3 and words[1] in REASONS:
+            summary.setdefault("unannotated_reasons", {})[words[1]] = int(words[2])
         elif words[0] == "units" and len(words) == 2:
             summary["units"] = words[1]
         elif words[0] == "clock" and len(words) == 6 and words[2] == "sinks" and words[4] == "source":
@@ -82,6 +91,12 @@ def run(arguments):
     except ValueError as error:
         summary = {"done": False}
         print(f"flat_timing: {error}")
+    if status == 0 and summary["done"]:
+        try:
+            summary.update(read_drivers(out, summary))
+        except (ValueError, OSError) as error:
+            summary["done"] = False
+            print(f"flat_timing: {error}")
     if status != 0 or not summary["done"]:
         print("\n".join(log.splitlines()[-15:]))
         print(f"flat timing session {label}: FAIL (exit {status}, log {out / 'session.log'})")
@@ -89,9 +104,52 @@ def run(arguments):
     summary.update({"top": arguments.top, "mode": arguments.mode, "corner": arguments.corner,
                     "parasitics": bool(arguments.spef or block_spefs)})
     (out / SUMMARY).write_text(json.dumps(summary, indent=1) + "\n")
+    reasons = summary["unannotated_reasons"]
     print(f"flat timing session {label}: ran, {summary['unannotated']} unannotated drivers, "
-          + ", ".join(f"{clock} {figure['sinks']} sinks" for clock, figure in summary["clocks"].items()))
+          + ", ".join(f"{clock} {figure['sinks']} sinks" for clock, figure in summary["clocks"].items())
+          + f"; unannotated by reason: {', '.join(f'{reason} {reasons[reason]}' for reason in REASONS)}; "
+          f"{summary['partially_unannotated']} drivers partially unannotated")
     return 0
+
+
+def read_drivers(out, summary):
+    """Checks the timer's list of unannotated drivers against its counts; keeps the first drivers with loads."""
+    if "partially_unannotated" not in summary or sorted(summary.get("unannotated_reasons", {})) != sorted(REASONS):
+        raise ValueError("the timer gave no partial count or not every reason of the unannotated drivers")
+    reasons = summary["unannotated_reasons"]
+    if sum(reasons.values()) != summary.get("unannotated"):
+        raise ValueError(f"{summary.get('unannotated')} unannotated drivers, but {sum(reasons.values())} with a reason")
+    path = out / DRIVERS
+    listed = {reason: 0 for reason in REASONS}
+    loaded = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in REASONS or not fields[3].isdigit():
+            raise ValueError(f"{path}:{number}: unread line '{line}'")
+        listed[fields[0]] += 1
+        if fields[0] == "loaded" and len(loaded) < LISTED:
+            loaded.append(f"{fields[1]} (net {fields[2]}, {fields[3]} loads)")
+    if listed != reasons:
+        raise ValueError(f"{path}: lists {listed}, the timer counted {reasons}")
+    return {"unannotated_loaded": loaded}
+
+
+def annotation(folder, summary):
+    """Prints why drivers lack parasitics; true when none of them can change a delay."""
+    reasons = summary.get("unannotated_reasons")
+    if reasons is None or sum(reasons.values()) != summary["unannotated"]:
+        reasons = {"loaded": summary["unannotated"]}
+    harmless = {reason: reasons.get(reason, 0) for reason in HARMLESS}
+    if sum(harmless.values()):
+        print(f"{folder}: {sum(harmless.values())} drivers have no parasitics and drive no load ("
+              + ", ".join(f"{count} with {HARMLESS[reason]}" for reason, count in harmless.items()) + ")")
+    good = True
+    if reasons.get("loaded", 0):
+        print(f"{folder}: {reasons['loaded']} drivers with loads have no parasitics, so these figures are estimates")
+        for driver in summary.get("unannotated_loaded", []):
+            print(f"  {driver}")
+        good = False
+    return good
 
 
 def load(folder):
@@ -139,7 +197,6 @@ def clock_figures(folder, clock_names):
 
 
 def clocks(arguments):
-    good = True
     try:
         summary, figures = clock_figures(arguments.judge, arguments.clock)
         reported = [clock_figures(folder, arguments.clock) for folder in arguments.report]
@@ -147,9 +204,7 @@ def clocks(arguments):
         print(f"flat_timing: {error}")
         print("clock insertion and skew: FAIL (no figures)")
         return 1
-    if summary["unannotated"]:
-        print(f"{summary['unannotated']} drivers have no parasitics, so these figures are estimates")
-        good = False
+    good = annotation(arguments.judge, summary)
     for name, (other_summary, other_figures) in [(arguments.judge, (summary, figures)),
                                                    *zip(arguments.report, reported)]:
         judged = name == arguments.judge
@@ -173,10 +228,16 @@ def clocks(arguments):
     return 0 if good else 1
 
 
-def first_path(report):
-    start = re.search(r"^Startpoint: (.*)$", report, re.M)
-    end = re.search(r"^Endpoint: (.*)$", report, re.M)
-    return f"{start.group(1)} -> {end.group(1)}" if start and end else "no path in the report"
+def worst_path(report):
+    """The path of least slack: the report lists its path groups one after another, so the first path need not be it."""
+    worst = None
+    for path in re.split(r"^(?=Startpoint: )", report, flags=re.M):
+        start = re.search(r"^Startpoint: (.*)$", path, re.M)
+        end = re.search(r"^Endpoint: (.*)$", path, re.M)
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)$", path, re.M)
+        if start and end and slack and (worst is None or float(slack.group(1)) < worst[0]):
+            worst = (float(slack.group(1)), f"{start.group(1)} -> {end.group(1)}")
+    return worst[1] if worst else "no path in the report"
 
 
 def paths(arguments):
@@ -189,8 +250,7 @@ def paths(arguments):
             print(f"flat_timing: {error}")
             good = False
             continue
-        if summary["unannotated"]:
-            print(f"{folder}: {summary['unannotated']} drivers have no parasitics, so the slack is an estimate")
+        if not annotation(folder, summary):
             good = False
         for check in ("setup", "hold"):
             figure = summary["checks"].get(check)
@@ -199,7 +259,7 @@ def paths(arguments):
                 good = False
                 continue
             report = Path(folder) / f"paths_{check}.rpt"
-            worst = first_path(report.read_text()) if report.is_file() else "no report"
+            worst = worst_path(report.read_text()) if report.is_file() else "no report"
             met = figure["worst"] >= 0
             good = good and met
             lines.append(f"{summary['top']} {summary['mode']:5} {summary['corner']} {check:5}: worst {figure['worst']:9.1f} ps, "

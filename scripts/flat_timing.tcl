@@ -26,12 +26,62 @@ foreach sdc $::env(TIMING_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# unannotated drivers, which leave a net without parasitics
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# drivers without parasitics, each with the reason: no net on the pin, a net that reaches no load pin across
+# the hierarchy (nothing for a wire to delay), or a net with loads, which leaves real delays unannotated
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set listed [dict create unannotated {} partial {}]
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+    set section partial
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend listed $section $name
+  } elseif {$section eq "partial" && [regexp {^  +\S+$} $line]} {
+    # a load that the driver's parasitics miss
+  } elseif {[string trim $line] ne ""} {
+    error "unread line of the parasitic annotation report: '$line'"
+  }
+}
+if {![info exists unannotated] || ![info exists partial]} {
   error "no count of unannotated drivers in: $annotation"
 }
+foreach {section count} [list unannotated $unannotated partial $partial] {
+  if {[llength [dict get $listed $section]] != $count} {
+    error "$count $section drivers counted, [llength [dict get $listed $section]] listed"
+  }
+}
+set reasons [dict create no_net 0 no_load 0 loaded 0]
+set drivers [open $out/unannotated.tsv w]
+foreach name [dict get $listed unannotated] {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0 && [string first / $name] < 0} {
+    set pins [get_ports -quiet $name]
+  }
+  set full_name [string map {\\ {}} $name]
+  if {[llength $pins] != 1 || [get_full_name [lindex $pins 0]] ne $full_name} {
+    error "unannotated driver $name found as [llength $pins] objects"
+  }
+  set net [get_nets -quiet -of_objects [lindex $pins 0]]
+  if {$net eq ""} {
+    set reason no_net
+    set net_name -
+    set loads 0
+  } else {
+    set net_name [get_full_name $net]
+    set loads [llength [sta::net_load_pins $net]]
+    set reason [expr {$loads == 0 ? "no_load" : "loaded"}]
+  }
+  dict incr reasons $reason
+  puts $drivers [join [list $reason $full_name $net_name $loads] \t]
+}
+close $drivers
 puts "flat: unannotated $unannotated"
+puts "flat: partially_unannotated $partial"
+dict for {reason count} $reasons {
+  puts "flat: unannotated_reason $reason $count"
+}
 
 # clock sinks: the clock pins of registers and macros, clock gates left out
 set sinks [dict create]

@@ -58,9 +58,9 @@ def pipe_timing(tmp_path, parasitics, sdc="flush_case.sdc"):
                 PIPE_FINAL_NETLIST=FLUSH / "flush_case.v", PIPE_SDC=TIMING / sdc)
 
 
-def flat(target, tmp_path, sdc="flush_case.sdc"):
-    return make(target, tmp_path, TOP_NAME="top_case", TOP_FINAL=TIMING / "top", TOP_FINAL_NETLIST=TIMING / "top" / "top_case.v",
-                TOP_SDC=TIMING / sdc, PIPE_FINAL=TIMING / "balanced", PIPE_FINAL_NETLIST=FLUSH / "flush_case.v",
+def flat(target, tmp_path, sdc="flush_case.sdc", top="top", netlist=TIMING / "top" / "top_case.v", block="balanced"):
+    return make(target, tmp_path, TOP_NAME="top_case", TOP_FINAL=TIMING / top, TOP_FINAL_NETLIST=netlist,
+                TOP_SDC=TIMING / sdc, PIPE_FINAL=TIMING / block, PIPE_FINAL_NETLIST=FLUSH / "flush_case.v",
                 PIPE_INSTANCES="u_a u_b")
 
 
@@ -108,6 +108,56 @@ def test_flat_timing_fails_on_a_missed_period(tmp_path):
     assert run.returncode != 0
     assert "top_case func  SS setup: worst" in run.stdout
     assert "flat setup and hold over 4 sessions: FAIL" in run.stdout
+
+
+def test_flat_clock_tree_passes_with_drivers_of_no_load(tmp_path):
+    run = flat("clock-tree-flat", tmp_path, top="unloaded", netlist=TIMING / "unloaded" / "top_case.v")
+    assert run.returncode == 0, run.stdout
+    assert "ran, 2 unannotated drivers, clk 12 sinks; unannotated by reason: no_net 1, no_load 1, loaded 0" in run.stdout
+    assert "2 drivers have no parasitics and drive no load (1 with no net on the pin, 1 with a net with no load pin)" in run.stdout
+    drivers = (tmp_path / "flat_timing" / "func_SS" / "unannotated.tsv").read_text().splitlines()
+    assert sorted(drivers) == ["no_load\tspare_adder/CON\tspare_carry_n\t0", "no_net\tspare_adder/SN\t-\t0"]
+    assert run.stdout.rstrip().endswith(": PASS")
+
+
+def test_flat_clock_tree_fails_on_a_loaded_net_without_parasitics(tmp_path):
+    run = flat("clock-tree-flat", tmp_path, top="cut", netlist=TIMING / "unloaded" / "top_case.v")
+    assert run.returncode != 0
+    assert "unannotated by reason: no_net 1, no_load 1, loaded 1" in run.stdout
+    assert "1 drivers with loads have no parasitics, so these figures are estimates" in run.stdout
+    assert "  spare_buffer/Y (net spare_in, 3 loads)" in run.stdout
+    assert run.stdout.rstrip().splitlines()[-2].endswith(": FAIL")
+
+
+def test_flat_timing_fails_on_a_block_output_without_parasitics(tmp_path):
+    run = flat("timing-flat", tmp_path, block="cut_port")
+    assert run.returncode != 0
+    assert "unannotated by reason: no_net 0, no_load 0, loaded 1" in run.stdout
+    assert "  u_b/q_out/Y (net u_b/q, 1 loads)" in run.stdout
+    assert "flat setup and hold over 4 sessions: FAIL" in run.stdout
+
+
+def test_session_with_reasons_that_do_not_add_up_is_refused(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import flat_timing
+    summary = flat_timing.read_session_log("flat: unannotated 3\nflat: partially_unannotated 0\nflat: unannotated_reason no_net 0\n"
+                                           "flat: unannotated_reason no_load 2\nflat: unannotated_reason loaded 0\nflat: done\n")
+    (tmp_path / "unannotated.tsv").write_text("no_load\ta/Y\tn1\t0\nno_load\tb/Y\tn2\t0\nloaded\tc/Y\tn3\t2\n")
+    with pytest.raises(ValueError, match="3 unannotated drivers, but 2 with a reason"):
+        flat_timing.read_drivers(tmp_path, summary)
+    summary["unannotated"] = 2
+    with pytest.raises(ValueError, match="the timer counted"):
+        flat_timing.read_drivers(tmp_path, summary)
+
+
+def test_worst_path_is_the_least_slack_over_the_groups():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import flat_timing
+    report = ("Startpoint: rst (input port)\nEndpoint: a_reg0\nPath Group: asynchronous\n   595.0   slack (MET)\n\n"
+              "Startpoint: d (input port)\nEndpoint: b_reg0\nPath Group: clk\n   -12.5   slack (VIOLATED)\n\n"
+              "Startpoint: a_reg0\nEndpoint: q (output port)\nPath Group: clk\n   3.0   slack (MET)\n")
+    assert flat_timing.worst_path(report) == "d (input port) -> b_reg0"
+    assert flat_timing.worst_path("no paths\n") == "no path in the report"
 
 
 def test_clock_judge_fails_on_a_missing_session(tmp_path):
