@@ -197,8 +197,9 @@ finding and does not record its result.
        gated clock in this run counted no stopped cycle while a pipe was
        disabled with credits out. No change; the specification now states
        the rule.
-     - Run ``standby`` (pipes disabled while idle with credits held, then
-       back-to-back credited beats), passing on the frozen RTL.
+     - Run ``review`` (in four rounds, pipes disabled while idle with
+       credits held, then back-to-back credited beats), passing on the
+       frozen RTL.
    * - R12
      - The plan's job end rode on a tuple or on ``res_avail``'s count of
        tuples (the case of D2): a job such as A = {1}, B = {2} had no result,
