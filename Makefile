@@ -46,14 +46,15 @@ SYNTH_CELL_LIBS := $(foreach vt,$(VTS),\
 PIPE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_32x46.lib
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 
-# pipe synthesis
+# pipe synthesis; its stamp holds the design files by name and content, not the rest of the design file,
+# whose bench settings do not reach the netlist
 PIPE_SYNTH := $(BUILD)/smj_pipe/synth
 
 synth: synth-pipe synth-top
 synth-pipe: $(PIPE_SYNTH)/synth.v
 
 $(STAMPS)/synth_pipe.hash: FORCE $(PLATFORM_DONE)
-	@$(STAMP) $@ designs/smj_pipe.json $(PIPE_FILES) constraints/smj_pipe.sdc tools/synth.tcl tools/tools.mk \
+	@$(STAMP) $@ $(PIPE_FILES) constraints/smj_pipe.sdc tools/synth.tcl tools/tools.mk \
 	  $(STAMPS)/platform.hash --text '$(SYNTH_CELL_LIBS) $(PIPE_MACRO_LIBS) $(THREADS)'
 
 $(PIPE_SYNTH)/synth.v: $(STAMPS)/synth_pipe.hash
@@ -67,7 +68,7 @@ TOP_SYNTH := $(BUILD)/kaval_smj/synth
 synth-top: $(TOP_SYNTH)/synth.v
 
 $(STAMPS)/synth_top.hash: FORCE $(PLATFORM_DONE)
-	@$(STAMP) $@ design.json $(TOP_FILES) constraints/kaval_smj.sdc tools/synth.tcl tools/tools.mk \
+	@$(STAMP) $@ $(TOP_FILES) constraints/kaval_smj.sdc tools/synth.tcl tools/tools.mk \
 	  $(STAMPS)/platform.hash --text '$(SYNTH_CELL_LIBS) $(TOP_MACRO_LIBS) $(THREADS)'
 
 $(TOP_SYNTH)/synth.v: $(STAMPS)/synth_top.hash
@@ -149,6 +150,13 @@ $(BUILD)/smj_pipe/views.sdc: $(STAMPS)/views_sdc.hash
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' constraints/smj_pipe.sdc > $@
 
+$(STAMPS)/views_sdc_top.hash: FORCE
+	@$(STAMP) $@ constraints/kaval_smj.sdc
+
+$(BUILD)/kaval_smj/views.sdc: $(STAMPS)/views_sdc_top.hash
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/kaval_smj.sdc > $@
+
 # reset stages: each reset synchronizer of the top feeds one plain flop, which feeds one more
 reset-stages: $(TOP_SYNTH)/synth.v
 	$(PYTHON) scripts/check_reset_stages.py $(TOP_SYNTH)/synth.v --sync u_core_reset_sync.rst_n_sync --sync u_ring_reset_sync.rst_n_sync
@@ -187,7 +195,7 @@ include tools/checks.mk
 include tools/sim.mk
 
 # every level to GDS with the pipe's views, then the whole sign-off of each level and the project's own checks
-layout: route-pipe views-pipe route-top
+layout: route-pipe views-pipe route-top views-top
 
 signoff: layout
 	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml

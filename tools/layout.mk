@@ -117,5 +117,6 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(PIPE_LAYOUT)/final.gds script
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PIPE_ABSTRACT) --block-gds $(PIPE_LAYOUT)/final.gds \
 	  --black-box 'fake*' --out $@ > $(basename $@)_gds.log 2>&1 || { tail -n 20 $(basename $@)_gds.log; exit 1; }
 
-.PHONY: route-top
+.PHONY: route-top views-top
 route-top: $(TOP_LAYOUT)/final.gds
+views-top: $(TOP_LAYOUT)/views.done $(TOP_LAYOUT)/final.gds
