@@ -9,7 +9,7 @@ smj_pipe,excepted_endpoints,0
 smj_pipe,exceptions,2
 smj_pipe,hold_slack_ns,0.003594
 smj_pipe,period_ns,0.909
-smj_pipe,power_mw,257.659
+smj_pipe,power_mw,257.305
 smj_pipe,setup_slack_ns,0.037709
 smj_pipe,synth_cells,48040
 smj_pipe,timed_endpoints,61260
