@@ -106,7 +106,7 @@ route-pipe: $(PIPE_LAYOUT)/final.gds
 views-pipe: $(PIPE_LAYOUT)/views.done $(PIPE_LAYOUT)/final.gds
 
 # the top's stages after placement: chains through the pipes' own, the clock trunk, and the pipe's GDS in the merge
-$(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl
+$(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl flow/lib/ports.tcl
 $(TOP_LAYOUT)/clock.odb: flow/lib/chains.tcl flow/lib/trunk.tcl $(PIPE_LAYOUT)/views.done
 $(TOP_LAYOUT)/groute.odb: flow/lib/trunk.tcl
 $(TOP_LAYOUT)/route.odb: flow/lib/trunk.tcl

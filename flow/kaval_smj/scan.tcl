@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib chains.tcl]
+source [file join [file dirname [info script]] .. lib ports.tcl]
 open_stage place
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFHQN*}
@@ -39,6 +40,10 @@ foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55 5
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
   }
 }
+
+# a buffer at every port that meets logic or a pipe's pin: the pipes' chain ports, the result port's
+# handshake, the ring's valid and the ring's asynchronous reset
+buffer_ports_at_blocks BUFx4_ASAP7_75t_R
 
 # scan enable tree and chain wires
 estimate_parasitics -placement
