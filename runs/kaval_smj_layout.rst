@@ -297,6 +297,54 @@ been timed yet.
 So the buffers and repeaters keep the final netlist equivalent to the
 synthesized one and to the RTL, and the crossings pass on the new netlist too.
 
+Run 6: reset stages, an eighth chain and port buffers
+=====================================================
+
+The top's RTL changed twice after the freeze at commit 85efb34, each time for
+a reason from a report: each reset synchronizer now feeds two plain registers
+before any synchronous reset (design review, finding R13; the project's
+reset-stage check on the synthesized netlist failed before and passes after),
+and the top has an eighth scan port on ``clk``, since its seven chains held
+1,292 or 1,293 flops against the plan's 1,200. The pipe's RTL and netlist are
+unchanged (its synthesis gave the same netlist byte for byte), so the top was
+built again from its synthesis on the pipe's views of 01:57.
+
+The sign-off run's electrical check on the first build of run 6 found 87
+ports without a buffer between them and logic: the 84 chain ports that meet a
+pipe's pin directly, ``res_tready``, ``ring_in_valid`` and ``ring_rst_n``. The
+scan stage now puts a BUFx4 at every port whose net reaches a gate, a pipe's
+pin or an asynchronous reset pin, and at every output whose net a pipe drives
+or other loads share (148 ports), and marks each one so that the timing
+repair neither removes nor resizes it. Without that mark the repair after the
+tree had removed the buffers of ``res_tready`` and ``ring_rst_n`` again. The
+stages after placement were run again from the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, flow's own estimate
+     - Figure
+   * - Scan
+     - 9,193 scan flops; eight chains of 1,130 or 1,131 flops on ``clk`` and
+       one of 147 on ``ring_clk``
+   * - Clock tree, at SS
+     - top registers and memories 481.7 to 514.1 ps, pipe clock pins 272.1 to
+       272.5 ps, pipe registers 450.6 to 502.4 ps flat (pipe view 178.5 to
+       229.9 ps); setup +43.4 ps and hold +10.1 ps after the repair
+   * - Global route
+     - setup +76.3 ps, hold +2.0 ps; 13 gcell edges short of a track at the end
+   * - Detailed route
+     - no violation
+   * - Final netlist
+     - 148 port buffers and 4,724 hold buffers
+
+The finish stage's own report lists the scan enable's paths to the chains at
+about -2.2 ns: that report does not carry the flow's false path on the scan
+enable's setup, which both sign-off modes hold constant. Its -7.4 ps of hold
+at FF is on ``a_cnt`` to its port register with the slow library's driving
+cell and the flow's multi-corner session; the sign-off run times each corner
+alone.
+
 Open points
 ===========
 
@@ -307,12 +355,9 @@ Open points
   hold buffers (3,345 of them at global route, mostly on the collector's
   registers of the pipes' results and on the lane port registers) and 2,928
   slew buffers, many on the scan enable and the chains.
-- The seven clk chains hold 1,292 or 1,293 flops each, over the planned 1,200:
-  the top has seven scan ports on ``clk`` for its 9,045 scan flops, so an
-  eighth chain needs a port more.
 - The scan enable is false for setup in the layout flow only, because both
   sign-off modes hold it constant.
 - The top's rows take 6.1 million filler cells, so the final DEF is 600 MB and
   every sign-off step that reads it is slow.
-- The scan flush passed on all 56 chains (64 bits each, no wrong or unknown
-  bit), on the top's and the pipe's layout netlists.
+- The scan flush passed on all 56 chains of run 5 (64 bits each, no wrong or
+  unknown bit), on the top's and the pipe's layout netlists.

@@ -83,6 +83,10 @@ $(LAYOUT_BUILD)/%/layout/route.odb: flow/%/route.tcl $(LAYOUT_BUILD)/%/layout/gr
 $(LAYOUT_BUILD)/%/layout/final.odb: flow/%/finish.tcl $(LAYOUT_BUILD)/%/layout/route.odb
 	$(layout_run)
 
+# a level with an ECO file fixes its last violations on the routed database before the finish
+$(LAYOUT_BUILD)/%/layout/eco.odb: flow/%/eco.tcl $(LAYOUT_BUILD)/%/layout/route.odb
+	$(layout_run)
+
 $(LAYOUT_BUILD)/%/layout/final.gds: $(LAYOUT_BUILD)/%/layout/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(LAYOUT_PLATFORM) --def $(basename $<).def \
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeregfile_32x46.lef --black-box 'fake*' --out $@ > $(basename $@)_gds.log 2>&1 \
@@ -110,7 +114,8 @@ $(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl flow/lib/ports.tcl
 $(TOP_LAYOUT)/clock.odb: flow/lib/chains.tcl flow/lib/trunk.tcl $(PIPE_LAYOUT)/views.done
 $(TOP_LAYOUT)/groute.odb: flow/lib/trunk.tcl
 $(TOP_LAYOUT)/route.odb: flow/lib/trunk.tcl
-$(TOP_LAYOUT)/final.odb: flow/lib/chains.tcl $(PIPE_LAYOUT)/final.odb
+$(TOP_LAYOUT)/eco.odb: flow/lib/trunk.tcl
+$(TOP_LAYOUT)/final.odb: flow/lib/chains.tcl $(PIPE_LAYOUT)/final.odb $(TOP_LAYOUT)/eco.odb
 
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(PIPE_LAYOUT)/final.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(LAYOUT_PLATFORM) --def $(basename $<).def \

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib chains.tcl]
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 
 # the gate netlist without the filler, which would make it six million instances longer
 write_verilog $results_dir/final.v
