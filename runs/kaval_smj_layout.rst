@@ -340,10 +340,26 @@ stages after placement were run again from the same placement.
 
 The finish stage's own report lists the scan enable's paths to the chains at
 about -2.2 ns: that report does not carry the flow's false path on the scan
-enable's setup, which both sign-off modes hold constant. Its -7.4 ps of hold
-at FF is on ``a_cnt`` to its port register with the slow library's driving
-cell and the flow's multi-corner session; the sign-off run times each corner
-alone.
+enable's setup, which both sign-off modes hold constant.
+
+ECO on the routed top
+---------------------
+
+On this layout the sign-off timing gave the input ports' paths 1.4 ps of hold
+at FF (``a_data[113]`` to its port register), and the project's flat timing
+of the whole hierarchy gave them -11.2 ps (23 endpoints): the ports' budgets
+count from the mean clock arrival of the registers that a session times, and
+in the flat session the pipes' registers join the top's and move the mean
+earlier. The new ECO stage (``flow/kaval_smj/eco.tcl``) works on the routed
+database before the finish: on the extracted wires, each port path under
+25 ps of hold at FF gets a BUFx2 in front of its register, halfway from the
+net's driver, provided the path keeps 50 ps of setup at SS. Each round is
+placed, routed and extracted again; three rounds put in 539, 150 and 10
+buffers (699). The router then left markers on three nets beside two port
+registers, whose wires were taken up and routed again, which ended with no
+violation. In the flow's own session the ports' worst hold at FF rose to
+24.8 ps, and the worst hold of any path stayed at 10.2 ps.
+
 
 Open points
 ===========
