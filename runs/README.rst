@@ -4,8 +4,10 @@ Runs
 
 Each run that decided something has a record here: ``smj_pipe_back_end.rst``
 for the pipe after placement, ``kaval_smj_layout.rst`` for the top after
-placement, ``smj_pipe_signoff.txt`` for an excerpt of the pipe's last whole
-sign-off run, and ``signoff.csv`` for the figures that the sign-off command
+placement, ``smj_pipe_signoff.txt`` for the pipe's last whole sign-off run,
+``kaval_smj_signoff.txt`` for what the top's last whole run had judged,
+``own_checks.txt`` for the project's own checks on the final layouts, and
+``signoff.csv`` for the figures that the sign-off command
 recorded. The pictures are drawn from each stage's DEF. Figures through the
 register files and the result memories rest on their typical-only Liberty and
 are estimates. Setup slack is at SS and hold slack at FF in the functional
@@ -55,7 +57,15 @@ ones of the kit's deck.
      - 0
      - 0
      - 9,500.6 um2 of cells, 62.2% with the register files
-   * - top, runs 1 to 5
+   * - pipe, whole sign-off with the review run (04:40, commit 928194d)
+     - GDS, whole run
+     - +37.7 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0
+     - same layout as commit 35d01f5
+   * - top, runs 1 to 6
      - see ``kaval_smj_layout.rst``
      -
      -

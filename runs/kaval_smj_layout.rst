@@ -1,6 +1,6 @@
-=====================================
-Top layout after placement, first run
-=====================================
+=======================
+Top layout, runs 1 to 6
+=======================
 
 The top was taken from its placement to a merged GDS on the routed pipe's
 abstract and timing views. Figures at the slow corner (SS) and the fast corner
@@ -55,6 +55,22 @@ Runs
      - 0
      - 0
      - 41,347
+   * - 5, pipe outputs buffered, repeaters
+     - GDS
+     - not timed by sign-off (its whole run stopped before timing)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0
+     -
+   * - 6, reset stages, eighth chain, port buffers, ECO
+     - GDS
+     - +61.1 (sign-off report, SS)
+     - 0
+     - +18.0 (sign-off report, TT; FF not yet timed)
+     - 13 edges at global route
+     - 0
+     - 42,197
 
 Run 1: congestion in the middle channel
 =======================================
