@@ -67,7 +67,7 @@ Runs
      - GDS
      - +61.1 (sign-off report, SS)
      - 0
-     - +18.0 (sign-off report, TT; FF not yet timed)
+     - +7.6 (sign-off report, FF)
      - 13 edges at global route
      - 0
      - 42,197

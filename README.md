@@ -31,15 +31,15 @@ result memories rest on their typical-only timing views and are estimates.
 
 | Target | Limit | Pipe | Top, or flat | Run |
 |---|---|---|---|---|
-| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +37.7 ps | +61.1 ps in the whole run's functional-mode report at SS (the slack check had not reported when this was written); flat +36.5 ps | whole runs; flat timing check |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | +27.4 ps at SS and +18.0 ps at TT in the whole run's functional-mode reports; FF not yet timed by it; flat +5.2 ps at FF | whole runs; flat timing check |
+| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +37.7 ps | +61.1 ps (slack check passes, 42 of 42 items); flat +36.5 ps | whole runs (top: its functional-mode reports); flat timing check |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | +7.6 ps at FF (SS +27.4, TT +18.0); flat +5.2 ps at FF | whole runs; flat timing check |
 | Clock insertion from the top's `clk` pin, flat | at most 595 ps | 271.7 ps inside the pipe (SS) | 468.5 ps at SS, 327.0 ps at FF | flat clock check (`make clock-tree-flat`) |
 | Clock skew, flat | at most 100 ps | 43.3 ps | 66.5 ps at SS, 49.8 ps at FF | as above |
 | SLVT share | at most 35% of cells | 1.9% | 6.8% of the top, 2.6% flat | `make vt-area` on the routed netlists |
 | Utilization, cells and macros over the core | reported | 62.2% of a 143.64 um square core | 35.5% | as above |
 | Top outline | 2:1, inputs west, results east, ring south | | die 764.64 x 382.32 um, 2:1 | floorplan check on the final top |
 | Channels between pipes | at most 12 um | | 11.448 um and 11.880 um | floorplan check on the final top |
-| Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes (signals on M2 to M6) | routed on M1 to M7, M8 and M9 power only (flow), no router violation; not yet judged by the whole run | whole runs |
+| Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes (signals on M2 to M6) | routed on M1 to M7, M8 and M9 power only (flow), no router violation; the routing check had not reported | whole runs |
 | Static IR drop per rail | 2% (pipe 1.2%, top 0.8%) | 0.52% VSS, 0.48% VDD | not yet judged | whole runs; `make ir-split` |
 | Keys per pipe per cycle, workload | at least 7.6, equal to the model | 8.000 (model 8.000) | | bench workload run, in every whole run |
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4) | | as above |
@@ -47,7 +47,7 @@ result memories rest on their typical-only timing views and are estimates.
 | Coverage | 90% of lines and branches | 99.3% and 99.0% | coverage check passes (two points uncovered, as in the pipe) | whole runs |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 24 of 30 (open), 15 of 20 | 27 of 30, 19 of 20 | whole runs |
 | Scan chains | about 1,200 flops a chain at most | 12 chains of 1,194 or 1,195 | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk` | scan flush check, all 57 chains pass |
-| Power on the workload, TT | reported | 257.3 mW | not yet judged | whole runs |
+| Power on the workload, TT | reported | 257.3 mW | power check passes (each pipe counted at its own 257.3 mW) | whole runs |
 
 ## Status
 
@@ -83,7 +83,7 @@ Closed:
   logic, an ECO stage for the input ports' hold margin, merged into GDS with
   the pipe's GDS; hand-off views (LEF abstract, Liberty at SS, TT and FF each
   from a session of its own, from the functional mode without the driving
-  cell). Its whole sign-off run (started 07:16 on commit 7428cb4) had passed lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, crossings, placement and grid when this was written, and was still timing its modes and corners one session at a time.
+  cell). Its whole sign-off run (started 07:16 on commit 7428cb4) had passed every check it had judged by 09:46: lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, crossings, placement, grid, electrical, parasitics, slack, corners, macros and power.
 - The project's own checks on the final layouts: scan flush of all 57 chains,
   flat clock insertion and skew, flat setup and hold in both modes at SS and
   FF, SLVT share, utilization and channels (`runs/own_checks.txt`).
@@ -95,10 +95,9 @@ Open, each in `signoff/pending` with its figure and reason:
   ports has caught them, and the new review run, which disables idle pipes
   with credits held, does not either.
 - The top's `levels` check stays open until the pipe's own run passes whole.
-- The top's whole run had not finished its timing, clock, electrical,
-  corner, parasitics, macro, routing, power, IR, DRC and LVS checks when this
-  was written, so its record is not in `runs/signoff.csv` yet; those rows
-  stand pending.
+- The top's whole run had not reported its clocks, routing, IR, DRC, LVS,
+  constraint and fault checks by 09:46, when this was written, so its record is
+  not in `runs/signoff.csv` yet; those rows stand pending.
 - Both levels stand above their planned cell counts at synthesis (pipe
   48,040 against 27,000, top 27,027 against 16,000), within the limits.
 - The top's flow has its own copy of the port-buffer insertion
