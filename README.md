@@ -102,7 +102,8 @@ Open, each in `signoff/pending` with its figure and reason:
   48,040 against 27,000, top 27,027 against 16,000), within the limits.
 - The top's flow has its own copy of the port-buffer insertion
   (`flow/lib/ports.tcl`); the pipe's scan stage still uses the older one in
-  `flow/lib/scan.tcl`, and moving it would rebuild the signed-off pipe.
+  `flow/lib/scan.tcl`, and moving it would rebuild the pipe's layout, which
+  its last whole run judged.
 - The 2^24-key index overflow runs in its own bench (`tb/kaval_smj_overflow_tb.sv`,
   27 s), outside the sign-off runs.
 
