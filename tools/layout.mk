@@ -19,8 +19,12 @@ layout_sdc_kaval_smj = $(TOP_SDC)
 picture_lefs_smj_pipe = $(LAYOUT_PLATFORM)/lef/fakeregfile_32x46.lef
 picture_lefs_kaval_smj = $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PIPE_ABSTRACT)
 
-# the top takes the routed pipe's abstract and views once they exist, else the placed pipe's
-TOP_PIPE_ABSTRACT = $(firstword $(wildcard $(PIPE_LAYOUT)/smj_pipe_routed.lef) $(PIPE_LAYOUT)/smj_pipe.lef)
+# the top's floorplan and placement take the placed pipe's abstract (its slow view only); every stage from
+# scan on takes the routed pipe's abstract and its views of each corner, and waits for them
+TOP_PIPE_ABSTRACT = $(PIPE_LAYOUT)/smj_pipe.lef
+TOP_ROUTED_STAGES := scan.odb clock.odb groute.odb route.odb eco.odb final.odb final.gds final.png views.done
+$(addprefix $(TOP_LAYOUT)/,$(TOP_ROUTED_STAGES)): private TOP_PIPE_ABSTRACT = $(PIPE_LAYOUT)/smj_pipe_routed.lef
+$(TOP_LAYOUT)/scan.odb: $(PIPE_LAYOUT)/views.done
 
 layout_run = mkdir -p $(@D) && \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) RESULTS_DIR=$(@D) \
@@ -97,7 +101,7 @@ view_corners := SS TT FF
 $(LAYOUT_BUILD)/%/layout/views.done: flow/%/views.tcl $(LAYOUT_BUILD)/%/layout/final.odb $(LAYOUT_BUILD)/%/views.sdc
 	for corner in $(view_corners); do \
 	  PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) RESULTS_DIR=$(@D) VIEW_CORNER=$$corner \
-	  VIEWS_SDC=$(LAYOUT_BUILD)/$*/views.sdc $(LAYOUT_TOOL) -exit $< > $(@D)/views_$$corner.log 2>&1 \
+	  VIEWS_SDC=$(LAYOUT_BUILD)/$*/views.sdc PIPE_ABSTRACT=$(TOP_PIPE_ABSTRACT) $(LAYOUT_TOOL) -exit $< > $(@D)/views_$$corner.log 2>&1 \
 	  || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	touch $@
@@ -113,8 +117,8 @@ views-pipe: $(PIPE_LAYOUT)/views.done $(PIPE_LAYOUT)/final.gds
 $(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl flow/lib/ports.tcl
 $(TOP_LAYOUT)/clock.odb: flow/lib/chains.tcl flow/lib/trunk.tcl $(PIPE_LAYOUT)/views.done
 $(TOP_LAYOUT)/groute.odb: flow/lib/trunk.tcl
-$(TOP_LAYOUT)/route.odb: flow/lib/trunk.tcl
-$(TOP_LAYOUT)/eco.odb: flow/lib/trunk.tcl
+$(TOP_LAYOUT)/route.odb: flow/lib/trunk.tcl flow/lib/reroute.tcl
+$(TOP_LAYOUT)/eco.odb: flow/lib/trunk.tcl flow/lib/reroute.tcl
 $(TOP_LAYOUT)/final.odb: flow/lib/chains.tcl $(PIPE_LAYOUT)/final.odb $(TOP_LAYOUT)/eco.odb
 
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(PIPE_LAYOUT)/final.gds scripts/merge_gds.py

@@ -1,6 +1,7 @@
 set corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib trunk.tcl]
+source [file join [file dirname [info script]] .. lib reroute.tcl]
 set ::clock_tree_built 1
 open_stage groute
 
@@ -23,6 +24,7 @@ set load_slew_target [expr {0.9 * $slew_limit}]
 set repeater BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]
 set repeated 0
+set repeaters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
     continue
@@ -50,14 +52,15 @@ foreach inst [$block getInsts] {
     lassign [term_point $term] load_x load_y
     set name [regsub -all {\W} [$inst getName]_[[$term getMTerm] getName] _]
     puts [format "load %s: %.1f ps, repeater halfway from %s" [get_full_name $pin] $slew [[$driver getInst] getName]]
-    insert_before $term $repeater long_net_$name [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+    lappend repeaters [insert_before $term $repeater long_net_$name [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]]
     incr repeated
   }
 }
 puts "$repeated loads over [format %.0f $load_slew_target] ps got a repeater"
 if {$repeated > 0} {
-  detailed_placement
+  place_inserted_cells $repeaters
   global_route -congestion_report_file $results_dir/route_congestion.rpt
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $results_dir/route_drc.rpt -verbose 1
+  puts "[reroute_marked_nets $results_dir/route_drc.rpt 2] markers left after the clean-up"
 }
 save_stage route
