@@ -69,7 +69,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # each round is legalized, routed and extracted again, since estimates of the wires move the clock too
   place_inserted_cells $buffers
   global_route -congestion_report_file $results_dir/eco_congestion.rpt
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $results_dir/eco_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/eco_drc.rpt -verbose 1
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/eco.spef
   read_spef $results_dir/eco.spef

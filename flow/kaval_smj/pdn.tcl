@@ -7,11 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on m1 and m2, m5 and m6 straps over the top's own cells, m7 to m9 over everything
+# m5 and m6 at the pipe's pitch of 5.4 um: at 10.8 um the sign-off drop reached 2.4% (limit 0.8%) in the
+# channel between the result memories' rows, which no m6 strap crossed, and 1 to 2.25% among the collector's
+# cells beside them, where the m1 and m2 rails ran up to 5.4 um to the next m5 strap
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0

@@ -8,8 +8,9 @@ open_stage groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $results_dir/route_congestion.rpt
 
-# pins on m1, wires up to m7; m8 and m9 carry power only
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $results_dir/route_drc.rpt -verbose 1
+# wires on m2 to m7, as in the pipe: the sign-off deck found a wire that the router had dropped on m1 over a
+# cell's own v0 (V0.M1.AUX.3); m8 and m9 carry power only
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/route_drc.rpt -verbose 1
 
 # the global route's estimate missed nets in the narrow channel south of the pipes by up to four times
 # (103 ps estimated, 409 ps extracted, over 120 um): on the extracted wires, every load over 90% of
@@ -60,7 +61,7 @@ puts "$repeated loads over [format %.0f $load_slew_target] ps got a repeater"
 if {$repeated > 0} {
   place_inserted_cells $repeaters
   global_route -congestion_report_file $results_dir/route_congestion.rpt
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $results_dir/route_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/route_drc.rpt -verbose 1
   puts "[reroute_marked_nets $results_dir/route_drc.rpt 2] markers left after the clean-up"
 }
 save_stage route

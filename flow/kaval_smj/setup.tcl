@@ -23,4 +23,6 @@ set result_master fakeram_256x128
 
 # signals on M2 to M7, M8 and M9 carry power only
 set signal_layers M2-M7
+set route_bottom_layer M2
+set route_top_layer M7
 set clock_layers M4-M7

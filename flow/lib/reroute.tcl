@@ -15,7 +15,7 @@ proc drc_nets {report} {
 # markers that the router leaves: the wires of the signal nets it names are taken up and routed
 # again, up to the given number of attempts; returns the number of markers left
 proc reroute_marked_nets {report attempts} {
-  global results_dir
+  global results_dir route_bottom_layer route_top_layer
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     if {![file exists $report]} {
@@ -35,7 +35,7 @@ proc reroute_marked_nets {report attempts} {
     }
     puts "clean-up $attempt: the router left markers on [llength $names] nets; the wires of $taken signal nets are routed again"
     global_route -congestion_report_file $results_dir/[file rootname [file tail $report]]_congestion.rpt
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report -verbose 1
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $report -verbose 1
   }
   set stream [open $report r]
   set left [regexp -all {violation type} [read $stream]]

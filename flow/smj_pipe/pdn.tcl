@@ -30,6 +30,39 @@ foreach orientation {R0 MY} halo {{3.1 0.2 0.2 0.2} {0.2 0.2 3.1 0.2}} {
 }
 
 pdngen
+
+# The kit's wide power via fills the whole crossing of an m5 strap with a register file's m4 rail, 96 nm tall,
+# and the deck forbids m4 that is an even multiple of its 24 nm minimum tall (M4.W.3). Each such via is replaced
+# by one of 72 nm of m4 on the rail's upper part, on the 24 nm grid, with one bar cut 24 nm inside it at each end.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set v4 [$tech findLayer V4]
+set m5 [$tech findLayer M5]
+set rail_via [odb::dbVia_create $block via45_rail_72]
+odb::dbBox_create $rail_via $m4 -108 -24 108 48
+odb::dbBox_create $rail_via $v4 -108 0 108 24
+odb::dbBox_create $rail_via $m5 -108 -12 108 36
+set replaced 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {![string match via4_5_216_96_* [$via getName]]} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $swire $rail_via $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr replaced
+    }
+  }
+}
+puts "$replaced register-file rail vias of 96 nm m4 replaced by vias of 72 nm"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage pdn
