@@ -1,5 +1,5 @@
 =======================
-Top layout, runs 1 to 6
+Top layout, runs 1 to 8
 =======================
 
 The top was taken from its placement to a merged GDS on the routed pipe's
@@ -71,6 +71,22 @@ Runs
      - 13 edges at global route
      - 0
      - 42,197
+   * - 7, rebuilt from an empty build folder
+     - GDS
+     - +86.3 (sign-off report, SS)
+     - 0
+     - +9.3 (sign-off report, FF)
+     - 397 edges in the last global-route pass
+     - router 0; sign-off deck: 1,494 M4.W.3 in the pipes, 1 V0.M1.AUX.3
+     - 42,964
+   * - 8, pipe rail vias, denser m5 and m6, wires from m2
+     - GDS
+     - +36.1 (flow's report after the ECO)
+     - 0
+     - +10.1 (flow's report after the ECO)
+     - 1 edge in the last global-route pass
+     - router 0; sign-off deck: see the README
+     - 44,654
 
 Run 1: congestion in the middle channel
 =======================================
@@ -376,6 +392,76 @@ registers, whose wires were taken up and routed again, which ended with no
 violation. In the flow's own session the ports' worst hold at FF rose to
 24.8 ps, and the worst hold of any path stayed at 10.2 ps.
 
+
+Run 7: the layout rebuilt from an empty build folder
+====================================================
+
+The build folder of run 6 was lost between sessions, and ``make layout``
+rebuilt both levels from the committed files (synthesis at four threads, the
+layout stages at eight). The pipe came out the same as before (455,407 um of
+wire, the flow's own setup +29.3 ps and hold +3.0 ps). Two faults of the
+top's make rules showed:
+
+- The top's stages took the pipe's abstract that existed when make started,
+  so a build from an empty folder ran every top stage on the placed pipe's
+  abstract and its slow view alone. The floorplan and placement now take the
+  placed abstract by name, and every stage from scan on takes the routed
+  abstract and its views of each corner, and waits for them; the top's views
+  also get the abstract, which their session needs.
+- With the routed pipe's views, the repeaters that the route stage puts on
+  119 long nets were legalized with every other cell free to move, and the
+  second detailed route ended with 2,312 markers (M1 spacing across the die)
+  after its fifth pass. Taking up the marked nets' wires and routing them
+  again left nine opens at M1 pins. Inserted cells are now legalized with all
+  other cells locked, and the wires of the nets that reach them are taken up
+  before the route (``flow/lib/reroute.tcl``): the route then closed with no
+  marker. The ECO stage does the same; its third round put six buffers in
+  series with the second round's among the port registers and left ten
+  opens, so it now stops after two rounds (263 and 81 buffers; six port
+  paths stayed under the 25 ps target at FF, the flow's worst hold 9.7 ps).
+
+The whole sign-off run on this layout (started 11:32 on commit 135f996,
+excerpt in ``kaval_smj_signoff.txt``) passed size, design, structure,
+bench, equiv, coverage, rtl, gatesim, mutants (27 of 30, 19 of 20), placement,
+crossings, power, grid, parasitics, electrical, slack (42 of 42; setup
++86.3 ps at SS, hold +9.3 ps at FF), corners, exceptions, constrained, sdc and
+macros. LVS and clocks passed every item but the stale pending rows for them.
+It failed:
+
+- DRC: 1,494 markers of M4.W.3 (m4 whose vertical width is an even multiple
+  of its 24 nm minimum) on 601 of the die's 3,003 windows, all inside the
+  pipes. Each lies on the m4 of a pipe's power via between a register file's
+  m4 rail, 96 nm tall, and an m5 strap: the kit's wide via rule fills the
+  whole crossing, and no option of the grid generator (one row of cuts, the
+  technology's fixed via, minimum-width metal) made it smaller. The pipe's
+  own whole run had passed DRC on 45 of its 225 windows, none of which held
+  such a via. One V0.M1.AUX.3 marker lay on a top wire that the router had
+  dropped on m1 over a cell's own v0, the fault that the pipe had shown
+  before its wires were kept on m2 and above.
+- IR: 2.40% on VDD and 2.22% on VSS, against the top's 0.8%. The drop map
+  (bins of 5 um) put 1.5 to 2.25% along the whole 11 um gap between the two
+  columns of result memories, where both columns' pins face each other and
+  their registers and hold buffers stand, 1 to 1.5% among the collector's
+  cells west of them, and 0.75 to 1.5% in the bands north and south of the
+  pipes.
+
+The run was stopped during its routing check, which had worked through 17
+tiles in 20 minutes, once these faults were fixed in the flow.
+
+Run 8: rail vias, a denser grid and wires from m2
+=================================================
+
+- Pipe: after the grid is built, each of its 2,112 register-file rail vias is
+  replaced by one of 72 nm of m4 on the rail's upper part (on the 24 nm grid),
+  with one bar cut 24 nm inside it at both ends and the same m5. The pipe's
+  placement and routing came out unchanged (the same wire length and slack).
+- Top: m5 and m6 straps at the pipe's pitch of 5.4 um in place of 10.8 um,
+  and every detailed route from m2 to m7.
+
+The flow's figures on run 8: 58 long-net repeaters, route and ECO with no
+marker, the ECO 468 and 188 buffers (656; 13 port paths stay under the 25 ps
+target at FF), worst setup +36.1 ps and hold +10.1 ps after the ECO in the
+flow's own session. Its sign-off is described in the README.
 
 Open points
 ===========

@@ -265,3 +265,23 @@ before. Placement and the clock tree came out as before, and timing before the
 repair at global route was better (setup 27.4 against 9.7 ps), but that repair
 took another course: it sized cells for area down to 21.6 ps instead of
 rebuilding logic up to 65.7 ps, which cost the 48 ps of setup slack at SS.
+
+Register-file rail vias
+=======================
+
+The top's whole run of 11:32 found 1,494 markers of M4.W.3 (m4 whose
+vertical width is an even multiple of its 24 nm minimum) in the pipes' GDS,
+on 601 of the top's 3,003 windows: the m4 of each power via between a
+register file's m4 rail, 96 nm tall, and an m5 strap of the pipe's macro
+grid, which the kit's wide via rule fills to the rail's full height. The
+pipe's own runs had passed DRC on 45 of its 225 windows, none of which held
+such a via. The grid stage (``flow/smj_pipe/pdn.tcl``) now replaces each of
+the 2,112 vias with one of 72 nm of m4 on the rail's upper part, on the 24 nm
+grid, with one bar cut 24 nm inside it at both ends.
+
+The pipe's placement and routing came out unchanged (455,407 um of wire, the
+flow's setup +29.3 ps and hold +3.0 ps). Its whole sign-off run started 14:42
+on commit 21d9a37 (report in ``smj_pipe_signoff.txt``) passed 27 checks with
+the same figures as before (setup +37.7 ps at SS, hold +3.6 ps at FF, drop
+0.48% on VDD and 0.52% on VSS at clock leaf buffers, 257.31 mW), DRC on 45 of
+its 225 windows; its mutants stay at 24 of 30.
