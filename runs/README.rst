@@ -5,7 +5,7 @@ Runs
 Each run that decided something has a record here: ``smj_pipe_back_end.rst``
 for the pipe after placement, ``kaval_smj_layout.rst`` for the top after
 placement, ``smj_pipe_signoff.txt`` for the pipe's last whole sign-off run,
-``kaval_smj_signoff.txt`` for what the top's last whole run had judged,
+``kaval_smj_signoff.txt`` for the top's last whole run and its run of drc and ir alone,
 ``own_checks.txt`` for the project's own checks on the final layouts, and
 ``signoff.csv`` for the figures that the sign-off command
 recorded. The pictures are drawn from each stage's DEF. Figures through the

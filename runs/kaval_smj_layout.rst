@@ -85,7 +85,7 @@ Runs
      - 0
      - +10.1 (flow's report after the ECO)
      - 1 edge in the last global-route pass
-     - router 0; sign-off deck: see the README
+     - router 0; sign-off deck 0 (601 of 3,003 windows)
      - 44,654
 
 Run 1: congestion in the middle channel
@@ -461,7 +461,12 @@ Run 8: rail vias, a denser grid and wires from m2
 The flow's figures on run 8: 58 long-net repeaters, route and ECO with no
 marker, the ECO 468 and 188 buffers (656; 13 port paths stay under the 25 ps
 target at FF), worst setup +36.1 ps and hold +10.1 ps after the ECO in the
-flow's own session. Its sign-off is described in the README.
+flow's own session. ``signoff run --only drc,ir`` on run 8 (started 14:42)
+read a drop of 1.66% on VDD and 1.69% on VSS, a third less than on run 7 but
+still over the top's 0.8%, worst at a clock buffer (644.49, 176.31) and a
+hold buffer (652.24, 158.76) in the gap between the result memories' columns.
+Its DRC passed on 601 of the die's 3,003 windows, with no marker beyond the
+rules that stock blocks break.
 
 Open points
 ===========

@@ -20,34 +20,40 @@ is open; every figure names the run that made it.
 
 ## Targets and measured results
 
-Pipe figures come from the pipe's last whole sign-off run (started 04:40 on
-commit 928194d, on the layout of commit 35d01f5; report in
-`runs/smj_pipe_signoff.txt`). Top figures come from the top's whole sign-off
-run started 07:16 on commit 7428cb4, on run 6 of its layout with the ECO stage
-(excerpt in `runs/kaval_smj_signoff.txt`, record in `runs/kaval_smj_layout.rst`).
-Flat figures come from the project's own checks on the files of those two
-runs (`runs/own_checks.txt`). Figures through the register files and the
-result memories rest on their typical-only timing views and are estimates.
+Pipe figures come from the pipe's whole sign-off run started 14:42 on commit
+21d9a37 (report in `runs/smj_pipe_signoff.txt`). The top's layout is run 8
+of `runs/kaval_smj_layout.rst` (commit 21d9a37). No whole sign-off run of
+run 8 has been made yet: its DRC and IR figures come from
+`signoff run --only drc,ir` on it (started 14:42), and its timing and other
+figures from the whole run of run 7 (started 11:32 on commit 135f996,
+excerpt in `runs/kaval_smj_signoff.txt`), which differs from run 8 in the
+pipes' rail vias, the top's m5 and m6 pitch, the lowest signal layer and the
+ECO's buffers; those figures are marked "run 7". Flat figures come from the
+project's own checks on run 8 (`runs/own_checks.txt`), on the top layout
+flow's own netlist and extraction. Figures through the register files and
+the result memories rest on their typical-only timing views and are
+estimates.
 
 | Target | Limit | Pipe | Top, or flat | Run |
 |---|---|---|---|---|
-| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +37.7 ps | +61.1 ps (slack check passes, 42 of 42 items); flat +36.5 ps | whole runs (top: its functional-mode reports); flat timing check |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | +7.6 ps at FF (SS +27.4, TT +18.0); flat +5.2 ps at FF | whole runs; flat timing check |
-| Clock insertion from the top's `clk` pin, flat | at most 595 ps | 271.7 ps inside the pipe (SS) | 468.5 ps at SS, 327.0 ps at FF | flat clock check (`make clock-tree-flat`) |
-| Clock skew, flat | at most 100 ps | 43.3 ps | 66.5 ps at SS, 49.8 ps at FF | as above |
-| SLVT share | at most 35% of cells | 1.9% | 6.8% of the top, 2.6% flat | `make vt-area` on the routed netlists |
-| Utilization, cells and macros over the core | reported | 62.2% of a 143.64 um square core | 35.5% | as above |
-| Top outline | 2:1, inputs west, results east, ring south | | die 764.64 x 382.32 um, 2:1 | floorplan check on the final top |
-| Channels between pipes | at most 12 um | | 11.448 um and 11.880 um | floorplan check on the final top |
-| Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes (signals on M2 to M6) | routed on M1 to M7, M8 and M9 power only (flow), no router violation; the routing check had not reported | whole runs |
-| Static IR drop per rail | 2% (pipe 1.2%, top 0.8%) | 0.52% VSS, 0.48% VDD | not yet judged | whole runs; `make ir-split` |
+| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +37.7 ps | run 7: +86.3 ps (slack check passes, 42 of 42 items); flat on run 8: +36.5 ps | whole runs; flat timing check |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | run 7: +9.3 ps at FF (SS +23.6, TT +14.6); flat on run 8: +5.2 ps at FF | whole runs; flat timing check |
+| Clock insertion from the top's `clk` pin, flat | at most 595 ps | 271.7 ps inside the pipe (SS) | 504.9 ps at SS, 336.2 ps at FF | flat clock check (`make clock-tree-flat`) on run 8 |
+| Clock skew, flat | at most 100 ps | 43.3 ps | 87.7 ps at SS, 43.8 ps at FF | as above |
+| SLVT share | at most 35% of cells | 1.9% | 5.7% of the top, 2.5% flat | `make vt-area` on the routed netlists |
+| Utilization, cells and macros over the core | reported | 62.2% of a 143.64 um square core | 35.6% | as above |
+| Top outline | 2:1, inputs west, results east, ring south | | die 764.64 x 382.32 um, 2:1 | floorplan check on run 8 |
+| Channels between pipes | at most 12 um | | 11.448 um and 11.880 um | as above |
+| Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes (signals on M2 to M6) | run 8 routed on M2 to M7 (flow; M8 and M9 power only), no router violation; the routing check has not judged it | whole runs |
+| DRC, no class of error beyond a stock block's | 0 | passes (45 of 225 windows in the whole run, and 45 more in each of three runs of drc alone with seeds 1 to 3) | run 8: passes (601 of 3,003 windows; run 7 had 1,494 M4.W.3 and 1 V0.M1.AUX.3) | pipe whole run; top `--only drc,ir` on run 8 |
+| Static IR drop per rail | 2% (pipe 1.2%, top 0.8%) | 0.52% VSS, 0.48% VDD | run 8: 1.66% VDD, 1.69% VSS (open; run 7: 2.40% and 2.22%) | as above |
 | Keys per pipe per cycle, workload | at least 7.6, equal to the model | 8.000 (model 8.000) | | bench workload run, in every whole run |
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4) | | as above |
-| Cells | pipe 54,000 and top 32,000 planned (1.5 times allowed) | 47,950 after synthesis, buffers and ties aside | 27,388 cells of the top's own after synthesis; size check passes | size check of each whole run |
-| Coverage | 90% of lines and branches | 99.3% and 99.0% | coverage check passes (two points uncovered, as in the pipe) | whole runs |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 24 of 30 (open), 15 of 20 | 27 of 30, 19 of 20 | whole runs |
-| Scan chains | about 1,200 flops a chain at most | 12 chains of 1,194 or 1,195 | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk` | scan flush check, all 57 chains pass |
-| Power on the workload, TT | reported | 257.3 mW | power check passes (each pipe counted at its own 257.3 mW) | whole runs |
+| Cells | pipe 54,000 and top 32,000 planned (1.5 times allowed) | 48,040 after synthesis | size check passes (run 7); 44,654 of the top's own cells in run 8 after routing, taps aside | size check of each whole run; stage netlist |
+| Coverage | 90% of lines and branches | 99.3% and 99.0% | coverage check passes (run 7) | whole runs |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 24 of 30 (open), 15 of 20 | 27 of 30, 19 of 20 (run 7) | whole runs |
+| Scan chains | about 1,200 flops a chain at most | 12 chains of 1,194 or 1,195 | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk` (run 8) | scan flush check on run 8, all 57 chains pass |
+| Power on the workload, TT | reported | 257.3 mW | power check passes (run 7; each pipe counted at its own 257.3 mW) | whole runs |
 
 ## Status
 
@@ -78,26 +84,33 @@ Closed:
   after every stage and a planted fault at both levels.
 - The pipe: routed, merged into GDS, views for the top (LEF, Liberty at SS,
   TT and FF each from a session of its own, netlist, SPEF). Its whole sign-off
-  run passes every check but the mutants.
-- The top: routed on the pipe's views with a buffer at every port that meets
-  logic, an ECO stage for the input ports' hold margin, merged into GDS with
-  the pipe's GDS; hand-off views (LEF abstract, Liberty at SS, TT and FF each
-  from a session of its own, from the functional mode without the driving
-  cell). Its whole sign-off run (started 07:16 on commit 7428cb4) had passed every check it had judged by 09:46: lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants, crossings, placement, grid, electrical, parasitics, slack, corners, macros and power.
-- The project's own checks on the final layouts: scan flush of all 57 chains,
-  flat clock insertion and skew, flat setup and hold in both modes at SS and
-  FF, SLVT share, utilization and channels (`runs/own_checks.txt`).
+  run of 14:42 passes every check but the mutants.
+- The top: routed on the pipe's routed views with a buffer at every port that
+  meets logic, an ECO stage for the input ports' hold margin, merged into GDS
+  with the pipe's GDS; hand-off views (LEF abstract, Liberty at SS, TT and FF
+  each from a session of its own, from the functional mode without the
+  driving cell). `make layout` rebuilds both levels from an empty build
+  folder.
+- The project's own checks on run 8: scan flush of all 57 chains, flat clock
+  insertion and skew, flat setup and hold in both modes at SS and FF, SLVT
+  share, utilization and channels (`runs/own_checks.txt`).
 
 Open, each in `signoff/pending` with its figure and reason:
 
+- The top's whole sign-off run on run 8. The whole run on run 7 failed DRC
+  (1,494 M4.W.3 markers on the pipes' register-file rail vias, one
+  V0.M1.AUX.3 on an m1 wire of the top) and IR (2.40% on VDD, 2.22% on VSS,
+  against 0.8%, beside the result memories); run 8 carries the fixes. On run 8 the
+  drop is 1.66% on VDD and 1.69% on VSS, still over the top's 0.8%, worst in
+  the 11 um gap between the two columns of result memories, whose pins face
+  each other there; DRC on run 8 passes on 601 of the die's 3,003 windows. The run on run 7 was stopped
+  in its routing check, so it left no record in `runs/signoff.csv`.
 - The pipe's mutants: 24 of 30 caught over all modules (the bar is 85%, 26 of
   30). The six survivors were analysed (`signoff/pending`); no test at the
   ports has caught them, and the new review run, which disables idle pipes
   with credits held, does not either.
 - The top's `levels` check stays open until the pipe's own run passes whole.
-- The top's whole run had not reported its clocks, routing, IR, DRC, LVS,
-  constraint and fault checks by 09:46, when this was written, so its record is
-  not in `runs/signoff.csv` yet; those rows stand pending.
+- The flat clock skew on run 8 is 87.7 ps of its 100 ps (66.5 ps on run 6).
 - Both levels stand above their planned cell counts at synthesis (pipe
   48,040 against 27,000, top 27,027 against 16,000), within the limits.
 - The top's flow has its own copy of the port-buffer insertion
