@@ -49,38 +49,44 @@ Levels and names
      - Instances
      - Planned cells
      - Cells at first synthesis
-     - Registers at first synthesis
+     - Cells at the frozen RTL
      - Macros
    * - Top
      - ``kaval_smj``
      - 1
-     - 16,000
+     - about 27,000
      - 24,353
-     - 8,184
+     - 27,027
      - 4 ``fakeram_256x128``
    * - Partition
      - ``smj_pipe``
      - ``u_pipe0`` to ``u_pipe3``
-     - 27,000 each
+     - about 48,000 each
      - 47,134 each
-     - 14,801 each
+     - 48,040 each
      - 32 ``fakeregfile_32x46`` each
+   * - Block
+     -
+     -
+     - about 219,000
+     - 212,889
+     - 219,187
+     - 132
 
-The first synthesis was a synthesis of the RTL at 909 ps with registers kept.
-Both levels stand above their planned cell counts and within the cell limits
-given under Budgets. The block holds 132 macros.
+The first synthesis was a synthesis of the RTL at 909 ps with registers kept
+(8,184 registers at the top and 14,801 in each pipe). The planned sizes were
+first 16,000 cells at the top and 27,000 a pipe, about 124,000 for the block;
+they are corrected to the measured ones above. The cell limits under Budgets
+stay as first set. The block holds 132 macros.
 
 The merge width P is the number of banks in each queue and of slots in the
-merger. It was planned at 4, with 2 allowed, and was to be set at the first
-synthesis to the value whose cell count is nearest 27,000 a pipe. That rule
-could not be applied as written, because P = 2 was not built. The front end
-delivers up to five entries a cycle into the queue, and a queue of two banks
-has two write ports, so P = 2 needs a front-end stall or wider write buffers
-that this plan does not describe. It would also halve the register files to 16
-a pipe, against the memory list of 32 a pipe and 132 in all. P therefore stays
-4, and the choice remains an open decision for the architects. The package
-``kaval_pkg`` holds P, and every width and count in this document is given for
-P = 4.
+merger, and it equals the bank count of a queue. The revised memory list fixes
+four banks of four ``fakeregfile_32x46`` register files in each queue, 32 a
+pipe and 128 in the four pipes, so P is 4. (The plan had allowed P = 2, to be
+chosen at the first synthesis by the cell count nearest 27,000 a pipe; P = 2
+would halve the register files against the memory list, and it was not built.)
+The package ``kaval_pkg`` holds P, and every width and count in this document
+is given for P = 4.
 
 The pipe
 ========
@@ -511,7 +517,12 @@ Budgets
    * - Budget
      - Limit
    * - Cells
-     - 54,000 a pipe and 32,000 at the top, twice the planned counts
+     - 54,000 a pipe and 32,000 at the top, twice the first planned counts
+   * - Outline (goals from the RTL freeze)
+     - A pipe's die at most 22,000 um^2 (a 147.96 um square from 53% starting
+       utilization of the frozen RTL); the top's at most 295,000 um^2
+       (764.64 x 382.32 um, a 2:1 outline around the pipe cluster and its
+       strips)
    * - Insertion delay, from the top's ``clk`` pin to every flop and SRAM clock
        pin, flat
      - 595 ps, planned as 250 ps from the top's pin to a pipe's clock pin and
@@ -520,8 +531,10 @@ Budgets
      - 100 ps
    * - Static IR drop per rail, with 1.2 mW per ``fakeregfile_32x46`` and 5 mW
        per ``fakeram_256x128``
-     - 1.2% in a pipe and 0.8% in the top, which add up to the 2% of the
-       requirements
+     - 0.7% in a pipe and 1.3% in the top, which add up to the 2% of the
+       requirements. The first split (1.2% and 0.8%) was set before either
+       grid existed; the pipe measured 0.52% on VSS and 0.48% on VDD on the
+       workload, and the top's grid carries the four pipes' current.
    * - SLVT cells
      - At most 35% of the cells at each level and flat. LVT is open.
    * - Throughput in the sustained workload

@@ -1,7 +1,7 @@
 # Kaval-SMJ top level: limits from the requirements.
 kind = "block"
 kit = "asap7"
-cells = 32000                      # planned 16,000 cells of the top's own; ceiling at twice the estimate
+cells = 32000                      # planned 16,000 cells of the top's own (27,027 at synthesis); ceiling kept
 
 [timing]
 max_delay_ns = 1.0                 # longest bound on an asynchronous input or crossing
@@ -48,7 +48,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [limits]
-ir_drop_pct = 0.8                  # the top's share of the 2% per rail; each pipe has 1.2%
+ir_drop_pct = 1.3                  # the top's share of the 2% per rail; each pipe has 0.7%
 
 [routing]
 top_layer = "M7"                   # top signals on M1 to M7
@@ -64,3 +64,7 @@ min = 7.6                                # 95% of four keys per side per pipe pe
 [[goal]]
 figure = "bench_refill_latency_cycles"   # FIGURE refill_latency_cycles: dequeue to refill of a queue head
 max = 4
+
+[[goal]]
+figure = "die_area_um2"                  # 2:1 outline around the pipe cluster and its strips
+max = 295000                             # 764.64 x 382.32 um is 292,337 um2

@@ -3,7 +3,7 @@
 # placement and are set in the project's own signoff/smj_pipe.toml.
 kind = "block"
 kit = "asap7"
-cells = 54000                      # planned 27,000 cells; ceiling at twice the estimate
+cells = 54000                      # planned 27,000 cells (48,040 at synthesis with P = 4); ceiling kept
 
 [timing]
 max_delay_ns = 1.0                 # longest bound on an asynchronous input or crossing
@@ -21,7 +21,7 @@ period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
 
 [limits]
-ir_drop_pct = 1.2                  # the pipe's share of the 2% per rail; the top has 0.8%
+ir_drop_pct = 0.7                  # the pipe's share of the 2% per rail; the top has 1.3%
 
 [routing]
 top_layer = "M6"                   # pipes route on M1 to M6
@@ -29,3 +29,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_32x46 = 1.2 }
+
+[[goal]]
+figure = "die_area_um2"            # square outline from 53% starting utilization of the frozen RTL
+max = 22000                        # 147.96 um square is 21,892 um2
