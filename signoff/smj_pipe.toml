@@ -1,5 +1,6 @@
 include = "signoff/smj_pipe.limits.toml"
 design = "designs/smj_pipe.json"
+patience = 8
 
 [files]
 synth = "build/smj_pipe/synth/synth.v"

@@ -72,7 +72,7 @@ layout-check: $(PIPE_LAYOUT)/place.odb $(TOP_LAYOUT)/place.odb
 	  --lef $(LAYOUT_PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
 
 # stages after placement: scan, clock tree, global route, detailed route, finish, views
-$(LAYOUT_BUILD)/%/layout/scan.odb: flow/%/scan.tcl flow/lib/scan.tcl $(LAYOUT_BUILD)/%/layout/place.odb
+$(LAYOUT_BUILD)/%/layout/scan.odb: flow/%/scan.tcl flow/lib/scan.tcl flow/lib/ports.tcl $(LAYOUT_BUILD)/%/layout/place.odb
 	$(layout_run)
 
 $(LAYOUT_BUILD)/%/layout/clock.odb: flow/%/clock.tcl flow/lib/clock.tcl $(LAYOUT_BUILD)/%/layout/scan.odb
@@ -114,11 +114,11 @@ route-pipe: $(PIPE_LAYOUT)/final.gds
 views-pipe: $(PIPE_LAYOUT)/views.done $(PIPE_LAYOUT)/final.gds
 
 # the top's stages after placement: chains through the pipes' own, the clock trunk, and the pipe's GDS in the merge
-$(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl flow/lib/ports.tcl
+$(TOP_LAYOUT)/scan.odb: flow/lib/chains.tcl
 $(TOP_LAYOUT)/clock.odb: flow/lib/chains.tcl flow/lib/trunk.tcl $(PIPE_LAYOUT)/views.done
 $(TOP_LAYOUT)/groute.odb: flow/lib/trunk.tcl
 $(TOP_LAYOUT)/route.odb: flow/lib/trunk.tcl flow/lib/reroute.tcl
-$(TOP_LAYOUT)/eco.odb: flow/lib/trunk.tcl flow/lib/reroute.tcl
+$(TOP_LAYOUT)/eco.odb: flow/lib/trunk.tcl flow/lib/reroute.tcl flow/lib/chains.tcl
 $(TOP_LAYOUT)/final.odb: flow/lib/chains.tcl $(PIPE_LAYOUT)/final.odb $(TOP_LAYOUT)/eco.odb
 
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.odb $(PIPE_LAYOUT)/final.gds scripts/merge_gds.py

@@ -79,21 +79,21 @@ foreach port {clk ring_clk} {
 }
 
 # balance the top's registers against the pipes' registers: a pipe's flat insertion is the arrival at
-# its clock pin plus its own insertion, which its slow view gives at the 20 ps slew of the taps once it has a tree,
-# else the planned 300 ps
+# its clock pin plus its own insertion, which the pipe's view session measures with the top's tap buffer at its pin
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 # scan_en is constant in both modes at sign-off, so its setup at the functional period binds nothing; hold stays timed
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-set pipe_insertion [block_insertion $pipe_model_SS 20]
-if {$pipe_insertion eq {}} {
-  set pipe_insertion {300 300}
-  puts "pipe insertion: the planned 300 ps, since its view has no clock tree"
-} else {
-  puts "pipe insertion from its view: [lindex $pipe_insertion 0] to [lindex $pipe_insertion 1] ps"
+set stream [open [file join $pipe_views smj_pipe_clock_insertion_SS.txt]]
+set pipe_insertion [string trim [read $stream]]
+close $stream
+if {[llength $pipe_insertion] != 2} {
+  error "the pipe's insertion file holds '$pipe_insertion', not a minimum and a maximum"
 }
+puts "pipe insertion with the tap buffer at its pin: [lindex $pipe_insertion 0] to [lindex $pipe_insertion 1] ps"
+
 set pipe_middle [expr {([lindex $pipe_insertion 0] + [lindex $pipe_insertion 1]) / 2.0}]
 set pipe_clock_pins [lmap term $pipe_pins {get_pins [[$term getInst] getName]/clk}]
 set sinks [clock_sinks_of clk]

@@ -3,6 +3,7 @@ set corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib trunk.tcl]
 source [file join [file dirname [info script]] .. lib reroute.tcl]
+source [file join [file dirname [info script]] .. lib chains.tcl]
 set ::clock_tree_built 1
 open_stage route
 
@@ -13,6 +14,53 @@ write_spef $results_dir/eco_input.spef
 read_spef $results_dir/eco_input.spef
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
+
+# Clock balance on the extracted wires. The clock stage balances the top's register tree against the pipes on
+# placement estimates, which put the register tree 67 ps and the pipes' clock pins 51 ps later than the extraction
+# of run 8; there the flat skew reached 87.7 ps (top registers 417 to 477 ps, pipe registers 461 to 505 ps at SS).
+# Here the middle of the top's sinks is brought to the middle of the pipes' registers (pin arrival plus the
+# pipe's insertion with the top's tap buffer at its pin) with delay buffers before the root of the earlier
+# side, while the remaining difference is over half a buffer's delay.
+set balance_buffer BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set sinks [clock_sinks_of clk]
+set pipe_clock_pins [lmap inst {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {get_pins $inst/clk}]
+set stream [open [file join $pipe_views smj_pipe_clock_insertion_SS.txt]]
+lassign [string trim [read $stream]] pipe_first pipe_last
+close $stream
+set balance_buffers {}
+set last_delay 0.0
+for {set step 0} {$step < 4} {incr step} {
+  lassign [clock_arrival_range $sinks] top_first top_last
+  lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
+  set pipe_low [expr {$pin_first + $pipe_first}]
+  set pipe_high [expr {$pin_last + $pipe_last}]
+  set gap [expr {($pipe_low + $pipe_high) / 2 - ($top_first + $top_last) / 2}]
+  puts [format "clock balance %d: top sinks %.1f to %.1f ps, pipe registers %.1f to %.1f ps flat, skew %.1f ps, middles %.1f ps apart" \
+    $step $top_first $top_last $pipe_low $pipe_high [expr {max($top_last, $pipe_high) - min($top_first, $pipe_low)}] $gap]
+  if {abs($gap) < 10.0 || ($last_delay > 0 && abs($gap) < $last_delay / 2)} {
+    break
+  }
+  set root [expr {$gap > 0 ? "clock_registers_buffer" : "clock_pipes_buffer"}]
+  set input [lindex [buffer_pins [$block findInst $root]] 0]
+  lassign [term_point $input] root_x root_y
+  set before [get_property [get_pins $root/A] arrival_max_rise]
+  lappend balance_buffers [insert_before $input $balance_buffer clock_eco_balance_$step [list $root_x $root_y]]
+  set last_delay [expr {[get_property [get_pins $root/A] arrival_max_rise] - $before}]
+  puts [format "  a %s before %s adds %.1f ps" $balance_buffer $root $last_delay]
+}
+if {[llength $balance_buffers]} {
+  place_inserted_cells $balance_buffers
+  global_route -congestion_report_file $results_dir/eco_congestion.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/eco.spef
+  read_spef $results_dir/eco.spef
+  lassign [clock_arrival_range $sinks] top_first top_last
+  lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
+  puts [format "clock balance on the new wires: top sinks %.1f to %.1f ps, pipe registers %.1f to %.1f ps flat" \
+    $top_first $top_last [expr {$pin_first + $pipe_first}] [expr {$pin_last + $pipe_last}]]
+}
 
 # The input ports' budgets count from the mean clock arrival of the registers that a session times. At the top
 # those are the top's own registers; in the flat timing of the whole hierarchy the pipes' registers join them and

@@ -16,8 +16,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
+# m8 and m9 carry power alone, and their pitch follows the current. Each result memory draws 8.1 mW over 16.7 x 84 um
+# (8.2 uA/um2 at 0.7 V) and each pipe 257 mW over its 148 um square (16.8 uA/um2). A strap of width w and pitch P
+# that collects a current density J along its half pitch drops J P (P/2)^2 / 2 times the sheet resistance over w
+# (0.401 ohm a square on m7 to m9). At the first pitch of 43.2 um, the m8 term alone is 21 mV over the memories
+# and 42 mV over the pipes; run 8 measured 11.7 mV (1.66%) in the gap between the memory columns, all of the top's
+# worst bins. At 10.8 um, the pitch of m7, it is 0.3 mV over the memories and 0.7 mV over the pipes, and m7 adds
+# 1.0 and 2.0 mV between the m8 straps: together within the top's 1.3% (9.1 mV) with room for m1 to m6.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

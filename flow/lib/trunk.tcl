@@ -117,38 +117,6 @@ proc clock_sinks_of {clock} {
   return $pins
 }
 
-# insertion inside a block at a corner, from its timing model at the clock slew nearest the given one:
-# {min max}, or {} where the model has none
-proc block_insertion {model slew} {
-  set stream [open $model]
-  set text [read $stream]
-  close $stream
-  set values {}
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path;" $text]
-    if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $text -> template table]} {
-      continue
-    }
-    set table [split $table ,]
-    set index {0}
-    if {$template ne "scalar"} {
-      regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index
-      set index [split $index ,]
-    }
-    set nearest 0
-    foreach point $index position [lsearch -all $index *] {
-      if {abs($point - $slew) < abs([lindex $index $nearest] - $slew)} {
-        set nearest $position
-      }
-    }
-    lappend values [lindex $table $nearest]
-  }
-  if {[llength $values] != 2 || [lindex $values 1] == 0} {
-    return {}
-  }
-  return $values
-}
-
 # each detached macro clock pin joins the nearest leaf net of a clock's register tree, a few pins a leaf
 proc hang_on_clock_tree {detached clock pins_per_leaf} {
   set leaves {}

@@ -4,8 +4,11 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 set ::clock_tree_built 1
 open_stage route
 
-# filler in every gap of the rows; decap would have to be placed before routing
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# the rows' gaps take the widest cells first: decap cells of 22, 14, 10, 6 and 4 sites, then filler of 2 sites
+# and of 1 site for what is left (with filler of 1 and 2 sites alone the top's rows took 6.1 million cells).
+# Signal wires start on m2 and reach the m1 pins from above, so the decap cells' own m1 meets no routed wire.
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

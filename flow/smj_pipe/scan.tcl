@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib ports.tcl]
 open_stage place
 
 # one chain a pipe chain of the top, about 1,200 flops each at most
@@ -22,8 +23,9 @@ foreach chain $chains {
   }
 }
 
-# ports that meet logic, the chain outputs among them, get a buffer; then the scan enable tree and chain wires
-buffer_ports_at_logic BUFx4_ASAP7_75t_R
+# ports that meet logic, the chain outputs among them, get a buffer (the same procedure as at the top);
+# then the scan enable tree and chain wires
+buffer_ports_at_blocks BUFx4_ASAP7_75t_R
 global_connect
 estimate_parasitics -placement
 repair_design
