@@ -1,3 +1,4 @@
+import functools
 import random
 import sys
 from pathlib import Path
@@ -5,6 +6,7 @@ from pathlib import Path
 import casefile
 import join
 import perf
+import refill_walk
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 PIPES = casefile.PIPES
@@ -273,6 +275,10 @@ CASES = {
     "review": review_case,
 }
 
+# the refill walk: one case a step, each with the only counted refill of every pipe in a chosen slot
+WALK_STEPS = {refill_walk.step_name(step): step for step in range(refill_walk.STEPS)}
+CASES.update({name: functools.partial(refill_walk.step_jobs, step) for name, step in WALK_STEPS.items()})
+
 
 def expected_entries(jobs):
     entries = []
@@ -301,6 +307,13 @@ def write_case(name, jobs):
     folder = CASES_FOLDER / name
     folder.mkdir(parents=True, exist_ok=True)
     run = perf.simulate(jobs)
+    walk_comments = []
+    if name in WALK_STEPS:
+        # the case must prove what it claims: exactly one counted refill a pipe, in the pipe's target slot
+        targets = refill_walk.step_targets(WALK_STEPS[name])
+        refill_walk.check_step(jobs, targets)
+        refill_walk.write_targets(folder / refill_walk.TARGETS_FILE, targets)
+        walk_comments = [f"pipe {pipe}: the only counted refill is in {refill_walk.label(*want)}" for pipe, want in enumerate(targets)]
     for pipe in range(PIPES):
         casefile.write_beats(folder / f"a_p{pipe}.hex", [a_keys for a_keys, _ in jobs[pipe]])
         casefile.write_beats(folder / f"b_p{pipe}.hex", [b_keys for _, b_keys in jobs[pipe]])
@@ -311,13 +324,19 @@ def write_case(name, jobs):
         casefile.write_results(folder / f"r_p{pipe}.hex", expected_entries(jobs[pipe]), comments)
     figures = figures_for(name, run)
     comments = ["keys per pipe per cycle x 1000, refill latency, first and last cycle of the window, refill latency of pipes 0 to 3",
-                "for a run that sends every beat a credit allows and holds res_tready high"]
+                "for a run that sends every beat a credit allows and holds res_tready high"] + walk_comments
     casefile.write_figures(folder / "figures.hex", figures, comments)
     return run, figures
 
 
 def main():
-    names = sys.argv[1:] or list(CASES)
+    # a folder name stands for the cases below it: refill_walk for every step of the walk
+    names = []
+    for wanted in sys.argv[1:] or list(CASES):
+        matched = [name for name in CASES if name == wanted or name.startswith(wanted + "/")]
+        if not matched:
+            raise SystemExit(f"gen_cases.py: no case {wanted}")
+        names.extend(matched)
     for name in names:
         jobs = CASES[name]()
         run, figures = write_case(name, jobs)

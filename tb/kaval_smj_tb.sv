@@ -1178,6 +1178,86 @@ module kaval_smj_tb;
     if (status[1:0] != 2'b10) fail($sformatf("core_reset: snapshot requested before the reset reads %08h after it", status));
     wait_results(watchdog_cycles);
     check_counters(24'h40_0000, 1'b1);
+    run_refill_walk();
+  endtask
+
+  // refill walk: WALK_STEPS cases in refill_walk/ under the case folder, each run from a core reset. In each step
+  // every pipe takes one job whose only counted refill, by the cycle model, falls in the prefetch slot of one bank
+  // of one side that the step's targets.hex names, so the pipe's REFILL_MAX reads 4 only if that slot's counted
+  // flag held, and 0 if it was lost. Over the steps every pipe goes through every (side, bank, slot)
+  localparam int WALK_STEPS = 32;
+  localparam int WALK_RESET_CYCLES = 16;
+  logic [31:0] walk_targets [0:PIPES-1];
+
+  function automatic string walk_label(logic [31:0] slot);
+    return $sformatf("%s bank %0d slot %0d", slot[8] ? "B" : "A", slot[5:4], slot[1:0]);
+  endfunction
+
+  task automatic run_refill_walk();
+    logic [31:0] walked [PIPES];
+    string path;
+    string slots;
+    string reads;
+    int waited;
+    bit credited;
+    for (int p = 0; p < PIPES; p++) walked[p] = 32'd0;
+    for (int step = 0; step < WALK_STEPS; step++) begin
+      hold_a = 4'hf;
+      hold_b = 4'hf;
+      core_reset(WALK_RESET_CYCLES);
+      case_name = $sformatf("refill_walk/s%02d", step);
+      for (int p = 0; p < PIPES; p++) begin
+        keys_a[p] = 0;
+        keys_b[p] = 0;
+        expected_tuples[p] = 0;
+        expected_jobs[p] = 0;
+        walk_targets[p] = 32'hffff_ffff;
+      end
+      load_case();
+      path = $sformatf("%s/%s/targets.hex", case_dir, case_name);
+      if (file_exists(path)) $readmemh(path, walk_targets);
+      else fail($sformatf("case: %s missing", path));
+      for (int p = 0; p < PIPES; p++) begin
+        if (walk_targets[p][31:9] != 23'd0 || walk_targets[p][7:6] != 2'd0 || walk_targets[p][3:2] != 2'd0)
+          fail($sformatf("case: %s gives pipe %0d the target %08h", path, p, walk_targets[p]));
+        if (figures[4+p] != REFILL_CYCLES)
+          fail($sformatf("case: %s gives pipe %0d refill latency %0d for its counted refill in %s", case_name, p, figures[4+p], walk_label(walk_targets[p])));
+      end
+      // the senders start together with every credit in hand, as in the other runs
+      wait_ready();
+      credited = 1'b0;
+      for (waited = 0; waited < 200 && !credited; waited++) begin
+        clk_edge();
+        credited = 1'b1;
+        for (int p = 0; p < PIPES; p++) begin
+          if (credits_a[p] != INITIAL_CREDITS || credits_b[p] != INITIAL_CREDITS) credited = 1'b0;
+        end
+      end
+      if (!credited) fail($sformatf("refill walk step %0d: the lanes hold fewer than %0d credits 200 cycles after ready", step, INITIAL_CREDITS));
+      hold_a = 4'h0;
+      hold_b = 4'h0;
+      wait_results(2000);
+      take_snapshot();
+      if (snap_errors != 32'd0) fail($sformatf("refill walk step %0d: ERRORS %08h", step, snap_errors));
+      slots = "";
+      reads = "";
+      for (int p = 0; p < PIPES; p++) begin
+        if (snap_pipe[p][KEYS_A] != 32'(keys_a[p]) || snap_pipe[p][KEYS_B] != 32'(keys_b[p]))
+          fail($sformatf("refill walk step %0d: pipe %0d KEYS_A %0d and KEYS_B %0d, expected %0d and %0d", step, p, snap_pipe[p][KEYS_A], snap_pipe[p][KEYS_B], keys_a[p], keys_b[p]));
+        if (snap_pipe[p][RESULTS] != 32'(expected_tuples[p]) || snap_pipe[p][JOBS] != 32'(expected_jobs[p]))
+          fail($sformatf("refill walk step %0d: pipe %0d RESULTS %0d and JOBS %0d, expected %0d and %0d", step, p, snap_pipe[p][RESULTS], snap_pipe[p][JOBS], expected_tuples[p], expected_jobs[p]));
+        if (snap_pipe[p][REFILL_MAX] != figures[4+p])
+          fail($sformatf("refill walk step %0d: pipe %0d REFILL_MAX %0d after a job whose only counted refill is in %s, the model gives %0d",
+                         step, p, snap_pipe[p][REFILL_MAX], walk_label(walk_targets[p]), figures[4+p]));
+        walked[p][{walk_targets[p][8], walk_targets[p][5:4], walk_targets[p][1:0]}] = 1'b1;
+        slots = {slots, p == 0 ? "" : ", ", walk_label(walk_targets[p])};
+        reads = {reads, $sformatf(" %0d", snap_pipe[p][REFILL_MAX])};
+      end
+      $display("refill walk step %0d: only counted refill in %s of pipes 0 to 3, REFILL_MAX%s", step, slots, reads);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (walked[p] != 32'hffff_ffff) fail($sformatf("refill walk: pipe %0d went through the slots %08h, not all %0d", p, walked[p], WALK_STEPS));
+    end
   endtask
 
   task automatic run_ring_reset();

@@ -11,6 +11,7 @@ import casefile  # noqa: E402
 import gen_cases  # noqa: E402
 import join  # noqa: E402
 import perf  # noqa: E402
+import refill_walk  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 KEY_MAX = 0xFFFFFFFF
@@ -282,3 +283,51 @@ def test_review_cases_merge_correctly():
     for pipe in range(4):
         assert run.output[pipe] == expected
         assert run.order_violations[pipe] == 0
+
+
+# refill walk
+
+EVERY_SLOT = {(side, bank, slot) for side in range(2) for bank in range(perf.BANKS)
+              for slot in range(perf.PARAMETERS["prefetch_depth"][0])}
+
+
+def test_refill_walk_takes_every_pipe_through_every_slot():
+    assert refill_walk.STEPS == len(EVERY_SLOT)
+    for pipe in range(casefile.PIPES):
+        assert {refill_walk.target(step, pipe) for step in range(refill_walk.STEPS)} == EVERY_SLOT
+    committed = sorted(path.name for path in (CASES / refill_walk.FOLDER).iterdir())
+    assert committed == [refill_walk.step_name(step).split("/")[1] for step in range(refill_walk.STEPS)]
+
+
+@pytest.mark.parametrize("step", range(refill_walk.STEPS))
+def test_refill_walk_case_has_one_counted_refill_in_its_slot(step):
+    # from the committed files: each pipe's only counted refill, by the probe of refill_slots.py, is in its target
+    folder = CASES / refill_walk.step_name(step)
+    jobs, results, figures = casefile.read_case(folder)
+    targets = refill_walk.read_targets(folder / refill_walk.TARGETS_FILE)
+    assert targets == refill_walk.step_targets(step)
+    run = refill_walk.check_step(jobs, targets)
+    assert figures[4:] == run.pipe_refill_latency_max == [4] * casefile.PIPES
+    assert all(pipe_results == [join.JOB_END] for pipe_results in results)
+
+
+@pytest.mark.parametrize("name", ["beat_forward_cycles", "credit_return_cycles", "frontend_latency", "read_issue_cycles",
+                                  "read_latency", "marker_cycles", "merger_to_fifo_cycles"])
+def test_refill_walk_holds_a_cycle_either_way(name):
+    # the one counted refill does not hang on a single cycle of the model: one cycle more or less on any of its
+    # paths moves neither the counted load nor any other across the line
+    for step in range(refill_walk.STEPS):
+        for change in (-1, 1):
+            overrides = {name: perf.PARAMETERS[name][0] + change}
+            refill_walk.check_step(refill_walk.step_jobs(step), refill_walk.step_targets(step), overrides)
+
+
+def test_refill_walk_check_rejects_a_wrong_claim():
+    jobs = refill_walk.step_jobs(0)
+    targets = refill_walk.step_targets(0)
+    for wrong in (refill_walk.step_targets(1), refill_walk.step_targets(8)):
+        with pytest.raises(refill_walk.WalkError):
+            refill_walk.check_step(jobs, wrong)
+    # a case with counted refills in many slots proves nothing about one slot
+    with pytest.raises(refill_walk.WalkError):
+        refill_walk.check_step(gen_cases.mixed_case(), targets)
