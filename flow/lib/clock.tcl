@@ -18,14 +18,20 @@ proc term_center {term} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# each detached pin joins the nearest leaf buffer of the register tree that its own net fed, a few pins a buffer
-proc hang_on_register_tree {detached pins_per_leaf} {
+# each detached macro clock pin joins the nearest leaf net of a register tree, a few pins a leaf: the tree of the
+# given clock port where a level has several (found through buffers and inverters by clock_port_of), or of every
+# scan flop for "" where one clock reaches all of them through a clock gate
+proc hang_on_clock_tree {detached clock pins_per_leaf} {
   set leaves {}
-  foreach flop [insts_of_masters {^SDFH}] {
-    set net [[$flop findITerm CLK] getNet]
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        dict set leaves [$net getName] [list $net {*}[term_center $term]]
+  foreach inst [insts_of_masters {^SDFH}] {
+    set term [$inst findITerm CLK]
+    if {$clock ne "" && [clock_port_of $term] ne $clock} {
+      continue
+    }
+    set net [$term getNet]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set leaves [$net getName] [list $net {*}[term_center $driver]]
       }
     }
   }

@@ -27,7 +27,7 @@ set_wire_rc -clock -layer M5
 # the register files join the register tree after it is built, so that no separate macro tree clocks them early
 set detached [detach_macro_clock_pins $queue_master {rclk wclk}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_skew_limit
-hang_on_register_tree $detached 1
+hang_on_clock_tree $detached "" 1
 detailed_placement
 
 # port budgets against the built tree
