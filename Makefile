@@ -7,9 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all ci test layout signoff platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed reset-stages views-sdc \
 	bench bench-pipe bench-top place-pipe place-top \
-	early early-pipe early-top early-synth early-pipe-synth early-top-synth FORCE
+	early early-pipe early-top early-synth early-pipe-synth early-top-synth handoff FORCE
 
-all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early layout
+all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early layout handoff
 
 include tools/tools.mk
 
@@ -193,13 +193,15 @@ test: $(PLATFORM_DONE)
 # the project's own checks of the routed levels
 include tools/checks.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 # every level to GDS with the pipe's views, then the whole sign-off of each level and the project's own checks
 layout: route-pipe views-pipe route-top views-top
 
+# the pipe's run first, since the top's levels check reads it; each run writes its figures to runs/signoff.csv
 signoff: layout
-	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml
-	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml
+	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --record
+	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --record
 	$(MAKE) checks
 
 # what continuous integration runs

@@ -3,23 +3,92 @@ Kaval-SMJ queue rebank
 =========================
 
 Each join pipe holds two queues of four banks, and each bank holds 64 entries
-of 80 bits. The queues were first planned on the ``fakeregfile_64x64``
-two-port register file, which the new memory release withdraws for yield. The
-banks are now built from the listed ``fakeregfile_32x46`` at the same
-dequeue-to-refill latency of four cycles.
+of 80 bits. The banks were first planned on the two-port register file
+``fakeregfile_64x64``, which the new memory release withdraws for yield. They
+are built from the listed ``fakeregfile_32x46`` at the same dequeue-to-refill
+latency of four cycles. The technology set-up removes the withdrawn shape from
+the run's copy of the kit, and the build fails when a netlist instantiates it.
 
 Bank arrangement
 ================
 
-On the withdrawn shape a bank needs two ``fakeregfile_64x64`` side by side
-for its 80-bit entry, 128 bits wide and 64 deep.
-It is now four ``fakeregfile_32x46`` in a 2 x 2 arrangement. Two macros side by
-side give a 92-bit word, of which bits 91:80 are masked off, and two such rows
-give 64 entries, 0 to 31 in one and 32 to 63 in the other. A write goes to one
-depth half, chosen by the top address bit. A read enables both macros of one
-half, and a depth mux after the macros' registered read data selects the half
-for the read register. The wrapper ``smj_queue_mem`` hides the arrangement
-from the queue.
+On the withdrawn shape a bank is two macros side by side, 128 bits wide and 64
+deep. On the listed shape it is four macros in a 2 x 2 arrangement: two side
+by side give a 92-bit word (bits 91:80 masked off), and two such rows give
+entries 0 to 31 and 32 to 63. A write goes to the depth half that the top
+address bit selects. A read enables both macros of one half, and a depth mux
+selects that half's registered read data for the read register. The wrapper
+``smj_queue_mem`` hides the arrangement from the queue. The floorplan places
+each bank as a row of its four macros, two facing pairs across a pin channel,
+because all 152 signal pins of a macro lie on M4 along one 16.8 um edge (the
+Kaval-SMJ specification, section Floorplan).
+
+Read path and its slack
+=======================
+
+The read path is the read pointer, the registered macro read, the depth mux
+(one and-or gate a bit, selected by the register ``read_upper``: an ``AO32``
+for 634 and an ``AO22`` for 6 of a pipe's 640 read-register bits in the
+netlist of the run below), the read register ``u_mem.rdata``, the prefetch
+buffer and the head register. The mux
+sits in the same cycle as the wire from the macros' read data to the read
+register, so the latency stays at four cycles.
+
+Figures of the pipe's whole sign-off run started 14:42 on commit 21d9a37 (its
+timing table, endpoints ``u_*_queue.g_bank*.u_bank.u_mem.rdata[*]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read register endpoints
+     - SS
+     - TT
+     - FF
+   * - Worst setup slack
+     - +162.4 ps, from ``read_upper`` through the depth mux
+       (``u_b_queue.g_bank[0]``, bit 45)
+     - +407.3 ps, the same path
+     - +526.8 ps, from the register file's read data
+       (``u_a_queue.g_bank[2]``, bit 37)
+   * - Worst hold slack at the D pin
+     - +105.3 ps
+     - +64.6 ps
+     - +39.0 ps, each from ``read_upper``
+
+The select register drives the 80 muxes of its bank. A timing session on the
+same netlist and parasitics with the pipe's functional constraints (laypnr,
+whose worst slack over all paths, +36.5 ps, is 1.2 ps under the sign-off's
++37.7 ps) shows that path at SS through eight ``BUFx2`` repeaters before the
+mux: the select's fan-out, not the macro, sets the least slack. The path from
+the macro's read data is not the worst path of any read register at SS, so
+the run's table does not give its slack; the same session gives +422.0 ps for
+it: clock to read data 239.8 ps (218 ps in the macro's typical-only Liberty,
+with the 10% late derate), then 118.8 ps through the mux. Every figure
+through the register file rests on that typical-only view and is an
+estimate.
+
+Measured queue latency
+======================
+
+The workload run of the top-level testbench, in the pipe's whole run of 14:42,
+printed these figures, and both equal the reference model's.
+
+.. code-block:: text
+
+   FIGURE pipe_keys_per_cycle 8.000
+   FIGURE refill_latency_cycles 4
+
+The second is the largest dequeue-to-refill latency that any pipe reports. A
+pipe reports only its largest latency since reset, so the workload cannot show
+that every prefetch slot of every bank counts its refills. A directed run that
+gives each slot of each bank of each side the only counted refill of a pipe
+is being added to the bench's ``core_reset`` run.
+
+.. TODO final run: the per-slot directed run's figures (REFILL_MAX of every
+   pipe in every step against the model) from the first whole run that has it.
+
+What the rebank cost
+====================
 
 .. list-table::
    :header-rows: 1
@@ -27,65 +96,29 @@ from the queue.
    * - Item
      - ``fakeregfile_64x64``
      - ``fakeregfile_32x46``
-   * - Macros per bank
-     - 2
-     - 4
-   * - Macros per pipe
-     - 16
-     - 32
-   * - Macros in the block, result buffer included
-     - 68
-     - 132
-   * - Macro area per bank
-     - 468 um^2
-     - 409 um^2
-   * - Signal pins per bank
-     - 416
-     - 608
-   * - Read data pins per bank into the read path
-     - 128
-     - 184
-   * - Dequeue-to-refill latency, target
-     - 4 cycles
-     - 4 cycles
+   * - Macros per bank, per pipe, in the block with the result buffer
+     - 2, 16, 68
+     - 4, 32, 132
+   * - Macro area per bank, per pipe
+     - 468 um^2, 3,744 um^2
+     - 409 um^2, 3,268.6 um^2
+   * - Signal pins per bank, read data pins into the read path
+     - 416, 128
+     - 608, 184
+   * - Logic in the read cycle
+     - wire from the macros to the read register
+     - the depth mux and the select's repeaters; least setup slack +162.4 ps
+       at SS
+   * - Dequeue-to-refill latency
+     - 4 cycles planned
+     - 4 cycles measured, equal to the model
 
-Refill path
-===========
-
-The refill path runs from a dequeue through the read pointer, the registered
-macro read, the depth mux and the read register into the prefetch buffer or
-the head register. The rebank adds the depth mux and doubles the number of
-macros whose pins the read and write wiring must reach. The latency stays at
-four cycles because the mux sits in the same cycle as the wire from the
-macros' registered outputs to the read register. In the macro's Liberty,
-which has a typical view only, the read data leaves 218 ps after the clock.
-That leaves 909 - 218 - 27 = 664 ps, after the setup uncertainty, for the
-wire, the mux and the register's setup. The figure is an estimate until
-sign-off timing at the slow corner with the macro derate.
-
-The macros have all their signal pins on M4 along one 16.8 um edge. The
-floorplan therefore places each bank as a row of four macros, in two pairs
-that face each other across a pin channel, as the Kaval-SMJ specification
-describes.
-
-Measured queue latency
-======================
-
-The workload run of the top-level testbench printed these figures, and both
-equal the reference model's.
-
-.. code-block:: text
-
-   FIGURE pipe_keys_per_cycle 8.000
-   FIGURE refill_latency_cycles 4
-
-The first is the keys of both sides per pipe per cycle, and the second the
-largest dequeue-to-refill latency reported by any pipe. The run used the
-project's behavioural model of the register file. The register file's timing
-is its typical-only model, so the timing figures of this note are estimates.
-
-Withdrawn shape
-===============
-
-The technology set-up removes ``fakeregfile_64x64`` from the run's copy of the
-kit by script, and the build fails when any netlist instantiates it.
+The macro area fell; the cost is in pins, wiring and clock load. The 64
+register-file clock pins of a pipe (25 fF each) hang one to a leaf buffer of
+the clock tree, and the register files see their clock about 50 ps after the
+flops (the pipe back-end record, section Clock tree). The netlist of the run
+of 14:42 holds 3,074 hold buffers, of which 1,040 drive a register-file input
+pin directly or through further hold buffers (counted in that netlist). The
+worst slacks into the register files' inputs in that run are +107.6 ps of
+setup at SS and +12.1 ps of hold at FF. No layout was built on the withdrawn
+shape, so the rebank's cost in standard cells is not measured separately.

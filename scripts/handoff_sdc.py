@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Writes a level's constraints of one mode as integration reads them: one file that stands alone.
+
+The level's constraints file chooses its mode by the environment and refers its port budgets to the mean clock
+arrival through the sign-off command's helper. A first timing session on the final layout (scripts/handoff_sdc.tcl,
+phase record) reads the constraints in the mode given and writes every constraint command down as evaluated, with
+the reference register that the helper chose at this layout. A second session (phase verify) reads the written
+file with no mode in the environment; the slack of every port and the worst slacks must be the same in both, or
+nothing is written.
+"""
+import argparse
+import hashlib
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parent / "handoff_sdc.tcl"
+# slack agreement between the two sessions, in the session's time unit (ps)
+MATCH = 0.001
+
+
+def read_log(log):
+    result = {"done": False, "reference": {}, "mean": {}, "worst": {}}
+    for line in log.splitlines():
+        if not line.startswith("handoff: "):
+            continue
+        words = line.split()[1:]
+        if words == ["done"]:
+            result["done"] = True
+        elif words[0] == "reference" and len(words) == 3:
+            result["reference"][words[1]] = words[2]
+        elif words[0] == "mean" and len(words) == 4:
+            result["mean"].setdefault(words[1], {})[words[2]] = float(words[3])
+        elif words[0] == "worst" and len(words) == 3:
+            result["worst"][words[1]] = float(words[2])
+        elif words[0] == "units" and len(words) == 2:
+            result["units"] = words[1]
+        else:
+            raise ValueError(f"unread line from the timer: {line}")
+    return result
+
+
+def session(arguments, phase, extra):
+    work = Path(arguments.work)
+    environment = {key: value for key, value in os.environ.items() if key != "SIGNOFF_MODE"}
+    environment.update({
+        "HANDOFF_PHASE": phase,
+        "HANDOFF_WORK": str(work.resolve()),
+        "HANDOFF_LEVEL": arguments.level,
+        "HANDOFF_CORNERS": " ".join(corner for corner, _ in arguments.spefs),
+        "PLATFORM_DIR": str(Path(arguments.platform).resolve()),
+        "RESULTS_DIR": str(Path(arguments.layout).resolve()),
+        "THREADS": str(arguments.threads),
+    })
+    if arguments.pipe_abstract:
+        environment["PIPE_ABSTRACT"] = str(Path(arguments.pipe_abstract).resolve())
+    for corner, path in arguments.spefs:
+        environment[f"HANDOFF_SPEF_{corner}"] = str(Path(path).resolve())
+    environment.update(extra)
+    command = shlex.split(arguments.timer.replace("{script}", str(SCRIPT)))
+    try:
+        run = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=arguments.timeout)
+        log, status = run.stdout, run.returncode
+    except subprocess.TimeoutExpired as expired:
+        log, status = str(expired.stdout or ""), f"a time-out after {arguments.timeout} s"
+    except OSError as error:
+        log, status = "", f"no start ({error})"
+    (work / f"{phase}.log").write_text(log)
+    result = read_log(log)
+    if status != 0 or not result["done"]:
+        print("\n".join(log.splitlines()[-15:]))
+        raise ValueError(f"the {phase} session failed (exit {status}, log {work / (phase + '.log')})")
+    if result.get("units") != "ps":
+        raise ValueError(f"the {phase} session times in {result.get('units')}, expected ps")
+    return result
+
+
+def slacks(path):
+    table = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise ValueError(f"{path}:{number}: unread line '{line}'")
+        table[fields[0]] = fields[1:]
+    return table
+
+
+def differences(first, second):
+    """Ports whose slacks differ between the sessions, with the values."""
+    found = []
+    for port in sorted(set(first) | set(second)):
+        if port not in first or port not in second:
+            found.append(f"{port}: in one session only")
+            continue
+        for side, a, b in zip(("max rise", "max fall", "min rise", "min fall"), first[port], second[port]):
+            if a == b:
+                continue
+            try:
+                if abs(float(a) - float(b)) <= MATCH:
+                    continue
+            except ValueError:
+                pass
+            found.append(f"{port} {side}: {a} read from the constraints, {b} from the written file")
+    return found
+
+
+def sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def header(arguments, record):
+    corners = [corner for corner, _ in arguments.spefs]
+    lines = [
+        f"# {arguments.level}: constraints of mode {arguments.mode}, as integration reads them.",
+        f"# Generated by scripts/handoff_sdc.py (with scripts/handoff_sdc.tcl) from {arguments.sdc}",
+        f"# (sha256 {sha256(arguments.sdc)}) on the final layout {Path(arguments.layout).resolve().parent.name}/"
+        f"{Path(arguments.layout).name}/final.odb of the build, with its parasitics at {', '.join(corners)}; do not edit.",
+        "# The mode is written out: no command here reads the environment or sources another file.",
+        "# Port delays count from the mean clock arrival at the level's registers, for which each clock's reference",
+        "# register stands: the sign-off command's helper chose it as the register nearest that mean when the",
+        "# constraints were read on this layout. Mean arrivals from the clock pin as timed (late and early averaged):",
+    ]
+    for clock, means in record["mean"].items():
+        values = ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in corners)
+        lines.append(f"#   {clock}: {values}; reference {record['reference'][clock]}")
+    lines.append("# Times in ps, capacitances in fF, as the kit's Liberty gives them.")
+    return "\n".join(lines) + "\n\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="a level's constraints of one mode, written to stand alone")
+    parser.add_argument("--level", required=True, help="the level's folder under flow/")
+    parser.add_argument("--sdc", required=True, help="the level's constraints")
+    parser.add_argument("--mode", required=True, choices=("func", "shift"))
+    parser.add_argument("--layout", required=True, help="folder of final.odb")
+    parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE, parasitics of a corner")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--pipe-abstract", default="", help="abstract of the blocks, for the top's set-up")
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script, with {script}")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--work", required=True, help="folder for the sessions' files")
+    parser.add_argument("--out", help="the file to write")
+    parser.add_argument("--check", help="a file written before: compare it with the constraints, write nothing")
+    arguments = parser.parse_args()
+    if bool(arguments.out) == bool(arguments.check):
+        parser.error("give --out or --check")
+
+    if arguments.out:
+        out = Path(arguments.out)
+        out.unlink(missing_ok=True)
+    label = f"{arguments.level} {arguments.mode}"
+    try:
+        arguments.spefs = []
+        for entry in arguments.spef:
+            corner, _, path = entry.partition("=")
+            if not path:
+                raise ValueError(f"--spef {entry}: expected CORNER=FILE")
+            arguments.spefs.append((corner, path))
+        missing = [path for path in [arguments.sdc, Path(arguments.layout) / "final.odb", *(p for _, p in arguments.spefs)]
+                   if not Path(path).is_file()]
+        if missing:
+            raise ValueError(f"missing inputs: {' '.join(map(str, missing))}")
+        work = Path(arguments.work)
+        work.mkdir(parents=True, exist_ok=True)
+        record = session(arguments, "record", {"HANDOFF_SDC": str(Path(arguments.sdc).resolve()),
+                                               "HANDOFF_MODE": arguments.mode})
+        body = (work / "recorded.sdc").read_text()
+        if not body.strip():
+            raise ValueError("the record session wrote no constraint")
+        candidate = work / f"{arguments.level}_{arguments.mode}.sdc"
+        candidate.write_text(header(arguments, record) + body
+                             + "\n# the clock tree is built: every clock is propagated\nset_propagated_clock [all_clocks]\n")
+        if arguments.check:
+            candidate = Path(arguments.check)
+            if not candidate.is_file():
+                raise ValueError(f"{candidate}: no such file")
+        verify = session(arguments, "verify", {"HANDOFF_CHECKED": str(candidate.resolve())})
+        found = differences(slacks(work / "slacks_record.tsv"), slacks(work / "slacks_verify.tsv"))
+        for side in ("max", "min"):
+            if abs(record["worst"][side] - verify["worst"][side]) > MATCH:
+                found.append(f"worst {side} slack {record['worst'][side]} read from the constraints, "
+                             f"{verify['worst'][side]} from the written file")
+    except (ValueError, OSError, KeyError) as error:
+        print(f"handoff_sdc: {error}")
+        print(f"hand-off constraints of {label}: FAIL")
+        return 1
+    ports = len(slacks(work / "slacks_record.tsv"))
+    if found:
+        for line in found[:20]:
+            print(f"handoff_sdc: {line}")
+        print(f"hand-off constraints of {label}: FAIL ({len(found)} differences over {ports} ports"
+              + (f" between {arguments.check} and the constraints)" if arguments.check else ", file not written)"))
+        return 1
+    if arguments.out:
+        out.parent.mkdir(parents=True, exist_ok=True)
+        out.write_text(candidate.read_text())
+    print(f"hand-off constraints of {label}: {arguments.out or arguments.check} ({len(body.splitlines())} commands as read); "
+          f"the slacks of all {ports} ports and the worst slacks (setup {record['worst']['max']:.1f} ps, hold "
+          f"{record['worst']['min']:.1f} ps) are the same read from it alone: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
