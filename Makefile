@@ -2,6 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= $(THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
@@ -200,8 +201,8 @@ layout: route-pipe views-pipe route-top views-top
 
 # the pipe's run first, since the top's levels check reads it; each run writes its figures to runs/signoff.csv
 signoff: layout
-	$(SIGNOFF) run -j $(THREADS) signoff/smj_pipe.toml --record
-	$(SIGNOFF) run -j $(THREADS) signoff/kaval_smj.toml --record
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/smj_pipe.toml --record
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/kaval_smj.toml --record
 	$(MAKE) checks
 
 # what continuous integration runs
