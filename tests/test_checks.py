@@ -239,6 +239,29 @@ def test_ir_report_with_changed_inputs_fails(tmp_path):
     assert "inputs changed since the run" in run.stdout
 
 
+def test_ir_own_cells_leave_out_the_blocks():
+    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0,
+                 "--top-voltages", IR / "voltages", "--exclude", "u_pipe0", "--top-max-pct", 1.3)
+    assert run.returncode == 0, run.stdout
+    assert "own cells 0.571% (VSS at cell_a" in run.stdout
+    assert "together: 1.671% (at most 2%): PASS" in run.stdout
+
+
+def test_ir_own_cells_over_share_fails():
+    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0,
+                 "--top-voltages", IR / "voltages_high", "--exclude", "u_pipe0", "--top-max-pct", 1.3)
+    assert run.returncode != 0
+    assert "own cells 1.429% (VDD at cell_a" in run.stdout
+    assert ": FAIL" in run.stdout
+
+
+def test_ir_own_cells_without_voltages_fails(tmp_path):
+    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0,
+                 "--top-voltages", tmp_path, "--exclude", "u_pipe0", "--top-max-pct", 1.3)
+    assert run.returncode != 0
+    assert "VDD.voltage.csv: no such file" in run.stdout
+
+
 # reset stages
 
 RESET = CASES / "reset_stages"

@@ -77,5 +77,8 @@ vt-area:
 	  --lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
 
 # static drop of both levels against the block's budget
+# the top's figure is the worst drop of its own cells: its sign-off analysis puts each pipe's current into the
+# middle of each of the pipe's pin shapes, and the pipe's drop from its pins is judged in the pipe's own run
 ir-split:
-	$(PYTHON) scripts/check_ir_split.py --pipe $(PIPE_FINAL)/report.json --top $(TOP_FINAL)/report.json --max-pct 2.0
+	$(PYTHON) scripts/check_ir_split.py --pipe $(PIPE_FINAL)/report.json --top $(TOP_FINAL)/report.json --max-pct 2.0 \
+	  --top-voltages $(TOP_FINAL)/ir $(foreach instance,$(PIPE_INSTANCES),--exclude $(instance)) --top-max-pct 1.3
