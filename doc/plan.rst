@@ -621,6 +621,44 @@ the pipe pin. Its output delay is the wire from the pin to the top register and
 that register's setup time. Both are taken from the top's placement, the worst
 of the four instances, and written in the pipe's sign-off configuration.
 
+Verification
+============
+
+The self-checking top-level testbench (``kaval_smj_tb``) holds twelve runs,
+listed with what each checks in the testbench's own notes; both sign-off
+configurations run them, the pipe's with ``u_pipe0`` as the design under
+test. Results are compared entry by entry with the reference model, and the
+counters of each pipe, read over the register ring, with the model's figures.
+The bars are those of the requirements: 90% of lines and branches at each
+level, and 85% of 30 mutants over all modules and 70% of 20 more in control
+logic. Mutants are answered with better tests, never with a change to the
+design or to what the bench may reach.
+
+Mutant decisions for the pipe (the draw of the frozen RTL):
+
+- Survivor 16, the counted flag of prefetch slot 2 of B bank 3 held at 0: a
+  pipe reports its largest refill since reset, so run ``core_reset`` walks, in
+  32 steps each from a core reset, a job whose only counted refill (by the
+  cycle model, which checks that claim for every case) falls in one slot of
+  one bank of one side, through all 32 of them in every pipe, and compares
+  each ``REFILL_MAX`` with the model. It catches this mutant, and a lost flag
+  in any of the 128 slots of the four pipes.
+- Survivors 1 and 10, busy terms of the enable of the pipe's clock gate (the
+  A queue's inverted, the B front end's cleared): the other side's queue busy
+  term counts issued credits and keeps the clock running whenever a beat can
+  arrive, so the gate closes only while the pipe holds no work and no port can
+  show either change. The sign-off command replaces a mutant that its proof
+  shows to change no output, but its proofs of these two end undecided at its
+  CPU limit, so they stay survivors; this is a pending item of the tool.
+- Survivor 11, the gate's test enable held at 1: the clock then also runs in
+  the cycles in which the gate would have stopped it, in which the pipe holds
+  no work. The test enable is ``scan_en``, held at 0 outside scan; the
+  command's analysis that sets aside such a mutant does not set this one
+  aside, and it is a pending item of the tool too.
+- Survivors 17 (a bank backlog bit above the bank depth) and 23 (a result FIFO
+  row write that needs a count the in-flight bound never reaches) are
+  redundant logic, which the bar allows for.
+
 Status
 ======
 

@@ -6,7 +6,7 @@ Each run that decided something has a record here: ``smj_pipe_back_end.rst``
 for the pipe after placement, ``kaval_smj_layout.rst`` for the top after
 placement, ``smj_pipe_signoff.txt`` for the pipe's last whole sign-off run,
 ``kaval_smj_signoff.txt`` for the top's last whole run and its run of drc and ir alone,
-``own_checks.txt`` for the project's own checks on the final layouts, and
+``own_checks.txt`` for the project's own checks on the final layouts, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
 ``signoff.csv`` for the figures that the sign-off command
 recorded. The pictures are drawn from each stage's DEF. Figures through the
 register files and the result memories rest on their typical-only Liberty and
@@ -65,7 +65,23 @@ ones of the kit's deck.
      - 0
      - 0
      - same layout as commit 35d01f5
-   * - top, runs 1 to 6
+   * - pipe, whole sign-off on the fixed rail vias (14:42, commit 21d9a37)
+     - GDS, whole run
+     - +37.7 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0
+     - as above
+   * - pipe, run 9: decap fill, the shared port-buffer procedure (whole sign-off from an empty build folder, 17:40, commit 72cc2e9)
+     - GDS, whole run: SIGNOFF OPEN, only the mutants row (a tool row) open
+     - +37.7 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0
+     - 9,500.6 um2 of cells, die 21,892 um2 (goal at most 22,000)
+   * - top, runs 1 to 8
      - see ``kaval_smj_layout.rst``
      -
      -
@@ -74,8 +90,9 @@ ones of the kit's deck.
      -
      -
 
-The pipe's last whole run passed every check but the mutants, which stay open
-at 24 of 30 (the bar is 26), and gate-level simulation, whose only failing
-item was a pending row made out of date by the run itself. Its static drop is
-0.52% on VSS and 0.48% on VDD against the pipe's share of 1.2%, and its power
-on the workload at TT is 257.7 mW, of which the register files take 228.6 mW.
+The pipe's last whole run (17:40 on commit 72cc2e9) passed 28 checks and gave
+SIGNOFF OPEN with only its mutants row open: 25 of 30 caught (26 needed),
+where the command's proofs of two survivors end at their CPU limit (a row
+whose reason starts with 'tool:'). Its static drop is 0.52% on VSS and 0.48%
+on VDD against the pipe's share of 0.7%, and its power on the workload at TT
+is 257.3 mW, of which the register files take 228.3 mW.

@@ -468,6 +468,82 @@ hold buffer (652.24, 158.76) in the gap between the result memories' columns.
 Its DRC passed on 601 of the die's 3,003 windows, with no marker beyond the
 rules that stock blocks break.
 
+Run 9: the grid from the current, decap fill and a clock balance on the extracted wires
+=======================================================================================
+
+Built with the flow of commit 97f9cce (``make layout``, 8 threads, from the
+synthesized netlists of run 8; the pipe was built again too).
+
+- Pipe: its scan stage takes the top's port-buffer procedure
+  (``flow/lib/ports.tcl``); the same 15 ports get a buffer, and the pipe came
+  out with the same cell area (9,500.6 um2) and wire length (455,410 um). Its
+  view session now measures its insertion with the top's tap buffer
+  (BUFx12f) driving its clock pin: 206.8 to 249.8 ps at SS over 14,397
+  sinks, where the view's clock tree paths read 178.5 to 229.9 ps at a 20 ps
+  slew. Run 8's flat timing had put the pipes' registers at 460.7 to 504.9 ps
+  with their pins at 257.5 to 258.3 ps, that is 203 to 247 ps inside, which
+  the new figure matches and the view's does not.
+- Both levels fill their rows with decap cells of 22, 14, 10, 6 and 4 sites
+  first and with filler of 2 and 1 sites for what is left. The top's final
+  DEF holds 858,288 components (162 MB), against about 6.2 million before.
+  ``signoff run --only placement,lvs,routing,drc`` on the pipe passed all four
+  (DRC on 45 of 225 windows, with no marker beyond the stock rules).
+- Top grid: m8 and m9 at a 10.8 um pitch in place of 43.2 um (see the
+  comment in ``flow/kaval_smj/pdn.tcl`` for the current per strap).
+- Top clock: the clock stage's balance on placement estimates put its delay
+  buffer before the pipes' split again (estimated pipe registers 500.6 ps
+  against 527.4 ps for the top's). The ECO stage now balances again on the
+  extracted wires: top sinks 443.5 to 482.1 ps and pipe registers 463.0 to
+  506.6 ps flat (pin arrival plus the measured insertion), skew 63.1 ps and
+  middles 22.0 ps apart; one BUFx2 before the register tree's root added
+  29.9 ps, after which the extracted figures were 476.8 to 515.5 ps and 461.8
+  to 505.4 ps, a skew of 53.7 ps.
+- ECO: 304 and 144 port-hold buffers in its two rounds (448), 9 port paths
+  under the 25 ps target at FF, no router marker; worst setup +12.5 ps and
+  hold +9.6 ps in the flow's own session.
+
+``signoff run --only ir,slack,electrical`` on run 9 (started 17:06, its own
+folder): slack 42 of 42 and electrical 13 of 13 pass; worst functional setup
++13.4 ps at SS (``a_valid[3]`` to ``u_input_a.port_valid_q[3]``, the input
+lanes' paths that carry the ECO's hold buffers) and +83.4 ps at TT; worst hold
++9.4 ps at FF, +17.0 ps at TT and +25.5 ps at SS. The static drop is 0.58% on
+VDD and 0.68% on VSS (at most 1.3%), against 1.66% and 1.69% on run 8; the ir
+check's items pass, and the run failed only on the pending row for the drop,
+which it had read before the row was removed. The drop maps (5 um bins,
+``scripts/drop_map.py``; ``runs/ir/``) before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail, run
+     - Worst drop
+     - Where
+     - Bins over 1.3% / 0.8% / 0.5%
+   * - VDD, run 8 (m8 and m9 at 43.2 um)
+     - 11.65 mV, 1.665%
+     - the gap between the result memories' columns (640 to 655 um, 125 to
+       260 um)
+     - 80 / 227 / 547
+   * - VSS, run 8
+     - 11.83 mV, 1.690%
+     - the same gap
+     - 69 / 216 / 536
+   * - VDD, run 9 (m8 and m9 at 10.8 um)
+     - 4.03 mV, 0.575%
+     - the same gap (650, 265), then the register tree's buffers in the
+       channel between the pipes (385, 305)
+     - 0 / 0 / 9
+   * - VSS, run 9
+     - 4.73 mV, 0.675%
+     - the same places
+     - 0 / 0 / 12
+
+The analysis gives the pipes no current at the top (its power list holds 0 W
+for each pipe instance; each pipe's own run judges its own grid from its m6
+pins), so the top's figure is the drop of the top's own cells and the result
+memories. The grid was sized for the pipes' current too (see the comment in
+the power grid script).
+
 Open points
 ===========
 

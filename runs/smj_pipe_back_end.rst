@@ -285,3 +285,29 @@ on commit 21d9a37 (report in ``smj_pipe_signoff.txt``) passed 27 checks with
 the same figures as before (setup +37.7 ps at SS, hold +3.6 ps at FF, drop
 0.48% on VDD and 0.52% on VSS at clock leaf buffers, 257.31 mW), DRC on 45 of
 its 225 windows; its mutants stay at 24 of 30.
+
+Run 9: shared port buffers, decap fill, insertion as the top drives it
+======================================================================
+
+- The scan stage takes the top's port-buffer procedure
+  (``flow/lib/ports.tcl``) in place of its own older copy; the same 15 ports
+  get a buffer, and the layout came out with the same cell area (9,500.6 um2)
+  and wire length (455,407 um at sign-off) as before.
+- The rows are filled with decap cells of 22, 14, 10, 6 and 4 sites first,
+  then filler of 2 and 1 sites (116,164 components in the final DEF).
+  ``signoff run --only placement,lvs,routing,drc`` on it passed all four.
+- The SS view session measures the insertion with the top's tap buffer
+  (BUFx12f) at the clock pin: 206.8 to 249.8 ps over 14,397 sinks, against
+  the view's clock tree paths of 178.5 to 229.9 ps; the top's clock balance
+  takes it from ``smj_pipe_clock_insertion_SS.txt``.
+- The macro clock pins hang on the register tree by the one procedure that
+  the top uses too (``flow/lib/clock.tcl``).
+
+``make signoff`` from an empty build folder at commit 72cc2e9 built the same
+layout (identical final DEF) and ran the whole sign-off (17:40 to 17:57,
+report in ``smj_pipe_signoff.txt``): 28 checks pass, among them bench with
+the refill walk, drc on 45 of 225 windows, ir (0.48% on VDD and 0.52% on VSS,
+at most 0.7%) and the outline goal (21,892 um2, at most 22,000); setup
++37.7 ps at SS, hold +3.6 ps at FF, 257.31 mW on the workload. The mutants
+stay open at 25 of 30 (survivor 16 is caught now), a tool row in
+``signoff/pending``.
