@@ -81,6 +81,14 @@ ones of the kit's deck.
      - 0
      - 0
      - 9,500.6 um2 of cells, die 21,892 um2 (goal at most 22,000)
+   * - top, run 9: grid from the current, decap fill, clock balance in the ECO (final whole run 18:53 to 19:54, commit 1c218d0)
+     - GDS, whole run: SIGNOFF OPEN, the drop and levels rows (tool rows) open
+     - +13.4 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 6,454 um2 of cells, 35.5% with the macros; die 292,337 um2 (goal at most 295,000)
    * - top, runs 1 to 8
      - see ``kaval_smj_layout.rst``
      -

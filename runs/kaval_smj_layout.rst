@@ -544,19 +544,51 @@ pins), so the top's figure is the drop of the top's own cells and the result
 memories. The grid was sized for the pipes' current too (see the comment in
 the power grid script).
 
+Whole runs on run 9
+===================
+
+``make signoff THREADS=4 LAYOUT_THREADS=8 SIGNOFF_THREADS=10`` from an empty
+build folder at commit 72cc2e9 built both levels again (17:35 to 17:40; the
+same final DEF as run 9 at both levels), ran the pipe's whole run (17:40 to
+17:57, SIGNOFF OPEN on its mutants row) and the top's (17:57 to 18:53). The
+top's passed 28 checks, among them slack (setup +13.4 ps at SS, hold +9.4 ps
+at FF), clocks (skew 37.1 ps in the top's own timing, clock slew 46.1 ps),
+routing (no violation, 1,079,175 um of wire on M2 to M7), drc (601 of 3,003
+windows), lvs, power (1,083.6 mW, each pipe at its own 257.3 mW) and the
+three goals (8 keys a pipe a cycle, refill latency 4, die 292,337 um2). It
+took 56 minutes, against over three hours for run 7's unfinished run.
+
+It failed ir: with the power check in the same run, each pipe draws its
+257.3 mW, and the analysis reads 9.08% on VDD and 9.03% on VSS at the pipes'
+own points on their centre lines. Its current report shows how it models a
+pipe: on every one of a pipe's M6 pin shapes the current runs along the M6
+from the nearest M7 strap into the shape's middle (13.5 to 13.7 mA over
+1.1 um for pipe 1, whose centre line lies 1.1 um from an M7 strap; 9.3 mA
+over 3.7 um for pipe 0, 3.7 um away), so the figure is that of one M6-M7 via
+array and an M6 stub, not of the grid. The top's own cells in the same run,
+with the pipes drawing their current, see 0.576% on VDD (a clock buffer on
+pipe 1's centre line, in the channel between the pipes) and 0.675% on VSS
+(beside the result memories), the same as run 9 without the pipes' current
+(0.575% and 0.675%). The row for the drop in ``signoff/pending`` gives this
+evidence, and the project's IR split check takes the top's own cells' figure
+(``runs/ir/kaval_smj_run9_whole_*``: the maps of this run).
+
+The top's final whole run, with that pending row, started 18:53 on commit
+1c218d0 (same layout); its report is in ``kaval_smj_signoff.txt``.
+
 Open points
 ===========
 
-- The routed top has 41,347 cells, above the 32,000 that the limits plan for
-  its synthesized netlist (27,027 after synthesis, which the size check
-  passes). Of the cells added after
-  synthesis (27,019), 5,928 are buffers of the timing-driven placement, 4,951
-  hold buffers (3,345 of them at global route, mostly on the collector's
-  registers of the pipes' results and on the lane port registers) and 2,928
-  slew buffers, many on the scan enable and the chains.
+- The routed top has 42,827 placed cells (placement check of the whole run),
+  above the 27,369 of its synthesized netlist (size check, at most 48,000,
+  32,000 planned first): buffers of the timing-driven placement, hold buffers
+  (448 of them from the ECO on the input lanes) and slew buffers, many on the
+  scan enable and the chains.
 - The scan enable is false for setup in the layout flow only, because both
   sign-off modes hold it constant.
-- The top's rows take 6.1 million filler cells, so the final DEF is 600 MB and
-  every sign-off step that reads it is slow.
-- The scan flush passed on all 56 chains of run 5 (64 bits each, no wrong or
-  unknown bit), on the top's and the pipe's layout netlists.
+- The input lanes hold both the top's worst setup (+13.4 ps at SS) and, in
+  the flat timing, its worst hold (+0.3 ps at FF); the ECO's 25 ps hold target
+  is met in the top's own timing, whose port budgets count from the top's
+  registers, while the flat budgets count from all registers, pipes included.
+- The drop at the pipes' own points, as the sign-off analysis models them
+  (pending row).
