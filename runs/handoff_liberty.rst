@@ -1,19 +1,179 @@
-=======================
-Hand-off views of run 8
-=======================
+==============
+Hand-off views
+==============
+
+Two records of the hand-off views and of ``make liberty-check``: run 9, the
+final layouts of both levels (commit 72cc2e9), first, and run 8 (commit
+21d9a37) after it, kept as the earlier record.
+
+Run 9: the final layouts
+========================
+
+The hand-off of run 9 was collected by ``make layout handoff`` in a clean
+clone of commit 72cc2e9 with an empty build folder (18:22 to 18:28; the
+``MANIFEST`` of each level names commit 72cc2e9 and 12 files). The same
+commit's ``make signoff`` from an empty build folder built the same layouts:
+the top's final DEF, LEF, netlist, SS and FF Liberty views and SS parasitics
+and the pipe's final DEF, routed LEF and netlist have the same sha256 in both
+build folders (compared on those files only).
+
+Liberty view against flat timing
+--------------------------------
+
+``make liberty-check THREADS=4 CHECK_THREADS=3`` in that clone, 18:42 to 18:43
+(43 s for both corners on 3 threads), the same check as for run 8 below: the
+top's Liberty view of each corner as one cell in a wrapper against the top's
+netlist timed flat with the four pipes' netlists and the parasitics of every
+instance, under the functional constraints that the views were written from,
+tolerance 5 ps. ``THREADS=4`` is the value that the build was made with: the
+synthesis stamps hold it, and another value would have synthesized and laid
+out both levels again. Make ran with a stamp command that computes each stamp
+and compares it without writing it (every one was the same), and no file of
+the build outside ``checks/`` changed (sizes and times listed before and
+after). In both flat sessions the 830 drivers without parasitics drive no
+load.
+
+SS, PASS, largest difference +0.9 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -199.8        -199.8     +0.0
+   a_data[5]          clk       setup                  fall       -226.9        -226.9     +0.0
+   a_data[5]          clk       hold                   rise       299.9         299.9      -0.0
+   a_data[5]          clk       hold                   fall       334.6         334.6      +0.0
+   b_valid[3]         clk       setup                  rise       -133.8        -133.8     +0.0
+   b_valid[3]         clk       setup                  fall       -127.7        -127.7     +0.0
+   b_valid[3]         clk       hold                   rise       238.7         238.7      +0.0
+   b_valid[3]         clk       hold                   fall       239.0         239.0      -0.0
+   res_tready         clk       setup                  rise       -68.8         -68.8      -0.0
+   res_tready         clk       setup                  fall       -44.6         -44.6      +0.0
+   res_tready         clk       hold                   rise       314.3         314.3      +0.0
+   res_tready         clk       hold                   fall       317.3         317.3      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       80.5          80.6       -0.0
+   ring_in_data[17]   ring_clk  setup                  fall       86.5          86.5       +0.0
+   ring_in_data[17]   ring_clk  hold                   rise       -40.2         -40.2      +0.0
+   ring_in_data[17]   ring_clk  hold                   fall       -39.8         -39.8      -0.0
+   a_credit[1]        clk       clock-to-output late   rise       673.1         672.2      +0.9
+   a_credit[1]        clk       clock-to-output late   fall       673.4         672.6      +0.8
+   a_credit[1]        clk       clock-to-output early  rise       584.3         584.6      -0.3
+   a_credit[1]        clk       clock-to-output early  fall       584.6         584.9      -0.2
+   b_ready[2]         clk       clock-to-output late   rise       630.5         629.9      +0.6
+   b_ready[2]         clk       clock-to-output late   fall       613.1         612.6      +0.6
+   b_ready[2]         clk       clock-to-output early  rise       549.5         549.7      -0.2
+   b_ready[2]         clk       clock-to-output early  fall       534.1         534.3      -0.2
+   res_tdata[200]     clk       clock-to-output late   rise       672.3         671.9      +0.5
+   res_tdata[200]     clk       clock-to-output late   fall       659.6         659.1      +0.5
+   res_tdata[200]     clk       clock-to-output early  rise       581.1         581.2      -0.1
+   res_tdata[200]     clk       clock-to-output early  fall       570.0         570.0      -0.0
+   res_tvalid         clk       clock-to-output late   rise       741.2         740.5      +0.8
+   res_tvalid         clk       clock-to-output late   fall       738.5         737.6      +0.8
+   res_tvalid         clk       clock-to-output early  rise       644.3         644.7      -0.4
+   res_tvalid         clk       clock-to-output early  fall       641.4         641.9      -0.5
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       233.8         233.9      -0.0
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       228.3         228.3      -0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       205.0         205.1      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       199.9         199.9      -0.1
+
+FF, PASS, largest difference +0.6 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -178.1        -178.1     +0.0
+   a_data[5]          clk       setup                  fall       -185.7        -185.6     -0.0
+   a_data[5]          clk       hold                   rise       239.1         239.1      -0.0
+   a_data[5]          clk       hold                   fall       251.6         251.6      +0.0
+   b_valid[3]         clk       setup                  rise       -97.7         -97.7      +0.0
+   b_valid[3]         clk       setup                  fall       -83.7         -83.7      +0.0
+   b_valid[3]         clk       hold                   rise       165.8         165.7      +0.0
+   b_valid[3]         clk       hold                   fall       158.6         158.6      +0.0
+   res_tready         clk       setup                  rise       -85.4         -85.4      +0.0
+   res_tready         clk       setup                  fall       -78.2         -78.2      +0.0
+   res_tready         clk       hold                   rise       237.7         237.7      -0.0
+   res_tready         clk       hold                   fall       239.5         239.5      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       33.6          33.6       +0.0
+   ring_in_data[17]   ring_clk  setup                  fall       29.8          29.8       +0.0
+   ring_in_data[17]   ring_clk  hold                   rise       -11.8         -11.8      +0.0
+   ring_in_data[17]   ring_clk  hold                   fall       -5.1          -5.1       -0.0
+   a_credit[1]        clk       clock-to-output late   rise       451.0         450.5      +0.5
+   a_credit[1]        clk       clock-to-output late   fall       457.7         457.2      +0.4
+   a_credit[1]        clk       clock-to-output early  rise       393.0         393.0      -0.1
+   a_credit[1]        clk       clock-to-output early  fall       398.9         399.0      -0.1
+   b_ready[2]         clk       clock-to-output late   rise       394.3         393.9      +0.3
+   b_ready[2]         clk       clock-to-output late   fall       392.0         391.7      +0.3
+   b_ready[2]         clk       clock-to-output early  rise       343.9         344.1      -0.2
+   b_ready[2]         clk       clock-to-output early  fall       341.9         342.1      -0.2
+   res_tdata[200]     clk       clock-to-output late   rise       415.7         415.4      +0.3
+   res_tdata[200]     clk       clock-to-output late   fall       414.1         413.8      +0.3
+   res_tdata[200]     clk       clock-to-output early  rise       360.8         361.1      -0.3
+   res_tdata[200]     clk       clock-to-output early  fall       359.3         359.6      -0.3
+   res_tvalid         clk       clock-to-output late   rise       456.8         456.1      +0.6
+   res_tvalid         clk       clock-to-output late   fall       457.0         456.4      +0.6
+   res_tvalid         clk       clock-to-output early  rise       398.1         398.2      -0.1
+   res_tvalid         clk       clock-to-output early  fall       398.4         398.5      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       116.9         116.9      +0.0
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       115.5         115.5      +0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       102.6         102.6      -0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       101.3         101.3      -0.0
+
+The inputs agree to within 0.05 ps (every difference rounds to 0.0). The
+outputs differ by up to 0.9 ps at SS and 0.6 ps at FF: the view's late
+clock-to-output times are up to 0.9 ps later and its early ones up to 0.5 ps
+earlier than flat, as in run 8. The figures themselves differ from run 8's: at
+SS the hold time of ``a_data[5]`` falling rose from 288.6 to 334.6 ps and the
+late clock-to-output of ``res_tvalid`` rising from 706.0 to 741.2 ps. The
+check on a bad input (the SS view against FF timing) and the derate comparison
+were not run again on run 9.
+
+Hand-off constraints
+--------------------
+
+The same ``make handoff`` wrote each level's constraints of each mode and
+read each file back alone on the layout; every port's slack and the worst
+slacks were the same as from the level's own constraints, in each of the four
+comparisons (582 ports of the pipe, 1,632 of the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Commands
+     - Worst setup and hold slack over SS, TT and FF (ps)
+   * - ``smj_pipe``, func
+     - 20
+     - +29.2, +1.1
+   * - ``smj_pipe``, shift
+     - 20
+     - +5,673.0, +1.1
+   * - ``kaval_smj``, func
+     - 39
+     - +5.9, +9.6
+   * - ``kaval_smj``, shift
+     - 39
+     - +450.4, +9.6
+
+As in run 8, these sessions time the layout flow's netlists with the pipe's
+Liberty views and the flow's extraction, so their slacks are not the
+sign-off's. The top's constraints of run 9 take ``u_result_buffer.meta[882]``
+as the reference register of ``clk`` and ``u_ring_node.ring_out_data[57]`` as
+that of ``ring_clk``; the mean arrivals from the clock pins that the files
+state are 460.9, 360.9 and 309.2 ps at SS, TT and FF for ``clk`` and 53.9,
+41.0 and 34.6 ps for ``ring_clk``.
+
+Run 8: the earlier record
+=========================
 
 What was run on the build of layout run 8 of the top and of the pipe's layout
-of the same commit (21d9a37): the cache folder ``build2`` that ``build`` links
-to. The targets ran on a hard-linked copy of that folder, with make told to
+of the same commit (21d9a37): the cache folder ``build2`` that ``build`` linked
+to then. The targets ran on a hard-linked copy of that folder, with make told to
 take every layout and synthesis file as made (``-o``), because the copy's
 content stamps name the original folder and would have started the layout
 again. The views, netlists and parasitics read here are those of the layout
 flow (the finish stage's ``final.v``, the views' own extraction at each
 corner), not those of a whole sign-off run, since no whole run of run 8
-exists yet.
+was made.
 
 Liberty view against flat timing
-================================
+--------------------------------
 
 ``make liberty-check`` (``scripts/liberty_vs_flat.py``): at SS and at FF the
 top's Liberty view of that corner is timed as one cell in a wrapper, and the
@@ -113,7 +273,7 @@ whose clock tree the view holds. The outputs differ by up to 0.8 ps, where the
 view's tables take the output load as a lumped capacitance.
 
 The check on a bad input
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same script, with the SS view against the flat timing at FF (FF
 libraries and parasitics), failed as it should: all 36 figures beyond the
@@ -134,7 +294,7 @@ tolerance, exit status 1. Some of its rows and its verdict::
    (res_tvalid clock-to-output late, rise), tolerance 5 ps: FAIL
 
 Derates in the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The views hold their delay arcs without the 5% cell derates of the
 constraints they were written from, and their setup and hold arcs with them.
@@ -147,7 +307,7 @@ and long (early). The rising setup figure of ``a_data[5]`` was the same with
 and without the derates (hold was not tried).
 
 Hand-off constraints
-====================
+--------------------
 
 ``make handoff`` wrote each level's constraints of each mode with
 ``scripts/handoff_sdc.py`` and read each file back alone (no mode in the

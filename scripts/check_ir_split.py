@@ -24,7 +24,8 @@ def drop(path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise ValueError(f"{path}: the ir check did not run")
-    if check.get("status") not in ("pass", "fail"):
+    # "open" is a failure that a pending row names: the analysis ran and gave its figures
+    if check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"{path}: the ir check ended '{check.get('status')}' ({'; '.join(check.get('notes', []))})")
     figures = check.get("figures", {})
     if "ir_drop_pct" not in figures:
