@@ -58,6 +58,19 @@ memories rest on their typical-only timing views and are estimates.
 | Power on the workload, TT | reported | 257.3 mW | 1,083.6 mW for the block, each pipe at its own 257.3 mW | power check |
 | Sign-off run time | | 17 minutes | 56 minutes (run 7: stopped after 3 h 8 min, unfinished) | whole runs |
 
+## The memory change
+
+The revised memory list withdraws `fakeregfile_64x64`; the queues are rebuilt
+from `fakeregfile_32x46` (`doc/rebank.rst`). Both requirements for the change
+hold in the final whole runs: the technology set-up copies the platform
+without the withdrawn shape (`scripts/make_platform.py`), and a planted
+instance of it fails the build at both levels (faults check, 1 of 1 in the
+pipe's run of 17:40 and in the top's of 18:53); and the sustained workload
+runs at 8.000 keys per pipe per cycle with a dequeue-to-refill latency of 4
+cycles, both equal to the reference model (workload run, goals check, in the
+same runs), with every prefetch slot's refill latency also read alone in run
+`core_reset`.
+
 ## Status
 
 The RTL was frozen at commit 85efb34 and changed after it twice, each for a
