@@ -56,7 +56,7 @@ memories rest on their typical-only timing views and are estimates.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (open, `tool:` row), 17 of 20 | 27 of 30, 20 of 20 | mutants check |
 | Scan chains | about 1,200 flops a chain at most | 12 chains of 1,194 or 1,195 | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
 | Power on the workload, TT | reported | 257.3 mW | 1,083.6 mW for the block, each pipe at its own 257.3 mW | power check |
-| Sign-off run time | | 17 minutes | 56 minutes (run 7: stopped after 3 h 8 min, unfinished) | whole runs |
+| Sign-off run time | | 17 minutes | 56 and 61 minutes for its two whole runs on run 9 (run 7: stopped after 3 h 8 min, unfinished) | whole runs |
 
 ## The memory change
 
@@ -106,7 +106,7 @@ Closed:
   took it from 87.7 ps (run 8) to 61.1 ps.
 - Sign-off run time: decap cells fill the rows before the small filler; the
   top's final DEF holds 858,288 components (about 6.2 million before), and its
-  whole run took 56 minutes.
+  whole runs took 56 and 61 minutes.
 - One port-buffer procedure and one macro-clock procedure serve both levels.
 - Hand-off views of both levels (`make handoff`), with the top's Liberty
   checked against flat timing on port paths (`runs/handoff_liberty.rst`).
