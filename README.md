@@ -23,7 +23,22 @@ caught where 26 are needed), and the top's gives SIGNOFF OPEN with two, its
 static drop (read at the point where the analysis puts each pipe's current)
 and its levels check (which follows the pipe's verdict). All three rows are
 in `signoff/pending` with their evidence, and each reason starts with
-`tool:`; every other check passes at both levels. Release 1.0 is this state.
+`tool:`; every other check passes at both levels.
+
+**Release 1.0** is this state (tag `v1.0`). A clean clone with an empty build
+folder built both layouts and the hand-off views (`make layout handoff`: the
+same final DEF, views and netlists as the whole runs below) and ran
+`signoff run --release` at both levels (`runs/release_1.0.txt`). The release
+bars allow no pending row, so both end SIGNOFF FAIL: the pipe's on its mutants
+(29 checks pass), the top's on its static drop and levels (29 checks pass).
+The open rows, each with its figure:
+
+- pipe, mutants: 25 of 30 caught (26 needed); two survivors whose proofs end
+  at the command's CPU limit, one that it does not set aside, two redundant;
+- top, static drop: 9.08% on VDD and 9.03% on VSS (at most 1.3%) at the
+  points where the analysis puts the pipes' current; the top's own cells
+  0.576% and 0.675%;
+- top, levels: the pipe's run is not PASS.
 
 ## Targets and measured results
 
