@@ -122,5 +122,24 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count $::env(TIMING_PATHS) -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/paths_$check.rpt
 }
+# each data port's worst setup and hold path: inputs as start points, outputs as end points
+set port_paths [open $out/ports.tsv w]
+foreach {direction option ports} [list input -from [all_inputs -no_clocks] output -to [all_outputs]] {
+  foreach {check side} {setup max hold min} {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay $side $option $ports -group_path_count 1000000 -endpoint_path_count 1] {
+      set port [get_full_name [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]]
+      set other [get_full_name [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $port] || $slack < [lindex [dict get $worst $port] 0]} {
+        dict set worst $port [list $slack $other]
+      }
+    }
+    dict for {port entry} $worst {
+      puts $port_paths [join [list $direction $check $port {*}$entry] \t]
+    }
+  }
+}
+close $port_paths
 puts "flat: units [sta::unit_scale_abbreviation time][sta::unit_suffix time]"
 puts "flat: done"

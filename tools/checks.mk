@@ -3,9 +3,9 @@ TIMER ?= $(LAYOUT_TOOL)
 CHECK_THREADS ?= 2
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks scan-flush scan-flush-pipe scan-flush-top clock-tree-pipe clock-tree-flat timing-flat vt-area ir-split
+.PHONY: checks scan-flush scan-flush-pipe scan-flush-top clock-tree-pipe clock-tree-flat timing-flat vt-area ir-split port-paths
 
-checks: scan-flush clock-tree-pipe clock-tree-flat timing-flat vt-area ir-split
+checks: scan-flush clock-tree-pipe clock-tree-flat timing-flat port-paths vt-area ir-split landings
 
 # final views of each level, as the sign-off run writes them
 PIPE_FINAL ?= $(BUILD)/signoff/smj_pipe
@@ -58,6 +58,23 @@ $(CHECKS)/flat_timing/%/summary.json: scripts/flat_timing.tcl scripts/flat_timin
   $$(wildcard $(PIPE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $$(call pipe_spef,$$(call session_corner,$$*)) $$(call top_spef,$$(call session_corner,$$*)))
 	$(call timing_session,$(call flat_session,$(call session_corner,$*)),$*)
 
+# the top's own timing, with the pipes as their Liberty views of the same corner, for the port paths
+PIPE_VIEWS ?= $(PIPE_LAYOUT)
+top_session = --top $(TOP_NAME) --netlist $(TOP_FINAL_NETLIST) --spef $(call top_spef,$(1)) --sdc $(TOP_SDC) \
+  --lib $(PIPE_VIEWS)/smj_pipe_$(1).lib
+
+$(CHECKS)/top_timing/%/summary.json: scripts/flat_timing.tcl scripts/flat_timing.py $(TOP_SDC) \
+  $$(wildcard $(TOP_FINAL_NETLIST) $$(call top_spef,$$(call session_corner,$$*)))
+	$(call timing_session,$(call top_session,$(call session_corner,$*)),$*)
+
+# port paths: flat hold at FF at least 5 ps on every port, and the top's own port setup at SS no worse than
+# release 1.0's 13.4 ps
+port-paths: $(CHECKS)/flat_timing/func_SS/summary.json $(CHECKS)/flat_timing/func_FF/summary.json \
+  $(CHECKS)/top_timing/func_SS/summary.json $(CHECKS)/top_timing/func_FF/summary.json
+	$(PYTHON) scripts/port_paths.py --flat-ss $(CHECKS)/flat_timing/func_SS --flat-ff $(CHECKS)/flat_timing/func_FF \
+	  --top-ss $(CHECKS)/top_timing/func_SS --top-ff $(CHECKS)/top_timing/func_FF --min-flat-hold 5 --min-top-setup 13.4 \
+	  --report $(CHECKS)/port_paths.txt
+
 # insertion delay and skew, judged at the slow corner and reported at the fast one
 clock-tree-pipe: $(CHECKS)/pipe_timing/func_SS/summary.json $(CHECKS)/pipe_timing/func_FF/summary.json
 	$(PYTHON) scripts/flat_timing.py clocks --judge $(<D) --report $(word 2,$(^D)) --max-insertion 595 --max-skew 100
@@ -82,3 +99,9 @@ vt-area:
 ir-split:
 	$(PYTHON) scripts/check_ir_split.py --pipe $(PIPE_FINAL)/report.json --top $(TOP_FINAL)/report.json --max-pct 2.0 \
 	  --top-voltages $(TOP_FINAL)/ir $(foreach instance,$(PIPE_INSTANCES),--exclude $(instance)) --top-max-pct 1.3
+
+# supply landings: the top's m7 straps over each pipe's m6 supply pins, with a via at each, the same in every pipe's frame
+.PHONY: landings
+landings:
+	$(PYTHON) scripts/check_landings.py --def $(TOP_LAYOUT)/final.def --lef $(PIPE_LAYOUT)/smj_pipe_routed.lef \
+	  --master smj_pipe --out $(CHECKS)/landings.txt

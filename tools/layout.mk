@@ -45,7 +45,7 @@ $(STAMPS)/netlist_%.hash: FORCE $$(layout_netlist_$$*)
 $(LAYOUT_BUILD)/%/layout/floorplan.odb: flow/%/floorplan.tcl flow/%/setup.tcl flow/lib/setup.tcl $(STAMPS)/netlist_%.hash
 	$(layout_run)
 
-$(LAYOUT_BUILD)/%/layout/pdn.odb: flow/%/pdn.tcl $(LAYOUT_BUILD)/%/layout/floorplan.odb
+$(LAYOUT_BUILD)/%/layout/pdn.odb: flow/%/pdn.tcl flow/lib/landings.tcl $(LAYOUT_BUILD)/%/layout/floorplan.odb
 	$(layout_run)
 
 $(LAYOUT_BUILD)/%/layout/place.odb: flow/%/place.tcl $(LAYOUT_BUILD)/%/layout/pdn.odb $$(layout_sdc_$$*)

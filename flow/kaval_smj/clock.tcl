@@ -78,34 +78,32 @@ foreach port {clk ring_clk} {
   }
 }
 
-# balance the top's registers against the pipes' registers: a pipe's flat insertion is the arrival at
-# its clock pin plus its own insertion, which the pipe's view session measures with the top's tap buffer at its pin
+# Balance the top's registers against the pipes' registers. The block's port budgets count from the mean clock
+# arrival of all its registers, of which the pipes hold six in seven, so the top's registers, the port registers
+# among them, are brought to the pipes' mean: a pipe register's flat arrival is the arrival at its pipe's clock pin
+# plus the pipe's mean register insertion, which the pipe's view session measures with the top's tap buffer at
+# its pin. Memories are no registers and are left out of both means, as the budgets leave them out.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 # scan_en is constant in both modes at sign-off, so its setup at the functional period binds nothing; hold stays timed
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-set stream [open [file join $pipe_views smj_pipe_clock_insertion_SS.txt]]
-set pipe_insertion [string trim [read $stream]]
-close $stream
-if {[llength $pipe_insertion] != 2} {
-  error "the pipe's insertion file holds '$pipe_insertion', not a minimum and a maximum"
-}
-puts "pipe insertion with the tap buffer at its pin: [lindex $pipe_insertion 0] to [lindex $pipe_insertion 1] ps"
-
-set pipe_middle [expr {([lindex $pipe_insertion 0] + [lindex $pipe_insertion 1]) / 2.0}]
+set pipe_insertion [read_pipe_insertion $pipe_views SS]
+puts [format "pipe insertion at SS with the tap buffer at its pin: %.1f to %.1f ps, register mean %.1f ps over %d registers" \
+  {*}$pipe_insertion]
 set pipe_clock_pins [lmap term $pipe_pins {get_pins [[$term getInst] getName]/clk}]
 set sinks [clock_sinks_of clk]
+set registers_only [register_sinks $sinks]
 set root_input [lindex [buffer_pins [$block findInst clock_registers_buffer]] 0]
 set split_input [lindex [buffer_pins [$block findInst clock_pipes_buffer]] 0]
 set first_sign 0
 for {set step 0} {$step < 40} {incr step} {
-  set pipe_flat [expr {[average_clock_arrival $pipe_clock_pins] + $pipe_middle}]
-  set top_mean [average_clock_arrival $sinks]
-  puts [format "balance %d: pipe pins %.1f ps, pipe registers %.1f ps flat, top registers and memories %.1f ps" \
-    $step [average_clock_arrival $pipe_clock_pins] $pipe_flat $top_mean]
-
+  set pin_mean [mean_scene_arrival $pipe_clock_pins SS]
+  set pipe_flat [expr {$pin_mean + [lindex $pipe_insertion 2]}]
+  set top_mean [mean_scene_arrival $registers_only SS]
+  puts [format "balance %d at SS: pipe pins %.1f ps, pipe registers %.1f ps flat, top registers %.1f ps" \
+    $step $pin_mean $pipe_flat $top_mean]
   # a delay buffer goes before the root of the earlier side, until the gap is within half a buffer or changes sign
   set gap [expr {$pipe_flat - $top_mean}]
   set sign [expr {$gap > 0 ? 1 : -1}]
@@ -124,7 +122,7 @@ detailed_placement
 estimate_parasitics -placement
 lassign [clock_arrival_range $sinks] top_first top_last
 lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
-puts [format "insertion at the slow corner: top registers and memories %.1f to %.1f ps, pipe clock pins %.1f to %.1f ps, pipe registers %.1f to %.1f ps flat" \
+puts [format "insertion at the slow corner: top registers and memories %.1f to %.1f ps, pipe clock pins %.1f to %.1f ps, pipe sinks %.1f to %.1f ps flat" \
   $top_first $top_last $pin_first $pin_last [expr {$pin_first + [lindex $pipe_insertion 0]}] [expr {$pin_last + [lindex $pipe_insertion 1]}]]
 report_clock_latency -digits 1
 report_clock_skew -digits 1

@@ -15,38 +15,45 @@ read_spef $results_dir/eco_input.spef
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 
-# Clock balance on the extracted wires. The clock stage balances the top's register tree against the pipes on
+# Clock balance on the extracted wires. The clock stage balances the top's registers against the pipes' on
 # placement estimates, which put the register tree 67 ps and the pipes' clock pins 51 ps later than the extraction
-# of run 8; there the flat skew reached 87.7 ps (top registers 417 to 477 ps, pipe registers 461 to 505 ps at SS).
-# Here the middle of the top's sinks is brought to the middle of the pipes' registers (pin arrival plus the
-# pipe's insertion with the top's tap buffer at its pin) with delay buffers before the root of the earlier
-# side, while the remaining difference is over half a buffer's delay.
+# of layout run 8. Here the mean of the top's registers is brought to the mean of the pipes' registers (pin arrival
+# plus the pipe's mean register insertion with the top's tap buffer at its pin), from which the block's port
+# budgets count, with delay buffers before the root of the earlier side while the difference is over half a
+# buffer's delay. Run 9 balanced the middles of the two ranges, memories included, and so clocked the top's
+# registers, the port registers among them, 30 ps after the block's mean at both corners (flat timing of run 9).
 set balance_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set sinks [clock_sinks_of clk]
+set top_registers [register_sinks $sinks]
 set pipe_clock_pins [lmap inst {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {get_pins $inst/clk}]
-set stream [open [file join $pipe_views smj_pipe_clock_insertion_SS.txt]]
-lassign [string trim [read $stream]] pipe_first pipe_last
-close $stream
+foreach corner $corners {
+  set pipe_insertion_$corner [read_pipe_insertion $pipe_views $corner]
+}
+proc report_balance {label} {
+  upvar top_registers top_registers pipe_clock_pins pipe_clock_pins pipe_insertion_SS insertion sinks sinks
+  set pin_mean [mean_scene_arrival $pipe_clock_pins SS]
+  set pipe_mean [expr {$pin_mean + [lindex $insertion 2]}]
+  set top_mean [mean_scene_arrival $top_registers SS]
+  lassign [clock_arrival_range $sinks] top_first top_last
+  lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
+  puts [format "%s at SS: top registers %.1f ps mean, top sinks %.1f to %.1f ps (late), pipe registers %.1f ps mean flat, pipe sinks %.1f to %.1f ps flat" \
+    $label $top_mean $top_first $top_last $pipe_mean [expr {$pin_first + [lindex $insertion 0]}] [expr {$pin_last + [lindex $insertion 1]}]]
+  expr {$pipe_mean - $top_mean}
+}
 set balance_buffers {}
 set last_delay 0.0
 for {set step 0} {$step < 4} {incr step} {
-  lassign [clock_arrival_range $sinks] top_first top_last
-  lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
-  set pipe_low [expr {$pin_first + $pipe_first}]
-  set pipe_high [expr {$pin_last + $pipe_last}]
-  set gap [expr {($pipe_low + $pipe_high) / 2 - ($top_first + $top_last) / 2}]
-  puts [format "clock balance %d: top sinks %.1f to %.1f ps, pipe registers %.1f to %.1f ps flat, skew %.1f ps, middles %.1f ps apart" \
-    $step $top_first $top_last $pipe_low $pipe_high [expr {max($top_last, $pipe_high) - min($top_first, $pipe_low)}] $gap]
+  set gap [report_balance "clock balance $step"]
   if {abs($gap) < 10.0 || ($last_delay > 0 && abs($gap) < $last_delay / 2)} {
     break
   }
   set root [expr {$gap > 0 ? "clock_registers_buffer" : "clock_pipes_buffer"}]
   set input [lindex [buffer_pins [$block findInst $root]] 0]
   lassign [term_point $input] root_x root_y
-  set before [get_property [get_pins $root/A] arrival_max_rise]
+  set before [scene_arrival [get_pins $root/A] SS]
   lappend balance_buffers [insert_before $input $balance_buffer clock_eco_balance_$step [list $root_x $root_y]]
-  set last_delay [expr {[get_property [get_pins $root/A] arrival_max_rise] - $before}]
+  set last_delay [expr {[scene_arrival [get_pins $root/A] SS] - $before}]
   puts [format "  a %s before %s adds %.1f ps" $balance_buffer $root $last_delay]
 }
 if {[llength $balance_buffers]} {
@@ -56,20 +63,24 @@ if {[llength $balance_buffers]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/eco.spef
   read_spef $results_dir/eco.spef
-  lassign [clock_arrival_range $sinks] top_first top_last
-  lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
-  puts [format "clock balance on the new wires: top sinks %.1f to %.1f ps, pipe registers %.1f to %.1f ps flat" \
-    $top_first $top_last [expr {$pin_first + $pipe_first}] [expr {$pin_last + $pipe_last}]]
+  report_balance "clock balance on the new wires"
 }
 
 # The input ports' budgets count from the mean clock arrival of the registers that a session times. At the top
-# those are the top's own registers; in the flat timing of the whole hierarchy the pipes' registers join them and
-# move the mean earlier, by about 13 ps at FF on run 6, where the repair after the tree had left the ports' paths
-# 1.4 ps of hold. Each port path under the target at FF gets a delay buffer in front of its register, until none
-# is under it or two rounds have passed; a buffer goes in only where the path's setup slack at SS keeps twice
-# the target after it. A third round put its buffers in series with the second's, among the port registers' rows
-# that the first two had filled, and the router could not reach ten of their pins (DRT-9910, opens at M1).
-set port_hold_target 25.0
+# those are the top's own registers; in the flat timing of the whole block, which the block's Liberty follows and
+# chip integration reads, the pipes' registers join them. The hold target is set on the flat timing: a port path
+# here gets the flat target plus the amount by which the top's mean at FF lies after the block's mean (the top's
+# registers measured here, each pipe's registers at its pin's arrival plus its mean register insertion at FF).
+# Each port path under the target at FF gets a delay buffer in front of its register, until none is under it or
+# two rounds have passed; a buffer goes in only where the path's setup slack at SS keeps twice the target after
+# it. A third round put its buffers in series with the second's, among the port registers' rows that the first
+# two had filled, and the router could not reach ten of their pins (DRT-9910, opens at M1).
+set flat_port_hold_target 15.0
+set top_mean_FF [mean_scene_arrival $top_registers FF]
+set block_mean_FF [block_mean_arrival $top_registers $pipe_clock_pins $pipe_insertion_FF FF]
+set port_hold_target [expr {$flat_port_hold_target + max(0.0, $top_mean_FF - $block_mean_FF)}]
+puts [format "hold target at FF: %.1f ps flat; top registers' mean %.1f ps, block's mean %.1f ps: %.1f ps here" \
+  $flat_port_hold_target $top_mean_FF $block_mean_FF $port_hold_target]
 set delay_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set inserted 0

@@ -33,9 +33,37 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# pipes: m7 straps join their m6 pins
-define_pdn_grid -name pipes -voltage_domains CORE -macro -cells $pipe_master
+# Pipes: m7 straps in each pipe's own frame (a macro grid), one pair over each column of the pipe's m6 supply pins,
+# so that all four pipes are fed at the same landings; the core grid's m7 stays off the pipes. The pipe columns
+# are 159.408 um apart, off the core grid's pitch of 10.8 um, so core straps would land differently on the east
+# pipes than on the west pipes. The landings are read from the abstract's VDD pin shapes.
+source [file join [file dirname [info script]] .. lib landings.tcl]
+set pipe_cell [[ord::get_db] findMaster $pipe_master]
+set landing_x {}
+foreach mterm [$pipe_cell getMTerms] {
+  if {[$mterm getName] ne "VDD"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend landing_x [ord::dbu_to_microns [$box xMin]]
+      }
+    }
+  }
+}
+set landing_x [lsort -real -unique $landing_x]
+if {[llength $landing_x] < 2} {
+  error "the pipe's abstract has [llength $landing_x] columns of VDD pins on m6"
+}
+set pipe_landing_offset [lindex $landing_x 0]
+puts [format "pipe landings: %d columns from %.3f um at a pitch of %.1f um" [llength $landing_x] $pipe_landing_offset $landing_pitch]
+define_pdn_grid -name pipes -voltage_domains CORE -macro -cells $pipe_master -halo {0 0 0 0} -starts_with POWER
+# pdngen's offset places a strap's centre line
+add_pdn_stripe -grid pipes -layer $landing_layer -width $landing_width -spacing $landing_spacing -pitch $landing_pitch \
+  -offset [expr {$pipe_landing_offset + $landing_width / 2}]
 add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid pipes -layers {M7 M8} -cut_pitch 0.114
 
 # result memories: m5 straps over their m4 rails
 define_pdn_grid -name result_memories -voltage_domains CORE -macro -cells $result_master -halo {0.5 0.5 0.5 0.5}

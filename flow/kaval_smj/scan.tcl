@@ -33,10 +33,44 @@ foreach chain [concat $core_chains $ring_chains] {
   }
 }
 
-# the top's chain ports on the south edge, below each chain's first and last flop
+# the top's chain ports on the south edge, below each chain's first and last flop, or beside the nearest free
+# place where another south pin is already there (ring pins share the edge)
+set pin_step 0.432
+set block [ord::get_db_block]
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] <= 0} {
+        lappend taken [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+}
+proc free_edge_x {x taken step} {
+  for {set shift 0} {$shift < 100} {incr shift} {
+    foreach candidate [list [expr {$x + $shift * $step}] [expr {$x - $shift * $step}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < $step} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no free place on the south edge near $x um"
+}
 foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55 56} {
   foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] flop [list [lindex $chain 0] [lindex $chain end]] {
-    set x [ord::dbu_to_microns [lindex [cell_center $flop] 0]]
+    set x [free_edge_x [ord::dbu_to_microns [lindex [cell_center $flop] 0]] $taken $pin_step]
+    lappend taken $x
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
   }
 }

@@ -116,3 +116,49 @@ proc clock_sinks_of {clock} {
   }
   return $pins
 }
+
+# clock arrival of a rising edge of clk at a pin in one scene, midway between early and late, as the port budgets
+# count it (with several corners loaded, get_property gives the worst over them)
+proc scene_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of clk at [get_full_name $pin] in scene $scene"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc mean_scene_arrival {pins scene} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {scene_arrival $pin $scene}]] / [llength $pins]}
+}
+
+# the pipe's insertion at a corner with the top's tap buffer at its clock pin, from its view session:
+# first and last sink, mean over its registers, number of registers
+proc read_pipe_insertion {folder corner} {
+  set stream [open [file join $folder smj_pipe_clock_insertion_$corner.txt]]
+  set insertion [string trim [read $stream]]
+  close $stream
+  if {[llength $insertion] != 4} {
+    error "the pipe's insertion file at $corner holds '$insertion', not first, last, register mean and count"
+  }
+  return $insertion
+}
+
+# register clock pins among sinks: memories are no registers and the port budgets leave them out
+proc register_sinks {sinks} {
+  lmap pin $sinks {if {[get_property [$pin instance] is_macro]} continue; set pin}
+}
+
+# The block's mean register arrival at a corner estimated from the top's session, as its port budgets count it:
+# the top's own registers at their arrivals, and each pipe's registers at its clock pin's arrival plus the pipe's
+# mean register insertion with the tap buffer at its pin.
+proc block_mean_arrival {top_registers pipe_clock_pins insertion scene} {
+  set total [tcl::mathop::+ {*}[lmap pin $top_registers {scene_arrival $pin $scene}]]
+  set count [llength $top_registers]
+  foreach pin $pipe_clock_pins {
+    set total [expr {$total + [lindex $insertion 3] * ([scene_arrival $pin $scene] + [lindex $insertion 2])}]
+    incr count [lindex $insertion 3]
+  }
+  expr {$total / $count}
+}

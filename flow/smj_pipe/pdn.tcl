@@ -6,7 +6,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on m1 and m2, straps on m5 and m6, pins on m6 for the top
+# rails on m1 and m2, straps on m5 and m6; pdngen draws the m6 straps as pins over the whole core, and those pins
+# are replaced below by one at each of the top's landings
+source [file join [file dirname [info script]] .. lib landings.tcl]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -62,6 +64,61 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 puts "$replaced register-file rail vias of 96 nm m4 replaced by vias of 72 nm"
+
+# Supply pins: one short m6 shape at each landing of the top's m7 straps on each m6 strap of its net; the rest of
+# each strap is wiring. The pipe's own drop analysis is then fed where the top feeds the pipe, and the top's puts
+# the pipe's current at every landing.
+set m6 [$tech findLayer M6]
+set straps {}
+set strap_x0 {}
+set strap_x1 {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box getDX] <= [$box getDY]} {
+        continue
+      }
+      lappend straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set strap_x0 [expr {$strap_x0 eq "" ? [$box xMin] : min($strap_x0, [$box xMin])}]
+      set strap_x1 [expr {$strap_x1 eq "" ? [$box xMax] : max($strap_x1, [$box xMax])}]
+    }
+  }
+}
+set spans [landing_spans [ord::dbu_to_microns $strap_x0] [ord::dbu_to_microns $strap_x1]]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    error "pdngen drew no $net_name pins"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set pins 0
+  foreach strap $straps {
+    lassign $strap strap_net x0 y0 x1 y1
+    if {$strap_net ne $net_name} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span span_net span_x0 span_x1
+      set left [ord::microns_to_dbu $span_x0]
+      set right [ord::microns_to_dbu $span_x1]
+      if {$span_net ne $net_name} {
+        continue
+      }
+      if {$left < $x0 || $right > $x1} {
+        error "landing at $span_x0 um lies off the $net_name strap at y [ord::dbu_to_microns $y0] um"
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m6 $left $y0 $right $y1
+      $bpin setPlacementStatus FIRM
+      incr pins
+    }
+  }
+  puts [format "%s: %d pin shapes of m6 at the landings, x from %.3f um at a pitch of %.1f um, on %d straps" \
+    $net_name $pins [lindex $spans [expr {$net_name eq "VDD" ? 0 : 1}] 1] $landing_pitch \
+    [llength [lsearch -all -index 0 $straps $net_name]]]
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS
