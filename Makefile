@@ -8,9 +8,12 @@ FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all ci test layout signoff platform synth synth-pipe synth-top eqcheck-pipe eqcheck-pipe-placed reset-stages views-sdc \
 	bench bench-pipe bench-top place-pipe place-top \
-	early early-pipe early-top early-synth early-pipe-synth early-top-synth handoff FORCE
+	early early-pipe early-top early-synth early-pipe-synth early-top-synth handoff release FORCE
 
-all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early layout handoff
+# every result of a release from its commit: the layouts, the hand-off views, both levels' whole sign-off runs and
+# the project's own checks
+all: platform synth eqcheck-pipe views-sdc bench place-pipe place-top layout-check eqcheck-pipe-placed early-synth early layout handoff \
+	signoff
 
 include tools/tools.mk
 
@@ -201,9 +204,17 @@ layout: route-pipe views-pipe route-top views-top
 
 # the pipe's run first, since the top's levels check reads it; each run writes its figures to runs/signoff.csv
 signoff: layout
-	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/smj_pipe.toml --record
-	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/kaval_smj.toml --record
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/smj_pipe.toml --record --out $(BUILD)/signoff/smj_pipe
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/kaval_smj.toml --record --out $(BUILD)/signoff/kaval_smj
 	$(MAKE) checks
+
+# the release bars at both levels, each in a folder of its own; the top's levels check reads the pipe's whole run.
+# Both runs are made whatever the first gives, and the target fails unless both pass.
+release: layout handoff
+	status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/smj_pipe.toml --release --out $(BUILD)/signoff_release/smj_pipe || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) signoff/kaval_smj.toml --release --out $(BUILD)/signoff_release/kaval_smj || status=1; \
+	exit $$status
 
 # what continuous integration runs
 ci: test xcheck reset-stages bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top

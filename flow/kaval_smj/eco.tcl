@@ -19,10 +19,14 @@ set_false_path -setup -from [get_ports scan_en]
 # placement estimates, which put the register tree 67 ps and the pipes' clock pins 51 ps later than the extraction
 # of layout run 8. Here the mean of the top's registers is brought to the mean of the pipes' registers (pin arrival
 # plus the pipe's mean register insertion with the top's tap buffer at its pin), from which the block's port
-# budgets count, with delay buffers before the root of the earlier side while the difference is over half a
-# buffer's delay. Run 9 balanced the middles of the two ranges, memories included, and so clocked the top's
-# registers, the port registers among them, 30 ps after the block's mean at both corners (flat timing of run 9).
-set balance_buffer BUFx2_ASAP7_75t_R
+# budgets count, at SS, where setup and skew are judged. The pipe's tree and the top's scale differently from SS
+# to FF (the pipes' registers were 16 ps after the top's at SS and 9 ps before them at FF on one layout), so the
+# hold target below takes the difference left at FF. A buffer of RVT cells adds about 30 ps at SS before a root:
+# each step tries a BUFx2 of each threshold voltage before the root of the earlier side, keeps the one that leaves
+# the smallest difference, and stops when none lowers it. Run 9 balanced the middles of the two ranges, memories
+# included, and so clocked the top's registers, the port registers among them, 30 ps after the block's mean at
+# both corners (flat timing of run 9).
+set balance_buffers_tried {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set block [ord::get_db_block]
 set sinks [clock_sinks_of clk]
 set top_registers [register_sinks $sinks]
@@ -30,31 +34,43 @@ set pipe_clock_pins [lmap inst {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {get_pins $inst
 foreach corner $corners {
   set pipe_insertion_$corner [read_pipe_insertion $pipe_views $corner]
 }
-proc report_balance {label} {
-  upvar top_registers top_registers pipe_clock_pins pipe_clock_pins pipe_insertion_SS insertion sinks sinks
-  set pin_mean [mean_scene_arrival $pipe_clock_pins SS]
-  set pipe_mean [expr {$pin_mean + [lindex $insertion 2]}]
-  set top_mean [mean_scene_arrival $top_registers SS]
-  lassign [clock_arrival_range $sinks] top_first top_last
-  lassign [clock_arrival_range $pipe_clock_pins] pin_first pin_last
-  puts [format "%s at SS: top registers %.1f ps mean, top sinks %.1f to %.1f ps (late), pipe registers %.1f ps mean flat, pipe sinks %.1f to %.1f ps flat" \
-    $label $top_mean $top_first $top_last $pipe_mean [expr {$pin_first + [lindex $insertion 0]}] [expr {$pin_last + [lindex $insertion 1]}]]
-  expr {$pipe_mean - $top_mean}
+# the pipes' register mean minus the top's at each corner, in ps
+proc balance_gaps {label} {
+  upvar top_registers top_registers pipe_clock_pins pipe_clock_pins corners corners
+  set gaps {}
+  set text $label
+  foreach corner $corners {
+    upvar pipe_insertion_$corner insertion
+    set pipe_mean [expr {[mean_scene_arrival $pipe_clock_pins $corner] + [lindex $insertion 2]}]
+    set top_mean [mean_scene_arrival $top_registers $corner]
+    dict set gaps $corner [expr {$pipe_mean - $top_mean}]
+    append text [format "; %s: top registers %.1f ps, pipe registers %.1f ps flat" $corner $top_mean $pipe_mean]
+  }
+  puts $text
+  return $gaps
 }
 set balance_buffers {}
-set last_delay 0.0
-for {set step 0} {$step < 4} {incr step} {
-  set gap [report_balance "clock balance $step"]
-  if {abs($gap) < 10.0 || ($last_delay > 0 && abs($gap) < $last_delay / 2)} {
-    break
-  }
+set gap [dict get [balance_gaps "clock balance 0"] SS]
+for {set step 0} {$step < 4 && abs($gap) >= 5.0} {incr step} {
   set root [expr {$gap > 0 ? "clock_registers_buffer" : "clock_pipes_buffer"}]
   set input [lindex [buffer_pins [$block findInst $root]] 0]
   lassign [term_point $input] root_x root_y
-  set before [scene_arrival [get_pins $root/A] SS]
-  lappend balance_buffers [insert_before $input $balance_buffer clock_eco_balance_$step [list $root_x $root_y]]
-  set last_delay [expr {[scene_arrival [get_pins $root/A] SS] - $before}]
-  puts [format "  a %s before %s adds %.1f ps" $balance_buffer $root $last_delay]
+  set best ""
+  foreach master $balance_buffers_tried {
+    set buffer [insert_before $input $master clock_eco_balance_$step [list $root_x $root_y]]
+    set tried [dict get [balance_gaps "  with a $master before $root"] SS]
+    remove_inserted $buffer $input
+    if {abs($tried) < abs($gap) && ($best eq "" || abs($tried) < abs($best_gap))} {
+      set best $master
+      set best_gap $tried
+    }
+  }
+  if {$best eq ""} {
+    puts "  no buffer lowers the difference"
+    break
+  }
+  lappend balance_buffers [insert_before $input $best clock_eco_balance_$step [list $root_x $root_y]]
+  set gap [dict get [balance_gaps "  kept a $best before $root"] SS]
 }
 if {[llength $balance_buffers]} {
   place_inserted_cells $balance_buffers
@@ -63,7 +79,7 @@ if {[llength $balance_buffers]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results_dir/eco.spef
   read_spef $results_dir/eco.spef
-  report_balance "clock balance on the new wires"
+  balance_gaps "clock balance on the new wires"
 }
 
 # The input ports' budgets count from the mean clock arrival of the registers that a session times. At the top
@@ -72,9 +88,10 @@ if {[llength $balance_buffers]} {
 # here gets the flat target plus the amount by which the top's mean at FF lies after the block's mean (the top's
 # registers measured here, each pipe's registers at its pin's arrival plus its mean register insertion at FF).
 # Each port path under the target at FF gets a delay buffer in front of its register, until none is under it or
-# two rounds have passed; a buffer goes in only where the path's setup slack at SS keeps twice the target after
-# it. A third round put its buffers in series with the second's, among the port registers' rows that the first
-# two had filled, and the router could not reach ten of their pins (DRT-9910, opens at M1).
+# three rounds have passed; a buffer goes in only where the path's setup slack at SS keeps twice the target after
+# it. In run 9, with the port registers among the other logic, a third round put its buffers among rows that the
+# first two had filled, and the router could not reach ten of their pins (DRT-9910, opens at M1); the port
+# registers now sit in their own strip, and the buffers beside it.
 set flat_port_hold_target 15.0
 set top_mean_FF [mean_scene_arrival $top_registers FF]
 set block_mean_FF [block_mean_arrival $top_registers $pipe_clock_pins $pipe_insertion_FF FF]
@@ -84,7 +101,7 @@ puts [format "hold target at FF: %.1f ps flat; top registers' mean %.1f ps, bloc
 set delay_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set inserted 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set short {}
   foreach end [find_timing_paths -path_delay min -from [all_inputs] -scene FF -group_path_count 10000 \
                  -endpoint_path_count 1 -slack_max $port_hold_target] {

@@ -5,11 +5,13 @@
 #
 # Each m7 pair is a VDD strap and a VSS strap of 0.544 um, 0.32 um apart, as the top's core grid draws them;
 # the pairs repeat at the landing pitch, and the pattern is centred on the span of the pipe's m6 straps so that
-# every landing lies whole on every strap.
+# every landing lies whole on every strap. The pitch is half the core grid's 10.8 um: at 10.8 um the pipe's m6
+# carried each register file's current up to 5.4 um sideways, and the pipe's drop from its landings read 1.57%
+# (limit 0.7%).
 set landing_layer M7
 set landing_width 0.544
 set landing_spacing 0.32
-set landing_pitch 10.8
+set landing_pitch 5.4
 
 # first VDD landing, in um from the pipe's west edge, for m6 straps that run from strap_x0 to strap_x1
 proc landing_offset {strap_x0 strap_x1} {

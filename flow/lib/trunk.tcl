@@ -162,3 +162,14 @@ proc block_mean_arrival {top_registers pipe_clock_pins insertion scene} {
   }
   expr {$total / $count}
 }
+
+# takes out a buffer that insert_before put before a pin, and joins the pin to its net again
+proc remove_inserted {inst term} {
+  lassign [buffer_pins $inst] input output
+  set net [$input getNet]
+  set inserted_net [$term getNet]
+  $term disconnect
+  $term connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $inserted_net
+}

@@ -13,7 +13,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# m6 at 2.7 um: fed only at the top's landings, the m6 straps carry each register file's current (10 mA, most of
+# the pipe's) sideways to the m5 straps over it. With m6 at 5.4 um the pipe's ir check read 1.57% on both rails at
+# the register files (landings every 10.8 um; the same grid fed along whole straps had read 0.52%); halving the m6
+# pitch and the landing pitch halves both the current a strap carries and the way it goes
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
