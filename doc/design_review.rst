@@ -11,8 +11,10 @@ during the design, changed the architecture and were handled in the same way.
 Findings D3 to D5 were made in verification and were fixed in the RTL.
 Findings R10 to R13 come from a second review of the plan, made from the plan
 and the requirements without running anything; each was checked on the design
-by the test named beside it, and the table says which needed a change. Any
-later change of the architecture is reviewed and recorded here likewise.
+by the test named beside it, and the table says which needed a change.
+Findings S1 and S2 come from a read of release 1.0 (the supply of the pipes)
+and are fixed in release 1.0.1. Any later change of the architecture is
+reviewed and recorded here likewise.
 
 The runs named below belong to the top-level testbench, except the route check
 of R9 and the four-state run of D5. This table names the run that covers each
@@ -225,6 +227,35 @@ finding and does not record its result.
      - The project's reset-stage check on the top's synthesized netlist, which
        fails on the frozen RTL (the first register reached 1,004 registers
        through 1,015 gates) and passes after the change.
+   * - S1
+     - The pipe's own drop analysis fed each supply net over its 27 M6 pin
+       shapes as ideal sources along their whole 148 um, while in the block
+       each strap is fed only where the top's M7 straps cross it; the top's
+       analysis put each pipe's current at the middle of each pin shape
+       (13.5 mA through one M6-M7 via array, 9.08% in release 1.0). Neither
+       level judged the real feed, and the project's drop split left the
+       drop into the pipes out.
+     - High
+     - The pipe's supply pins are one short M6 shape at each landing of the
+       top's M7 straps; both levels' drop analyses are then fed, and put the
+       pipe's current, where the top delivers it. The top's share is the
+       worse of its own cells and the landings, and the split adds the
+       pipe's drop to the top's at the landings, per rail. Fed so, the pipe's
+       grid read 1.57% and was redesigned: M6 straps every 2.7 um and
+       landings every 5.4 um.
+     - Both levels' ir checks in their whole runs; the project's drop split
+       check on the same runs.
+   * - S2
+     - The top's M7 straps came from its core grid at 10.8 um, and the pipe
+       columns are 159.408 um apart, 8.2 um off that pitch, so the east pipes
+       were fed at other points than the west pipes and one pipe run judged
+       only one pair.
+     - Medium
+     - The top draws its M7 over each pipe in the pipe's own frame (a macro
+       grid), at the pipe's landings read from its abstract.
+     - The project's landings check, which compares the four instances'
+       landings in the pipe's frame and fails if they differ or if a pin has
+       no strap or via; the pipe's ir check.
 
 Besides the findings, run ``errors`` covers unsorted keys and credit overrun,
 and a separate overflow testbench covers the overflow of the 24-bit row index.

@@ -534,7 +534,10 @@ Budgets
      - 0.7% in a pipe and 1.3% in the top, which add up to the 2% of the
        requirements. The first split (1.2% and 0.8%) was set before either
        grid existed; the pipe measured 0.52% on VSS and 0.48% on VDD on the
-       workload, and the top's grid carries the four pipes' current.
+       workload, and the top's grid carries the four pipes' current. From
+       release 1.0.1 the pipe's share is its drop from its landings, the
+       top's is the worse of its own cells and the landings, and the two add
+       at the landings, rail by rail.
    * - SLVT cells
      - At most 35% of the cells at each level and flat. LVT is open.
    * - Throughput in the sustained workload
@@ -582,7 +585,13 @@ band next to the input pins.
 The signal pins are on the north edge, the A and B lanes and credits on the
 west half and the result and status pins on the east half. The clock pin is at
 the middle of the south edge. Signals use M1 to M6. The power grid uses M1 to
-M6, with straps on M5 over the macros' M4 rails and pins on M6.
+M6, with straps on M5 over the macros' M4 rails and horizontal M6 straps every
+2.7 um. The supply pins are short M6 shapes, one at each landing: each place
+where one of the top's M7 straps crosses an M6 strap of its net, 27 columns
+5.4 um apart (1,431 pins on ``VDD`` and 1,458 on ``VSS``). The rest of each
+strap is wiring. The pipe's own drop analysis is thus fed, and the top's puts
+the pipe's current, where the top delivers it (release 1.0.1; design review,
+findings S1 and S2).
 
 Top
 ---
@@ -608,8 +617,13 @@ and the four result macros lie east of it. The two macros of a pair share
 their address and controls, so they face each other (orientations MY and R0)
 across a channel, and the two pairs sit one above and one below the middle
 channel's height. The ring node lies along the south edge next to the ring
-pins. Signals use M1 to M7. M8 and M9 carry power only, and the top grid on
-M7 to M9 joins the pipes' M6 pins.
+pins. Signals use M1 to M7. M8 and M9 carry power only. Over its own cells
+the top's grid has M5 and M6 straps every 5.4 um and M7 to M9 every 10.8 um;
+over each pipe it draws M7 straps in the pipe's own frame (a macro grid), one
+pair on each column of the pipe's landings, 5.4 um apart, joined to the
+pipe's M6 pins below and to the M8 straps above. All four pipes are then fed
+at the same points in their own frame, which the project's landings check
+verifies.
 
 Port budgets of the pipe
 ------------------------

@@ -209,22 +209,50 @@ def test_vt_share_fails_without_a_def():
 
 # static drop of both levels
 
-def test_ir_sum_within_budget():
-    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0)
+def ir_split(pipe="pipe.json", top="top.json", voltages="voltages", blocks=("u_pipe0", "u_pipe1")):
+    arguments = ["--pipe", IR / pipe, "--top", IR / top, "--top-voltages", IR / voltages,
+                 "--max-pct", 2.0, "--top-max-pct", 1.3]
+    for block in blocks:
+        arguments += ["--block", block]
+    return script("check_ir_split.py", *arguments)
+
+
+def test_ir_sum_at_the_landings_within_budget():
+    run = ir_split()
     assert run.returncode == 0, run.stdout
-    assert "together: 1.800% (at most 2%): PASS" in run.stdout
+    assert ("VDD: smj_pipe 0.498% from its landings; kaval_smj 0.500% at its own cells (cell_a (10.0, 10.0)), "
+            "0.600% at the landings (u_pipe0 (237.0, 340.0), 3 points of 2 blocks); top's share 0.600% "
+            "(at most 1.3%), sum 1.098% (at most 2%): PASS") in run.stdout
+    assert "VSS: smj_pipe 0.512% from its landings; kaval_smj 0.571% at its own cells" in run.stdout
+    assert "together: 1.098% on the worse rail (at most 2%): PASS" in run.stdout
 
 
 def test_ir_sum_over_budget_fails():
-    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top_high.json", "--max-pct", 2.0)
+    run = ir_split(pipe="pipe_high.json")
     assert run.returncode != 0
-    assert "together: 2.050% (at most 2%): FAIL" in run.stdout
+    assert "sum 2.100% (at most 2%): FAIL" in run.stdout
+    assert "together: 2.100% on the worse rail (at most 2%): FAIL" in run.stdout
+
+
+def test_ir_top_share_over_limit_fails():
+    run = ir_split(voltages="voltages_high")
+    assert run.returncode != 0
+    assert "kaval_smj 1.429% at its own cells (cell_a (10.0, 10.0))" in run.stdout
+    assert "top's share 1.429% (at most 1.3%)" in run.stdout
+    assert ": FAIL" in run.stdout
 
 
 def test_ir_check_not_run_fails():
-    run = script("check_ir_split.py", "--pipe", IR / "pipe_not_run.json", "--top", IR / "top.json", "--max-pct", 2.0)
+    run = ir_split(pipe="pipe_not_run.json")
     assert run.returncode != 0
     assert "the ir check ended 'n/a'" in run.stdout
+
+
+def test_ir_unread_item_fails():
+    run = ir_split(top="top_unread.json")
+    assert run.returncode != 0
+    assert "unread ir item 'drop/VSS'" in run.stdout
+    assert "FAIL (no figures)" in run.stdout
 
 
 def test_ir_report_with_changed_inputs_fails(tmp_path):
@@ -234,30 +262,21 @@ def test_ir_report_with_changed_inputs_fails(tmp_path):
     report["inputs"] = {str(layout): "0" * 64}
     stale = tmp_path / "pipe.json"
     stale.write_text(json.dumps(report))
-    run = script("check_ir_split.py", "--pipe", stale, "--top", IR / "top.json", "--max-pct", 2.0)
+    run = script("check_ir_split.py", "--pipe", stale, "--top", IR / "top.json", "--top-voltages", IR / "voltages",
+                 "--block", "u_pipe0", "--max-pct", 2.0, "--top-max-pct", 1.3)
     assert run.returncode != 0
     assert "inputs changed since the run" in run.stdout
 
 
-def test_ir_own_cells_leave_out_the_blocks():
-    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0,
-                 "--top-voltages", IR / "voltages", "--exclude", "u_pipe0", "--top-max-pct", 1.3)
-    assert run.returncode == 0, run.stdout
-    assert "own cells 0.571% (VSS at cell_a" in run.stdout
-    assert "together: 1.671% (at most 2%): PASS" in run.stdout
-
-
-def test_ir_own_cells_over_share_fails():
-    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0,
-                 "--top-voltages", IR / "voltages_high", "--exclude", "u_pipe0", "--top-max-pct", 1.3)
+def test_ir_block_without_landings_fails():
+    run = ir_split(blocks=("u_pipe0", "u_pipe1", "u_pipe2"))
     assert run.returncode != 0
-    assert "own cells 1.429% (VDD at cell_a" in run.stdout
-    assert ": FAIL" in run.stdout
+    assert "no voltage for u_pipe2" in run.stdout
 
 
-def test_ir_own_cells_without_voltages_fails(tmp_path):
-    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--max-pct", 2.0,
-                 "--top-voltages", tmp_path, "--exclude", "u_pipe0", "--top-max-pct", 1.3)
+def test_ir_without_voltages_fails(tmp_path):
+    run = script("check_ir_split.py", "--pipe", IR / "pipe.json", "--top", IR / "top.json", "--top-voltages", tmp_path,
+                 "--block", "u_pipe0", "--max-pct", 2.0, "--top-max-pct", 1.3)
     assert run.returncode != 0
     assert "VDD.voltage.csv: no such file" in run.stdout
 

@@ -93,12 +93,12 @@ vt-area:
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_FINAL_DEF) --flow flow/kaval_smj --platform $(PLATFORM) \
 	  --lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(PIPE_LAYOUT)/smj_pipe.lef
 
-# static drop of both levels against the block's budget
-# the top's figure is the worst drop of its own cells: its sign-off analysis puts each pipe's current into the
-# middle of each of the pipe's pin shapes, and the pipe's drop from its pins is judged in the pipe's own run
+# static drop of both levels against the block's budget, rail by rail: the pipe's drop from its landings (its own
+# run) plus the top's at the landings (the pipe instances' points in the top's run); the top's share is the worse
+# of its own cells and the landings
 ir-split:
-	$(PYTHON) scripts/check_ir_split.py --pipe $(PIPE_FINAL)/report.json --top $(TOP_FINAL)/report.json --max-pct 2.0 \
-	  --top-voltages $(TOP_FINAL)/ir $(foreach instance,$(PIPE_INSTANCES),--exclude $(instance)) --top-max-pct 1.3
+	$(PYTHON) scripts/check_ir_split.py --pipe $(PIPE_FINAL)/report.json --top $(TOP_FINAL)/report.json \
+	  --top-voltages $(TOP_FINAL)/ir $(foreach instance,$(PIPE_INSTANCES),--block $(instance)) --max-pct 2.0 --top-max-pct 1.3
 
 # supply landings: the top's m7 straps over each pipe's m6 supply pins, with a via at each, the same in every pipe's frame
 .PHONY: landings
