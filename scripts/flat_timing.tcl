@@ -63,8 +63,9 @@ foreach name [dict get $listed unannotated] {
   if {[llength $pins] != 1 || [get_full_name [lindex $pins 0]] ne $full_name} {
     error "unannotated driver $name found as [llength $pins] objects"
   }
+  # for a pin with no net (an adder's unused carry output) the timer gives nothing, or NULL in some sessions
   set net [get_nets -quiet -of_objects [lindex $pins 0]]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     set reason no_net
     set net_name -
     set loads 0

@@ -76,8 +76,9 @@ foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55 5
 }
 
 # a buffer at every port that meets logic or a pipe's pin: the pipes' chain ports, the result port's
-# handshake, the ring's valid and the ring's asynchronous reset
-buffer_ports_at_blocks BUFx4_ASAP7_75t_R
+# handshake, the ring's valid and the ring's asynchronous reset; the ECO repairs the input ports' paths again,
+# so only a protected buffer counts as one
+buffer_ports_at_blocks BUFx4_ASAP7_75t_R 1
 
 # scan enable tree and chain wires
 estimate_parasitics -placement

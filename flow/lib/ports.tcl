@@ -1,14 +1,21 @@
 # port buffers of a level that holds hardened blocks: every port that switches meets a buffer before any
 # logic, a hardened block's pin or an asynchronous set or reset pin counting as logic
 
-# a load that a port may drive directly: a buffer, an inverter, a clock gate or a flop's data, clock or scan pin
-proc port_load_is_plain {term} {
-  set master [[$term getInst] getMaster]
+# a load that a port may drive directly: a buffer or an inverter, a clock gate or a flop's data, clock or scan
+# pin. Where later stages repair timing on the ports' paths, only a buffer that repair may not touch counts: at the
+# top a repair took out the buffer that res_tready met at this stage and left the port on logic (layout run 10,
+# electrical check).
+proc port_load_is_plain {term protected_buffers_only} {
+  set inst [$term getInst]
+  set master [$inst getMaster]
   if {[$master isBlock]} {
     return 0
   }
   set name [$master getName]
-  if {[regexp {^(BUF|HB|INV|ICG)} $name]} {
+  if {[regexp {^(BUF|HB|INV)} $name]} {
+    return [expr {!$protected_buffers_only || [$inst isDoNotTouch]}]
+  }
+  if {[regexp {^ICG} $name]} {
     return 1
   }
   if {[regexp {^(DFF|SDF)} $name]} {
@@ -54,7 +61,7 @@ proc insert_port_buffer {port master} {
 
 # inputs that reach logic, and outputs whose net a hardened block drives or other loads share
 # clock ports are left to the clock tree, which starts at them
-proc buffer_ports_at_blocks {master_name} {
+proc buffer_ports_at_blocks {master_name {protected_buffers_only 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set clock_ports {}
@@ -73,7 +80,7 @@ proc buffer_ports_at_blocks {master_name} {
     set needed 0
     if {[$port getIoType] eq "INPUT"} {
       foreach term $terms {
-        if {![port_load_is_plain $term]} {
+        if {![port_load_is_plain $term $protected_buffers_only]} {
           set needed 1
         }
       }
