@@ -612,7 +612,12 @@ the west pipe's result and status pins. With half of the M4 and M6 tracks,
 2.16 um grid. The core height is 2 x 32.40 + 2 x 147.42 + 11.88 = 371.52 um,
 and with margins of 4.32 um the die is 760.32 x 380.16 um.
 
-The input stage lies west of the cluster next to the input pins. The collector
+The input stage lies west of the cluster next to the input pins. The first
+register of every lane input and the last of every lane output sit in a
+fenced strip, 4.32 um wide, along the west edge beside their pin group (one
+for the north lanes and one for the south), so that a port path is the pin,
+its buffer and the register; the way to the far pipes lies between the input
+stage's two registers, which have a whole cycle for it (release 1.0.1). The collector
 and the four result macros lie east of it. The two macros of a pair share
 their address and controls, so they face each other (orientations MY and R0)
 across a channel, and the two pairs sit one above and one below the middle

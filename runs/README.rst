@@ -6,7 +6,7 @@ Each run that decided something has a record here: ``smj_pipe_back_end.rst``
 for the pipe after placement, ``kaval_smj_layout.rst`` for the top after
 placement, ``smj_pipe_signoff.txt`` for the pipe's last whole sign-off run,
 ``kaval_smj_signoff.txt`` for the top's last whole run and its run of drc and ir alone,
-``own_checks.txt`` for the project's own checks on the final layouts, ``release_1.0.txt`` for the release runs, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
+``own_checks.txt`` for the project's own checks on the final layouts, ``release_1.0.txt`` and ``release_1.0.1.txt`` for the release runs, ``supply_1.0.1.rst`` for the pipes' supply at the landings, ``port_paths.rst`` for the port paths before and after release 1.0.1, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
 ``signoff.csv`` for the figures that the sign-off command
 recorded. The pictures are drawn from each stage's DEF. Figures through the
 register files and the result memories rest on their typical-only Liberty and
@@ -89,6 +89,22 @@ ones of the kit's deck.
      - 0
      - 0
      - 6,454 um2 of cells, 35.5% with the macros; die 292,337 um2 (goal at most 295,000)
+   * - pipe, run 10, release 1.0.1: supply pins at the landings, M6 every 2.7 um (whole run 03:22 to 03:40 on 2026-12-21, commit 013490f)
+     - GDS, whole run: SIGNOFF OPEN, only the mutants row (a tool row) open
+     - +74.0 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 9,521.8 um2 of cells, die 21,892 um2
+   * - top, run 10, release 1.0.1: M7 over the pipes in their frame, port registers at the pins, balance on register means (whole run 03:40 to 04:42, commit 013490f)
+     - GDS, whole run: SIGNOFF OPEN, only the levels row (a tool row) open
+     - +6.7 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 6,877 um2 of cells, 35.6% with the macros; die 292,337 um2
    * - top, runs 1 to 8
      - see ``kaval_smj_layout.rst``
      -
@@ -97,6 +113,13 @@ ones of the kit's deck.
      -
      -
      -
+
+Release 1.0.1's whole runs are recorded in ``smj_pipe_signoff.txt`` and
+``kaval_smj_signoff.txt``: the pipe's passed 27 checks (the lock not compared
+in the clean clone) with its mutants row open, its drop from the landings
+0.498% on VDD and 0.512% on VSS; the top's passed 28 with its levels row
+open, its drop 0.65% and 0.70% at its own cells and 0.14% at the landings.
+The text below describes release 1.0.
 
 The pipe's last whole run (17:40 on commit 72cc2e9) passed 28 checks and gave
 SIGNOFF OPEN with only its mutants row open: 25 of 30 caught (26 needed),

@@ -2,9 +2,103 @@
 Hand-off views
 ==============
 
-Two records of the hand-off views and of ``make liberty-check``: run 9, the
-final layouts of both levels (commit 72cc2e9), first, and run 8 (commit
-21d9a37) after it, kept as the earlier record.
+Records of the hand-off views and of ``make liberty-check``, newest first:
+release 1.0.1 (layout run 10, commit 013490f), run 9 (release 1.0, commit
+72cc2e9) and run 8 (commit 21d9a37).
+
+Release 1.0.1: layout run 10
+============================
+
+``make handoff`` and ``make liberty-check THREADS=4`` in the main build folder
+on 2026-12-21, 03:26 to 03:27, on the layouts of commit 013490f; the same
+commit's ``make signoff`` from an empty build folder in a clean clone built
+the same final DEF of both levels (same sha256). Same check as below, with
+the same ports; each corner's session is the top's Liberty view as one cell
+in a wrapper against the top's netlist timed flat with the four pipes'
+netlists and every instance's parasitics, tolerance 5 ps.
+
+SS, PASS, largest difference +1.1 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -212.7        -212.7     -0.0
+   a_data[5]          clk       setup                  fall       -200.6        -200.6     -0.0
+   a_data[5]          clk       hold                   rise       318.8         318.8      -0.0
+   a_data[5]          clk       hold                   fall       313.8         313.8      +0.0
+   b_valid[3]         clk       setup                  rise       -147.3        -147.3     -0.0
+   b_valid[3]         clk       setup                  fall       -117.2        -117.3     +0.0
+   b_valid[3]         clk       hold                   rise       258.6         258.6      +0.0
+   b_valid[3]         clk       hold                   fall       239.3         239.3      -0.0
+   res_tready         clk       setup                  rise       -53.6         -53.6      +0.0
+   res_tready         clk       setup                  fall       -45.7         -45.7      +0.0
+   res_tready         clk       hold                   rise       342.8         342.8      -0.0
+   res_tready         clk       hold                   fall       333.1         333.1      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       105.6         105.6      -0.0
+   ring_in_data[17]   ring_clk  setup                  fall       115.3         115.3      +0.0
+   ring_in_data[17]   ring_clk  hold                   rise       -61.2         -61.2      -0.0
+   ring_in_data[17]   ring_clk  hold                   fall       -64.5         -64.5      +0.0
+   a_credit[1]        clk       clock-to-output late   rise       721.3         720.6      +0.7
+   a_credit[1]        clk       clock-to-output late   fall       717.3         716.6      +0.7
+   a_credit[1]        clk       clock-to-output early  rise       631.2         631.3      -0.1
+   a_credit[1]        clk       clock-to-output early  fall       627.6         627.7      -0.1
+   b_ready[2]         clk       clock-to-output late   rise       641.5         640.9      +0.6
+   b_ready[2]         clk       clock-to-output late   fall       624.1         623.5      +0.5
+   b_ready[2]         clk       clock-to-output early  rise       558.7         559.0      -0.2
+   b_ready[2]         clk       clock-to-output early  fall       543.3         543.5      -0.2
+   res_tdata[200]     clk       clock-to-output late   rise       700.1         699.7      +0.3
+   res_tdata[200]     clk       clock-to-output late   fall       684.6         684.2      +0.4
+   res_tdata[200]     clk       clock-to-output early  rise       606.5         607.2      -0.7
+   res_tdata[200]     clk       clock-to-output early  fall       592.6         593.2      -0.5
+   res_tvalid         clk       clock-to-output late   rise       734.5         733.8      +0.7
+   res_tvalid         clk       clock-to-output late   fall       738.2         737.1      +1.1
+   res_tvalid         clk       clock-to-output early  rise       636.4         636.6      -0.1
+   res_tvalid         clk       clock-to-output early  fall       639.7         639.8      -0.2
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       236.7         236.7      -0.0
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       231.6         231.6      +0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       208.8         208.9      -0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       204.0         204.0      -0.0
+
+FF, PASS, largest difference +0.6 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -183.6        -183.6     +0.0
+   a_data[5]          clk       setup                  fall       -186.1        -186.0     -0.0
+   a_data[5]          clk       hold                   rise       248.5         248.5      +0.0
+   a_data[5]          clk       hold                   fall       254.4         254.4      +0.0
+   b_valid[3]         clk       setup                  rise       -156.3        -156.3     +0.0
+   b_valid[3]         clk       setup                  fall       -157.4        -157.4     -0.0
+   b_valid[3]         clk       hold                   rise       224.8         224.8      -0.0
+   b_valid[3]         clk       hold                   fall       231.0         231.0      +0.0
+   res_tready         clk       setup                  rise       -84.9         -84.9      -0.0
+   res_tready         clk       setup                  fall       -83.1         -83.1      +0.0
+   res_tready         clk       hold                   rise       255.1         255.1      +0.0
+   res_tready         clk       hold                   fall       251.3         251.3      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       46.0          46.0       -0.0
+   ring_in_data[17]   ring_clk  setup                  fall       42.8          42.8       -0.0
+   ring_in_data[17]   ring_clk  hold                   rise       -22.4         -22.4      -0.0
+   ring_in_data[17]   ring_clk  hold                   fall       -17.2         -17.2      -0.0
+   a_credit[1]        clk       clock-to-output late   rise       470.7         470.1      +0.5
+   a_credit[1]        clk       clock-to-output late   fall       464.5         464.0      +0.5
+   a_credit[1]        clk       clock-to-output early  rise       412.4         412.5      -0.1
+   a_credit[1]        clk       clock-to-output early  fall       407.0         407.1      -0.1
+   b_ready[2]         clk       clock-to-output late   rise       409.9         409.6      +0.3
+   b_ready[2]         clk       clock-to-output late   fall       407.8         407.4      +0.3
+   b_ready[2]         clk       clock-to-output early  rise       357.4         357.6      -0.2
+   b_ready[2]         clk       clock-to-output early  fall       355.6         355.8      -0.2
+   res_tdata[200]     clk       clock-to-output late   rise       434.4         434.2      +0.3
+   res_tdata[200]     clk       clock-to-output late   fall       432.3         431.9      +0.4
+   res_tdata[200]     clk       clock-to-output early  rise       378.1         378.3      -0.2
+   res_tdata[200]     clk       clock-to-output early  fall       375.9         376.1      -0.2
+   res_tvalid         clk       clock-to-output late   rise       461.1         460.6      +0.4
+   res_tvalid         clk       clock-to-output late   fall       460.8         460.2      +0.6
+   res_tvalid         clk       clock-to-output early  rise       401.2         401.3      -0.1
+   res_tvalid         clk       clock-to-output early  fall       401.0         401.1      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       118.5         118.5      +0.0
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       117.0         117.0      +0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       104.4         104.4      -0.0
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       103.1         103.1      -0.0
+
 
 Run 9: the final layouts
 ========================

@@ -204,24 +204,25 @@ def main():
                            f"({(shape[1] + shape[3]) / 2:.3f}, {(shape[2] + shape[4]) / 2:.3f})"])
     print(list_table(f"Clock pins of {arguments.macro}", ["Pin", "Edge", "Layer", "Centre (um)"], clocks))
 
+    # supply pins as an array of shapes: their sizes, and the columns (left edges) and rows (lower edges) they form
+    def spread(values):
+        values = sorted(set(values))
+        pitches = sorted({round(b - a, 3) for a, b in zip(values, values[1:])})
+        return f"{len(values)}, {', '.join(f'{p:.3f}' for p in pitches) or '-'}, {values[0]:.3f} to {values[-1]:.3f}"
+
     power = []
     for name, pin in sorted(pins.items()):
         if pin["use"] not in ("POWER", "GROUND"):
             continue
-        layers = sorted({shape[0] for shape in pin["shapes"]})
-        widths = sorted({round(min(shape[3] - shape[1], shape[4] - shape[2]), 3) for shape in pin["shapes"]})
-        vertical = all(shape[4] - shape[2] > shape[3] - shape[1] for shape in pin["shapes"])
-        starts = sorted(shape[1] if vertical else shape[2] for shape in pin["shapes"])
-        pitches = sorted({round(b - a, 3) for a, b in zip(starts, starts[1:])})
-        span_low = min(shape[2] if vertical else shape[1] for shape in pin["shapes"])
-        span_high = max(shape[4] if vertical else shape[3] for shape in pin["shapes"])
-        power.append([f"``{name}`` ({pin['use'].lower()})", ", ".join(layers), str(len(pin["shapes"])),
-                      "vertical" if vertical else "horizontal", ", ".join(f"{w:.3f}" for w in widths),
-                      ", ".join(f"{p:.3f}" for p in pitches) or "-",
-                      f"{starts[0]:.3f} to {starts[-1]:.3f}", f"{span_low:.3f} to {span_high:.3f}"])
+        shapes = pin["shapes"]
+        layers = sorted({shape[0] for shape in shapes})
+        sizes = sorted({(round(shape[3] - shape[1], 3), round(shape[4] - shape[2], 3)) for shape in shapes})
+        power.append([f"``{name}`` ({pin['use'].lower()})", ", ".join(layers), str(len(shapes)),
+                      ", ".join(f"{w:.3f} x {h:.3f}" for w, h in sizes),
+                      spread(round(shape[1], 3) for shape in shapes), spread(round(shape[2], 3) for shape in shapes)])
     print(list_table(f"Power pins of {arguments.macro} (um)",
-                     ["Net", "Layer", "Shapes", "Direction", "Width", "Pitch", "First and last left (or lower) edge",
-                      "Extent along the shapes"], power))
+                     ["Net", "Layer", "Shapes", "Shape (w x h)", "Columns: count, pitch, first to last left edge",
+                      "Rows: count, pitch, first to last lower edge"], power))
     if problems:
         for problem in problems:
             print(f"layout_report: {problem}", file=sys.stderr)

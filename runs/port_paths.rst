@@ -1,0 +1,151 @@
+==========
+Port paths
+==========
+
+The ten worst port paths of the top in setup at SS and in hold at FF, flat
+(the top's netlist with the four pipes' netlists and every instance's
+parasitics) and in the top's own timing (the pipes as their Liberty views of
+the same corner), before and after release 1.0.1. ``make port-paths`` writes
+each table (``scripts/port_paths.py`` on the sessions of
+``scripts/flat_timing.py``); it requires a flat hold of at least 5 ps at FF on
+every port and the top's own setup at SS no worse than release 1.0's 13.4 ps.
+
+Release 1.0: layout run 9
+=========================
+
+The sessions read the final whole runs of release 1.0 (commit 72cc2e9; the
+pipe's run of 17:40 and the top's of 18:53 on 2026-12-20) and the pipe's
+Liberty views of the same build. The check fails on them:
+
+.. code-block:: text
+
+   setup at SS: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     a_valid[3]             39.6     13.5  u_input_a.port_valid_q[3]$_SDFF_PP0_/D
+     a_data[488]            50.6     24.5  u_input_a.port_data_q[488]$_DFF_P_/D
+     b_data[397]            67.7     41.6  u_input_b.port_data_q[397]$_DFF_P_/D
+     a_valid[1]             75.8     49.7  u_input_a.port_valid_q[1]$_SDFF_PP0_/D
+     b_data[390]            78.2     52.1  u_input_b.port_data_q[390]$_DFF_P_/D
+     a_data[485]            79.2     53.1  u_input_a.port_data_q[485]$_DFF_P_/D
+     b_data[406]            80.3     54.1  u_input_b.port_data_q[406]$_DFF_P_/D
+     a_data[505]            80.7     54.5  u_input_a.port_data_q[505]$_DFF_P_/D
+     a_data[474]            82.7     56.6  u_input_a.port_data_q[474]$_DFF_P_/D
+     b_data[417]            84.8     58.6  u_input_b.port_data_q[417]$_DFF_P_/D
+   hold at FF: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     b_data[257]             0.3     25.3  u_input_b.port_data_q[257]$_DFF_P_/D
+     b_data[5]               0.5     25.5  u_input_b.port_data_q[5]$_DFF_P_/D
+     a_data[336]             2.5     27.6  u_input_a.port_data_q[336]$_DFF_P_/D
+     scan_in[54]             3.8     28.8  u_result_buffer.meta[1598]$_DFFE_PP_/SI
+     b_last[1]               3.8     28.9  u_input_b.port_last_q[1]$_DFF_P_/D
+     a_data[394]             4.3     29.4  u_input_a.port_data_q[394]$_DFF_P_/D
+     a_cnt[5]                4.8     29.9  u_input_a.port_cnt_q[5]$_DFF_P_/D
+     a_data[510]             4.8     29.9  u_input_a.port_data_q[510]$_DFF_P_/D
+     a_data[79]              4.9     29.9  u_input_a.port_data_q[79]$_DFF_P_/D
+     b_data[349]             4.9     29.9  u_input_b.port_data_q[349]$_DFF_P_/D
+   flat hold at FF, every port: worst 0.3 ps at b_data[257] (at least 5): FAIL
+   top's own setup at SS, every port: worst 13.5 ps at a_valid[3] (at least 13.4): PASS
+   port paths: FAIL
+
+The two worst paths, read in those sessions:
+
+- ``a_valid[3]`` into ``u_input_a.port_valid_q[3]`` (top's own setup at SS
+  +13.5 ps, +13.4 ps in the sign-off run): the port lies on the west edge at
+  (0.04, 31.9) um, and the placer had put the register's reset gate (an
+  ``AND2x2`` of the synchronous reset) and so the register 402 um east of it,
+  halfway to pipe 3's pins: the input stage's two registers of a lane had
+  shared the way to the far pipe between them. The path was a ``BUFx6f`` at
+  the port, two ``BUFx12f`` repeaters on 29 and 26 fF of wire (72 and 116 ps)
+  and the reset gate (96 ps), 370 ps at SS.
+- ``b_data[257]`` into ``u_input_b.port_data_q[257]`` (flat hold at FF
+  +0.3 ps, top's own +25.3 ps): the path holds a repair buffer and the two
+  delay buffers of the ECO, which met its 25 ps target in the top's own
+  timing. The budgets there count from the mean clock arrival of the top's
+  registers; flat they count from the mean of all registers, six in seven of
+  them in the pipes, and the ECO's clock balance, which had brought the
+  middle of the top's sinks (result memories included) to the middle of the
+  pipes' sinks (register files included), clocked the top's registers about
+  30 ps after the pipes' at both corners (flat arrivals of run 9: 433 against
+  401 ps at SS, 293 against 264 ps at FF). The flat hold of every port was
+  short by that amount.
+
+The changes of release 1.0.1
+============================
+
+- The first register of every lane input and the last of every lane output
+  sit in a fenced strip along the west edge beside their pin group (1,080
+  registers in two strips of 4.32 um, ``flow/kaval_smj/place.tcl``), so that
+  a port path is the pin, its buffer and the register; the way to the far
+  pipes lies between the input stage's two registers, which have a whole
+  cycle for it.
+- The ECO's clock balance brings the mean of the top's registers to the
+  mean of the pipes' registers at SS (each pipe's registers at its clock
+  pin's arrival plus the pipe's mean register insertion, which the pipe's
+  view session of each corner measures with the top's tap buffer at the
+  pin), trying a ``BUFx2`` of each threshold voltage and keeping the one
+  that leaves the least difference.
+- The ECO's port hold target is set on the flat timing: 15 ps flat, plus
+  the amount by which the top's register mean lies after the block's at FF
+  in the ECO's own session (the pipe's tree and the top's scale differently
+  from SS to FF), and three rounds of delay buffers.
+
+Release 1.0.1: layout run 10
+============================
+
+The sessions read the whole runs of release 1.0.1 (commit 013490f), which
+``make signoff`` made from an empty build folder in a clean clone (the pipe's
+run of 03:22 and the top's of 03:40 on 2026-12-21), in that ``make
+signoff``'s own checks:
+
+.. code-block:: text
+
+   setup at SS: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     res_tdata[153]         68.9     86.1  u_axis_out.res_tdata[153]$_DFFE_PP_/QN
+     res_tready             85.3     76.3  u_axis_out.skid_count[1]$_SDFF_PP0_/D
+     scan_out[18]           81.7     83.2  u_pipe1/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     scan_out[7]            84.3     85.4  u_pipe0/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     b_data[416]            94.4     85.5  u_input_b.port_data_q[416]$_DFF_P_/D
+     scan_out[30]           85.8     87.3  u_pipe2/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     scan_out[6]            86.5     87.9  u_pipe0/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     a_data[397]            96.0     87.0  u_input_a.port_data_q[397]$_DFF_P_/D
+     a_data[402]            97.9     88.9  u_input_a.port_data_q[402]$_DFF_P_/D
+     scan_out[42]           89.1     90.6  u_pipe3/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+   hold at FF: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     b_data[457]             0.7     22.8  u_input_b.port_data_q[457]$_DFF_P_/D
+     b_data[471]             1.2     23.2  u_input_b.port_data_q[471]$_DFF_P_/D
+     a_data[463]             2.0     24.0  u_input_a.port_data_q[463]$_DFF_P_/D
+     b_data[461]             2.5     24.5  u_input_b.port_data_q[461]$_DFF_P_/D
+     a_data[466]             3.0     25.1  u_input_a.port_data_q[466]$_DFF_P_/D
+     b_data[460]             3.3     25.4  u_input_b.port_data_q[460]$_DFF_P_/D
+     a_data[435]             3.3     25.4  u_input_a.port_data_q[435]$_DFF_P_/D
+     b_data[410]             3.4     25.4  u_input_b.port_data_q[410]$_DFF_P_/D
+     b_data[350]             3.4     25.4  u_input_b.port_data_q[350]$_DFF_P_/D
+     a_data[349]             3.6     25.7  u_input_a.port_data_q[349]$_DFF_P_/D
+   flat hold at FF, every port: worst 0.7 ps at b_data[457] (at least 5): FAIL
+   top's own setup at SS, every port: worst 76.3 ps at res_tready (at least 13.4): PASS
+   port paths: FAIL
+
+The top's port setup at SS is now at least +76.3 ps (+13.4 ps in release 1.0),
+and the lane inputs' paths are a few tens of picoseconds long. The flat hold at
+FF is still short: +0.7 ps at ``b_data[457]``, against +22.8 ps for the same
+path in the top's own timing, so the check fails and the target of at least
++5 ps is not met. Two estimates in the ECO fell short, both read from the
+layout flow's own session and its own extraction:
+
+- The ECO's session gave every port path at least its target of 31.9 ps at
+  FF, while the sign-off extraction of the same layout gives the top's own
+  timing +22.8 ps on the worst: the flow's parasitics read these short port
+  paths about 9 ps slower at FF than the sign-off's.
+- The ECO put the top's register mean 16.9 ps after the block's at FF (each
+  pipe's registers at its clock pin's arrival plus its mean insertion from
+  the pipe's view session); flat and top timing of the same path differ by
+  22.1 ps on the sign-off parasitics.
+
+The same layout on the flow's own parasitics read +8.3 ps of flat port hold
+(``make port-paths`` on the views' parasitics in the main build folder), which
+is what the ECO aimed at. The next step is a hold target that holds on the
+sign-off extraction: the ECO's margin for the extraction difference and the
+offset measured, not estimated, for instance from a flat session of the
+routed top and pipes inside the ECO stage.

@@ -17,120 +17,129 @@ at the top).
 
 ![Routed top with its four pipes](runs/kaval_smj_routed.png)
 
-The block is **not signed off**. On the final layouts the pipe's whole
-sign-off run gives SIGNOFF OPEN with one open row, its mutants (25 of 30
-caught where 26 are needed), and the top's gives SIGNOFF OPEN with two, its
-static drop (read at the point where the analysis puts each pipe's current)
-and its levels check (which follows the pipe's verdict). All three rows are
-in `signoff/pending` with their evidence, and each reason starts with
-`tool:`; every other check passes at both levels.
+The block is **not signed off**. On the layouts of release 1.0.1 the pipe's
+whole sign-off run gives SIGNOFF OPEN with one open row, its mutants (25 of
+30 caught where 26 are needed), and the top's gives SIGNOFF OPEN with one open row, its levels check, which follows the pipe's verdict; the top's drop now passes. The open
+rows are in `signoff/pending` with their evidence, and each reason starts
+with `tool:`; every other check passes at both levels.
 
-**Release 1.0** is this state (tag `v1.0`). A clean clone with an empty build
-folder built both layouts and the hand-off views (`make layout handoff`: the
-same final DEF, views and netlists as the whole runs below) and ran
-`signoff run --release` at both levels (`runs/release_1.0.txt`). The release
-bars allow no pending row, so both end SIGNOFF FAIL: the pipe's on its mutants
-(29 checks pass), the top's on its static drop and levels (29 checks pass).
-The open rows, each with its figure:
+## Releases
 
-- pipe, mutants: 25 of 30 caught (26 needed); two survivors whose proofs end
-  at the command's CPU limit, one that it does not set aside, two redundant;
-- top, static drop: 9.08% on VDD and 9.03% on VSS (at most 1.3%) at the
-  points where the analysis puts the pipes' current; the top's own cells
-  0.576% and 0.675%;
-- top, levels: the pipe's run is not PASS.
+Each release is a commit of `main`, rebuilt from that commit by `make all`
+(layouts, hand-off views, both levels' whole sign-off runs and the project's
+own checks); `make release` adds the release runs.
+
+| Release | Commit | Date | Pipe: whole run, release run | Top: whole run, release run | Open rows |
+|---|---|---|---|---|---|
+| 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
+| 1.0.1 | the commit after 013490f that records its whole runs (see below) | 2026-12-21 | SIGNOFF OPEN (27 pass), release run in progress | SIGNOFF OPEN (28 pass), release run in progress | pipe: mutants; top: levels |
+
+Release 1.0.1 changes no RTL. It feeds the pipes where the top delivers
+their supply, and places the input ports' registers at their pins; the flat
+port hold that it aimed at is not met:
+
+- The pipe's supply pins are short M6 shapes, one at each landing of the
+  top's M7 straps (27 columns 5.4 um apart; 1,431 `VDD` and 1,458 `VSS`
+  pins), and the top draws its M7 over each pipe in the pipe's own frame, so
+  that the four pipes are fed at the same points (`make landings` compares
+  them). Both levels' drop analyses are then fed, and put the pipe's current,
+  where the top delivers it. Fed so, the pipe's first grid (M6 every 5.4 um,
+  landings every 10.8 um) read 1.57% on both rails; with M6 every 2.7 um and
+  landings every 5.4 um it reads 0.498% on VDD and 0.512% on VSS (limit 0.7%).
+- The lane ports' first and last registers sit in a fenced strip at the west
+  edge beside their pins; the ECO balances the top's registers to the pipes'
+  mean and sets its port hold target on the flat timing. The top's port
+  setup at SS went from +13.4 ps to +76.3 ps; the flat port hold at FF went
+  only from +0.3 ps to +0.7 ps on the sign-off parasitics (+8.3 ps on the
+  layout flow's), short of the +5 ps target (`runs/port_paths.rst`).
+- The testbench and the bench's cases are locked from this release on;
+  `signoff run` compares them with the lock.
+
+Release 1.0.1's runs, all on the layouts of commit 013490f (the same final
+DEF of both levels in the main build folder and in the clean clone):
+`make signoff THREADS=4 LAYOUT_THREADS=8 SIGNOFF_THREADS=10` from an empty
+build folder in a clean clone (03:17 to 04:44 on 2026-12-21: synthesis and layouts to 03:22, the pipe's whole run 03:22 to 03:40, the top's 03:40 to 04:42, then the checks), whose two whole runs
+(each with its own `--out`) recorded `runs/signoff.csv` and whose own checks
+are in `runs/own_checks.txt`; and `signoff run --release` at both levels in a
+clean checkout of the commit that records those runs, on that build folder
+(`runs/release_1.0.1.txt`, in progress at this commit). The clean clone lies where no lock is beside it,
+so its whole runs report the lock check not applicable; the release runs
+compare the lock and pass it.
 
 ## Targets and measured results
 
-Every figure below comes from the final layouts (run 9 of both levels), built
-by `make signoff` from an empty build folder at commit 72cc2e9, and from the
-runs that it made: the pipe's whole sign-off run (17:40 to 17:57, report
-excerpt in `runs/smj_pipe_signoff.txt`), the top's whole sign-off run
-(18:53 to 19:54 on commit 1c218d0, the same layout, `runs/kaval_smj_signoff.txt`), both recorded in
-`runs/signoff.csv`, and the project's own checks on the same layouts
-(`runs/own_checks.txt`). Figures through the register files and the result
-memories rest on their typical-only timing views and are estimates.
+Every figure below comes from the layouts of release 1.0.1 (layout run 10 of
+both levels, commit 013490f), built by `make signoff` from an empty build
+folder in a clean clone, and from the runs that it made: the pipe's whole
+sign-off run (03:22 to 03:40 on 2026-12-21, report excerpt in
+`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (03:40 to 04:42,
+`runs/kaval_smj_signoff.txt`), both recorded in `runs/signoff.csv`, and the
+project's own checks on the same files (`runs/own_checks.txt`). Release 1.0's
+figure follows each where it differs. Figures through the register files and
+the result memories rest on their typical-only timing views and are
+estimates.
 
 | Target | Limit | Pipe | Top, or flat | Where |
 |---|---|---|---|---|
-| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +37.7 ps | +13.4 ps (input lane `a_valid[3]`, whose path carries an ECO hold buffer); flat +36.5 ps | slack check; flat timing check |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +3.6 ps (SS +15.8, TT +9.2) | +9.4 ps (SS +25.5, TT +17.0); flat +0.3 ps at FF, +14.7 ps at SS, both on input lanes | as above |
-| Clock insertion from the top's `clk` pin, flat | at most 595 ps | 271.7 ps inside the pipe (SS) | 521.2 ps at SS, 354.1 ps at FF | flat clock check |
-| Clock skew, flat | at most 100 ps | 43.3 ps | 61.1 ps at SS (87.7 ps on run 8), 57.2 ps at FF | as above |
-| SLVT share | at most 35% of cells | 1.9% | 5.4% of the top, 2.4% flat | cell share check |
+| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +74.0 ps (1.0: +37.7) | +6.7 ps, on pipe 1's status output `stat_refill_max[1]` into the top's counter (1.0: +13.4 ps on an input lane); ports ++76.3 ps at worst; flat +21.9 ps (1.0: +36.5) | slack check; port paths and flat timing checks |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +7.6 ps (SS +24.5, TT +14.3; 1.0: +3.6) | +10.7 ps (SS +30.0, TT +18.2; 1.0: +9.4); flat +0.7 ps at FF and +24.5 ps at SS; flat port hold at FF +0.7 ps (1.0: +0.3) | as above |
+| Flat port hold at FF; the top's port setup at SS | at least +5 ps; no worse than 1.0's +13.4 ps | | +0.7 ps at `b_data[457]`, not met (1.0: +0.3 ps); +76.3 ps (1.0: +13.4 ps) | port paths check |
+| Clock insertion from the top's `clk` pin, flat | at most 595 ps | | 540.5 ps at SS, 369.5 ps at FF (1.0: 521.2 ps at SS) | flat clock check |
+| Clock skew, flat | at most 100 ps | | 55.5 ps at SS, 55.5 ps at FF (1.0: 61.1 ps at SS) | as above |
+| Static drop per rail | 2% (pipe 0.7%, top 1.3%) | 0.498% VDD, 0.512% VSS from its landings (1.0: 0.48%/0.52% fed along whole straps) | sign-off 0.65% VDD, 0.70% VSS at its own cells, 0.14% at the pipes' landings (1.0: 9.08%/9.03%, open); sum at a pipe's cells 0.638%/0.650% | ir checks; IR split check |
+| Supply landings | the same in all four pipes, a strap and a via at each pin | 27 columns, 1,431 and 1,458 pins | PASS | landings check |
+| SLVT share | at most 35% of cells | 2.1% | 4.9% of the top, 2.6% flat | cell share check |
 | Outline (goals) | pipe at most 22,000 um2, top at most 295,000 um2, 2:1 | 21,892 um2 (147.96 um square) | 292,337 um2 (764.64 x 382.32 um) | goals check; floorplan check |
-| Utilization, cells and macros over the core | reported | 62.2% | 35.5% | cell share check |
+| Utilization, cells and macros over the core | reported | 62.3% | 35.6% | cell share check |
 | Channels between pipes | at most 12 um | | 11.448 um and 11.880 um | floorplan check |
-| Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes (signals on M2 to M6) | routing check passes (signals on M2 to M7) | routing check |
-| DRC and LVS | no marker beyond a stock block's | pass (DRC on 45 of 225 windows) | pass (DRC on 601 of 3,003 windows) | drc, lvs checks |
-| Static drop per rail | 2% (pipe 0.7%, top 1.3%) | 0.48% VDD, 0.52% VSS | sign-off: 9.08% VDD, 9.03% VSS at the pipes' own points (open, `tool:` row); the top's own cells 0.576% VDD, 0.675% VSS (run 8: 1.66% and 1.69%); with the pipe's, 1.198% | ir check; IR split check |
+| Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes | routing check passes | routing check |
+| DRC and LVS | no marker beyond a stock block's | pass | pass | drc, lvs checks |
 | Keys per pipe per cycle, workload | at least 7.6, equal to the model | 8.000 (model 8.000) | 8.000 | goals check, workload run |
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4); 4 in each of the refill walk's 32 steps | 4 | as above; run `core_reset` |
-| Cells | limits 54,000 and 32,000; planned about 48,000 and 27,000 | 48,040 at synthesis | 27,369 at synthesis (size check); 42,827 placed at the top after routing | size check; placement check |
+| Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 48,289 placed | size check; placement check |
 | Coverage | 90% of lines and branches | 99.3% and 99.0% | 99.6% and 99.4% | coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (open, `tool:` row), 17 of 20 | 27 of 30, 20 of 20 | mutants check |
-| Scan chains | about 1,200 flops a chain at most | 12 chains of 1,194 or 1,195 | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
-| Power on the workload, TT | reported | 257.3 mW | 1,083.6 mW for the block, each pipe at its own 257.3 mW | power check |
-| Sign-off run time | | 17 minutes | 56 and 61 minutes for its two whole runs on run 9 (run 7: stopped after 3 h 8 min, unfinished) | whole runs |
-
-## The memory change
-
-The revised memory list withdraws `fakeregfile_64x64`; the queues are rebuilt
-from `fakeregfile_32x46` (`doc/rebank.rst`). Both requirements for the change
-hold in the final whole runs: the technology set-up copies the platform
-without the withdrawn shape (`scripts/make_platform.py`), and a planted
-instance of it fails the build at both levels (faults check, 1 of 1 in the
-pipe's run of 17:40 and in the top's of 18:53); and the sustained workload
-runs at 8.000 keys per pipe per cycle with a dequeue-to-refill latency of 4
-cycles, both equal to the reference model (workload run, goals check, in the
-same runs), with every prefetch slot's refill latency also read alone in run
-`core_reset`.
+| Scan chains | about 1,200 flops a chain at most | 12 chains | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
+| Power on the workload, TT | reported | 257.4 mW | 1,084.2 mW for the block, each pipe at its own 257.4 mW | power check |
+| Sign-off run time | | 18 minutes | 61 minutes | whole runs |
 
 ## Status
 
-The RTL was frozen at commit 85efb34 and changed after it twice, each for a
-reason from a review or a report: each reset synchronizer now feeds two plain
-registers before any synchronous reset (design review, finding R13; the
-reset-stage check failed on the frozen RTL), and the top has an eighth scan
-port on `clk` (its seven chains held 1,292 or 1,293 flops). The RTL is frozen
-again at commit 4fd2f3f. The merge width P is 4: it equals the bank count of
-a queue, which the revised memory list fixes at four banks of four register
-files (Kaval-SMJ specification, section Levels and names).
+The RTL is frozen at commit 4fd2f3f (release 1.0 lists its two changes after
+the first freeze); release 1.0.1 changes no RTL. The merge width P is 4: it
+equals the bank count of a queue, which the revised memory list fixes at four
+banks of four register files (Kaval-SMJ specification, section Levels and
+names). From release 1.0.1 the testbench (`tb/`) and the bench's cases
+(`tests/cases/` of the bench's runs) are locked; new tests go beside them.
 
 Closed:
 
-- Specification, interface, design review (R1 to R13 and D1 to D5, each
-  naming the run or check that covers it), the rebank note and the
+- Specification, interface, design review (R1 to R13, D1 to D5, S1 and S2,
+  each naming the run or check that covers it), the rebank note and the
   integration guide in `doc/`.
 - Reference model and cycle model with their tests; twelve testbench runs,
   passing on the RTL and, in the whole runs, on the synthesized and routed
   netlists from random and all-ones starts; run `core_reset` walks every
-  prefetch slot of every bank of both queues in every pipe and catches a lost
-  counted flag in any of the 128; the four-state start check; coverage at
-  both levels; the top's mutant bars.
+  prefetch slot of every bank of both queues in every pipe; the four-state
+  start check; coverage at both levels; the top's mutant bars.
 - The technology copy without the withdrawn shape, with the memory-list check
   after every stage and the planted fault at both levels (faults check).
 - Both levels routed, merged into GDS and passing DRC, LVS, routing, timing at
   every corner in both modes, clocks, crossings, equivalence, gate-level
   simulation, power and the outline goals in their whole sign-off runs.
-- The top's static drop at its own cells: the grid's m8 and m9 at a 10.8 um
-  pitch, chosen from the current (`flow/kaval_smj/pdn.tcl`), took the worst
-  drop from 1.66%/1.69% (run 8) to 0.58%/0.68%; drop maps in `runs/ir/`.
-- The flat clock skew: a clock balance on the extracted wires in the ECO
-  stage, with the pipe's insertion measured as the top drives its clock pin,
-  took it from 87.7 ps (run 8) to 61.1 ps.
-- Sign-off run time: decap cells fill the rows before the small filler; the
-  top's final DEF holds 858,288 components (about 6.2 million before), and its
-  whole runs took 56 and 61 minutes.
-- One port-buffer procedure and one macro-clock procedure serve both levels.
+- The pipes' supply on the feed that the top gives them (release 1.0.1):
+  landing pins, the top's M7 in each pipe's frame, the pipe's grid redesigned
+  from the drop map (M6 every 2.7 um, landings every 5.4 um); both levels'
+  ir checks pass on that feed and the top's pending drop row is gone
+  (`runs/supply_1.0.1.rst`, drop maps in `runs/ir/`).
+- The input ports' registers at their pins: the top's port setup at SS is
+  at least +76.3 ps (`runs/port_paths.rst`).
 - Hand-off views of both levels (`make handoff`), with the top's Liberty
   checked against flat timing on port paths (`runs/handoff_liberty.rst`).
-- The project's own checks on the final layouts pass: scan flush of all 57
-  chains, flat insertion and skew, flat setup and hold in both modes at SS
-  and FF, SLVT share, utilization, channels and the drop split
-  (`runs/own_checks.txt`).
+- The project's own checks on the final layouts (`runs/own_checks.txt`).
 
-Open, each in `signoff/pending` with its evidence:
+Open, each in `signoff/pending` with its evidence (tried again in the
+whole runs of release 1.0.1, with the same outcome):
 
 - The pipe's mutants, 25 of 30 (26 needed). Survivors 1 and 10 are busy
   terms of the enable of the pipe's clock gate, which no port can show; the
@@ -139,25 +148,43 @@ Open, each in `signoff/pending` with its evidence:
   test enable at 1, which the command's set-aside analysis does not set
   aside. Survivors 17 and 23 are redundant logic. No design, drawing or bench
   reach was changed for a mutant.
-- The top's static drop as the sign-off analysis reads it, 9.08% on VDD and
-  9.03% on VSS: it puts each pipe's 257.3 mW into the middle of each of the
-  pipe's M6 pin shapes, so the figure is one via array and an M6 stub at
-  13.5 mA. The project's IR split check stands in: the top's own cells
-  0.576%/0.675% with the pipes drawing their current, 1.198% with the pipe's
-  own drop.
 - The top's levels check, while the pipe's run is OPEN.
+
+Not met, and not held from release 1.0:
+
+- Flat port hold at FF: +0.7 ps at `b_data[457]` (target at least +5 ps;
+  +0.3 ps in release 1.0), on the sign-off parasitics. The ECO set its target
+  on the flat timing, but from its own session: the layout flow's extraction
+  reads these short port paths about 9 ps slower at FF than the sign-off's,
+  and its estimate of the top's lead over the block's register mean at FF
+  (16.9 ps) fell 5 ps short of the flat figure (22.1 ps). The port paths
+  check fails on this release, and `make signoff` stops there unless run
+  with `-k`. One attempt has been made; the next measures the lead in a flat
+  session and takes the extraction difference into the target.
+- The top's setup at SS is +6.7 ps, against +13.4 ps in release 1.0: the
+  worst path now runs from pipe 1's status output `stat_refill_max[1]` to
+  its counter register in the top, 450 ps of wire and repeaters across the
+  die, which the top's own timing and the flat timing (+21.9 ps) both
+  show. The top places each pipe's counters freely; a placement next to
+  their pipe's status pins, as the port registers now have at the ports, is
+  the fix that this release did not make. The lane ports, release 1.0's
+  worst, now have +76.3 ps.
+- The flat timing of release 1.0 met setup by +36.5 ps; release 1.0.1's
+  worst flat path is the same status path (+21.9 ps).
 
 Weak points, not failures:
 
-- The flat hold at the input lanes is +0.3 ps at FF (+5.2 ps on run 8): the
-  clock balance moved the top's registers 33 ps later, while the flat budget
-  counts from the mean arrival of all registers, pipes included, and the ECO
-  holds its 25 ps target in the top's own timing (sign-off +9.4 ps at FF).
-  The same lanes have the top's worst setup, +13.4 ps at SS.
-- Both levels stand above their first planned cell counts (the plan now gives
+- The top's drop at the landings is the one voltage that its analysis
+  reports for each pipe instance; the analysis gives no voltage for each
+  landing pin.
+- The clock balance of the ECO brings the top's registers to the pipes' at
+  SS; the pipe's tree and the top's scale differently to FF, where the top's
+  registers stay about 17 ps after the block's mean, which the port hold
+  target takes in.
+- Both levels stand above their first planned cell counts (the plan gives
   the measured sizes), within the limits.
 - The 2^24-key index overflow runs in its own bench
-  (`tb/kaval_smj_overflow_tb.sv`, 27 s), outside the sign-off runs.
+  (`tb/kaval_smj_overflow_tb.sv`), outside the sign-off runs.
 - Paths through the register files and the result memories rest on their
   typical-only timing views.
 
@@ -196,16 +223,17 @@ withdrawn `fakeregfile_64x64`, and fails on any instance of it.
 - `make layout` builds both levels to GDS with their views (about 5 minutes
   on 8 threads); `make signoff` adds the whole sign-off run of each level,
   recorded in `runs/signoff.csv`, and `make checks`, the project's own checks
-  (scan flush, flat clock insertion and skew, flat timing, SLVT share and
-  utilization, IR split). Run it as
+  (scan flush, flat clock insertion and skew, flat timing, port paths, SLVT
+  share and utilization, IR split, supply landings). Run it as
   `make signoff THREADS=4 LAYOUT_THREADS=8 SIGNOFF_THREADS=10`, the thread
-  counts of the figures above.
+  counts of the figures above. `make release` runs `signoff run --release`
+  at both levels, each into a folder of its own, after the whole runs.
 - `make handoff` collects the hand-off views of both levels into
   `build/handoff/` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist,
   scan chain order, the stand-alone SDC of each mode and a MANIFEST);
   `make liberty-check` compares the top's Liberty with flat timing on port
   paths. `doc/integration.rst` describes the views.
-- `make all` rebuilds every result from the committed files, the hand-off
-  included.
+- `make all` rebuilds every result from the committed files: layouts,
+  hand-off, both whole sign-off runs and the own checks.
 - Stages are redone when the content of their inputs changes. `build/` is a
   plain folder or a link to a cache; it is never committed.
