@@ -32,7 +32,7 @@ own checks); `make release` adds the release runs.
 | Release | Commit | Date | Pipe: whole run, release run | Top: whole run, release run | Open rows |
 |---|---|---|---|---|---|
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
-| 1.0.1 | the commit after 013490f that records its whole runs (see below) | 2026-12-21 | SIGNOFF OPEN (27 pass), release run in progress | SIGNOFF OPEN (28 pass), release run in progress | pipe: mutants; top: levels |
+| 1.0.1 | d12bd84 (layouts of 013490f) | 2026-12-21 | SIGNOFF OPEN (27 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (30 pass) | pipe: mutants; top: levels |
 
 Release 1.0.1 changes no RTL. It feeds the pipes where the top delivers
 their supply, and places the input ports' registers at their pins; the flat
@@ -61,8 +61,10 @@ DEF of both levels in the main build folder and in the clean clone):
 build folder in a clean clone (03:17 to 04:44 on 2026-12-21: synthesis and layouts to 03:22, the pipe's whole run 03:22 to 03:40, the top's 03:40 to 04:42, then the checks), whose two whole runs
 (each with its own `--out`) recorded `runs/signoff.csv` and whose own checks
 are in `runs/own_checks.txt`; and `signoff run --release` at both levels in a
-clean checkout of the commit that records those runs, on that build folder
-(`runs/release_1.0.1.txt`, in progress at this commit). The clean clone lies where no lock is beside it,
+clean checkout of commit d12bd84, which records those runs, on that build
+folder (pipe 05:08 to 05:28, top 05:28 to 06:30, `runs/release_1.0.1.txt`):
+the pipe's fails on its mutants alone (29 checks pass), the top's on its
+levels check alone (30 pass), since the release bars allow no pending row. The clean clone lies where no lock is beside it,
 so its whole runs report the lock check not applicable; the release runs
 compare the lock and pass it.
 
