@@ -617,7 +617,18 @@ register of every lane input and the last of every lane output sit in a
 fenced strip, 4.32 um wide, along the west edge beside their pin group (one
 for the north lanes and one for the south), so that a port path is the pin,
 its buffer and the register; the way to the far pipes lies between the input
-stage's two registers, which have a whole cycle for it (release 1.0.1). The collector
+stage's two registers, which have a whole cycle for it (release 1.0.1). Each
+pipe's counters (the instance ``g_counters[i]``: the registers that take the
+pipe's status outputs, the event counters and their snapshot words) sit in a
+fenced box outside the pipe's signal edge, centred on its status pins, so
+that a status path is the pin and its register; the snapshot words reach the
+ring node across a crossing bounded at 1,000 ps of data delay. The
+collector's arbitration between the pipes' result ports (the registers that
+read every pipe's ``res_avail`` and drive every ``res_pop``) and the
+snapshot's handshake registers, whose acknowledge starts the capture of all
+four counters, sit in a fenced box in the middle channel at the middle of
+the pipes' result pins, about equally far from all four pipes (release
+1.0.1, layout run 11). The collector
 and the four result macros lie east of it. The two macros of a pair share
 their address and controls, so they face each other (orientations MY and R0)
 across a channel, and the two pairs sit one above and one below the middle

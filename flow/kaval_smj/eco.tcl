@@ -9,11 +9,18 @@ open_stage route
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFHQN*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/eco_input.spef
-read_spef $results_dir/eco_input.spef
-set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports scan_en]
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read
+# (at_mean_arrival). Read before any parasitics, as open_stage does, it picked a register whose arrival on the
+# extracted wires lay 15 ps from the mean at FF (layout run 11d), and the ECO's port hold came out that much short
+# of the same check in a session that reads the SDC after the parasitics. The SDC is read again after each
+# extraction here, as the sign-off sessions read it.
+proc constrain_on_wires {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_false_path -setup -from [get_ports scan_en]
+}
+extract_wires $results_dir/eco_input.spef
+constrain_on_wires
 
 # Clock balance on the extracted wires. The clock stage balances the top's registers against the pipes' on
 # placement estimates, which put the register tree 67 ps and the pipes' clock pins 51 ps later than the extraction
@@ -76,10 +83,88 @@ if {[llength $balance_buffers]} {
   place_inserted_cells $balance_buffers
   global_route -congestion_report_file $results_dir/eco_congestion.rpt
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/eco.spef
-  read_spef $results_dir/eco.spef
+  extract_wires $results_dir/eco.spef
+  constrain_on_wires
   balance_gaps "clock balance on the new wires"
+}
+
+# Setup at SS on the extracted wires. The clock and global-route stages repair hold on estimated wires with a
+# margin, and on layout run 11d they had put five hold buffers between the synchronous reset gate and the register
+# of a pipe's status input: 117.6 ps of hold at FF on the extracted wires, and the reset's path through the same
+# buffers 7.0 ps short of setup at SS. A hold buffer on a path under the setup target comes out when the worst hold
+# slack through its output, less its own delay at SS (the largest of the corners), keeps the internal hold target;
+# its loads then join its input net, which is routed again. The setup target is release 1.0's flat setup at SS
+# (+36.5 ps) with a few ps to spare: with 15 ps, the reset's paths into the status registers of pipe 3 kept +16.6 ps
+# behind three hold buffers each (layout run 11e).
+set setup_target 40.0
+set internal_hold_target 12.0
+set removed_nets {}
+set removed 0
+set block [ord::get_db_block]
+proc buffer_delay {inst} {
+  set name [$inst getName]
+  expr {max([get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise],
+            [get_property [get_pins $name/Y] arrival_max_fall] - [get_property [get_pins $name/A] arrival_max_fall])}
+}
+proc take_out_buffer {inst} {
+  lassign [buffer_pins $inst] input output
+  set net [$input getNet]
+  set output_net [$output getNet]
+  if {[llength [$output_net getBTerms]]} {
+    return ""
+  }
+  foreach term [$output_net getITerms] {
+    if {$term ne $output} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return $net
+}
+foreach path [find_timing_paths -path_delay max -scene SS -slack_max $setup_target -group_path_count 1000 \
+                -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set hold_buffers {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold[0-9]+)/Y$} $name -> inst_name]} {
+      lappend hold_buffers $inst_name
+    }
+  }
+  foreach inst_name [lreverse $hold_buffers] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set hold [get_property [get_pins $inst_name/Y] slack_min]
+    set delay [buffer_delay $inst]
+    if {$hold - $delay < $internal_hold_target} {
+      continue
+    }
+    set net [take_out_buffer $inst]
+    if {$net ne ""} {
+      lappend removed_nets [$net getName]
+      incr removed
+    }
+  }
+  puts [format "setup %.1f ps at SS into %s: %d hold buffers on the path, %.1f ps after taking out those that hold spares" \
+    [get_property $path slack] [get_full_name $endpoint] [llength $hold_buffers] [get_property $endpoint slack_max]]
+}
+puts "$removed hold buffers taken out"
+if {$removed} {
+  # a chain's inner nets go with the buffers that drove them: only the nets that are left are routed again
+  foreach name [lsort -unique $removed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $results_dir/eco_congestion.rpt
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/eco_drc.rpt -verbose 1
+  extract_wires $results_dir/eco.spef
+  constrain_on_wires
 }
 
 # The input ports' budgets count from the mean clock arrival of the registers that a session times. At the top
@@ -87,32 +172,50 @@ if {[llength $balance_buffers]} {
 # chip integration reads, the pipes' registers join them. The hold target is set on the flat timing: a port path
 # here gets the flat target plus the amount by which the top's mean at FF lies after the block's mean (the top's
 # registers measured here, each pipe's registers at its pin's arrival plus its mean register insertion at FF).
-# Each port path under the target at FF gets a delay buffer in front of its register, until none is under it or
-# three rounds have passed; a buffer goes in only where the path's setup slack at SS keeps twice the target after
-# it. In run 9, with the port registers among the other logic, a third round put its buffers among rows that the
-# first two had filled, and the router could not reach ten of their pins (DRT-9910, opens at M1); the port
-# registers now sit in their own strip, and the buffers beside it.
+# Release 1.0.1 (layout run 10) set the same target on laypnr's parasitics and read the SDC before them: met there,
+# it came out 22 ps short in the top's own timing on sign-off's parasitics, and the flat hold at FF was +0.7 ps;
+# every extraction here is now the one that sign-off reads (extract_wires), the pipe's insertion included, and
+# the SDC is read after it. Other paths get the internal target: on layout run 11d, scan shift paths between the
+# input stage's registers had -4.5 ps at FF on the extracted wires after the stages' repair on estimated ones.
+# Each path under its target at FF gets a delay buffer in front of its register, until none is under it or three
+# rounds have passed; a buffer goes in only where the path's setup slack at SS is at least 45 ps, so that after
+# one buffer (at most 30 ps at SS) it keeps more than release 1.0's 13.4 ps. In run 9, with the port registers
+# among the other logic, a third round put its buffers among rows that the first two had filled, and the router
+# could not reach ten of their pins (DRT-9910, opens at M1); the port registers now sit in their own strip, and
+# the buffers beside it.
 set flat_port_hold_target 15.0
 set top_mean_FF [mean_scene_arrival $top_registers FF]
 set block_mean_FF [block_mean_arrival $top_registers $pipe_clock_pins $pipe_insertion_FF FF]
 set port_hold_target [expr {$flat_port_hold_target + max(0.0, $top_mean_FF - $block_mean_FF)}]
-puts [format "hold target at FF: %.1f ps flat; top registers' mean %.1f ps, block's mean %.1f ps: %.1f ps here" \
-  $flat_port_hold_target $top_mean_FF $block_mean_FF $port_hold_target]
+puts [format "hold target at FF: %.1f ps flat; top registers' mean %.1f ps, block's mean %.1f ps: %.1f ps here at ports, %.1f ps elsewhere" \
+  $flat_port_hold_target $top_mean_FF $block_mean_FF $port_hold_target $internal_hold_target]
 set delay_buffer BUFx2_ASAP7_75t_R
-set block [ord::get_db_block]
+set setup_room 45.0
 set inserted 0
-for {set round 1} {$round <= 3} {incr round} {
+proc short_hold_paths {port_target internal_target} {
   set short {}
-  foreach end [find_timing_paths -path_delay min -from [all_inputs] -scene FF -group_path_count 10000 \
-                 -endpoint_path_count 1 -slack_max $port_hold_target] {
-    lappend short [get_property $end endpoint] [get_property $end slack]
+  foreach end [find_timing_paths -path_delay min -scene FF -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max [expr {max($port_target, $internal_target)}]] {
+    set start [get_full_name [get_property $end startpoint]]
+    set target [expr {[string first / $start] < 0 ? $port_target : $internal_target}]
+    if {[get_property $end slack] < $target} {
+      lappend short [get_property $end endpoint] [get_property $end slack] [expr {$target == $port_target}]
+    }
   }
-  puts "round $round: [expr {[llength $short] / 2}] port paths under $port_hold_target ps of hold at FF"
+  return $short
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set short [short_hold_paths $port_hold_target $internal_hold_target]
+  set ports 0
+  foreach {pin slack from_port} $short {
+    incr ports $from_port
+  }
+  puts "round $round: $ports port paths under $port_hold_target ps and [expr {[llength $short] / 3 - $ports}] other paths under $internal_hold_target ps of hold at FF"
   set changed 0
   set buffers {}
-  foreach {pin slack} $short {
+  foreach {pin slack from_port} $short {
     set setup [get_property $pin slack_max]
-    if {$setup < 2 * $port_hold_target} {
+    if {$setup < $setup_room} {
       puts [format "  %s: hold %.1f ps, setup %.1f ps at SS leaves no room" [get_full_name $pin] $slack $setup]
       continue
     }
@@ -133,7 +236,8 @@ for {set round 1} {$round <= 3} {incr round} {
       lassign [term_point $driver] driver_x driver_y
       set point [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
     }
-    set name [regsub -all {\W} "port_hold_${round}_$full" _]
+    set kind [expr {$from_port ? "port_hold" : "eco_hold"}]
+    set name [regsub -all {\W} "${kind}_${round}_$full" _]
     lappend buffers [insert_before $term $delay_buffer $name $point]
     incr changed
   }
@@ -146,23 +250,21 @@ for {set round 1} {$round <= 3} {incr round} {
   place_inserted_cells $buffers
   global_route -congestion_report_file $results_dir/eco_congestion.rpt
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -output_drc $results_dir/eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/eco.spef
-  read_spef $results_dir/eco.spef
+  extract_wires $results_dir/eco.spef
+  constrain_on_wires
 }
-puts "$inserted delay buffers on the input ports' paths"
+puts "$inserted delay buffers on paths short of hold"
 
 # markers that the router leaves: the wires of the nets it names are taken up and routed again
 puts "[reroute_marked_nets $results_dir/eco_drc.rpt 3] markers left after the clean-up"
 if {$inserted > 0} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/eco.spef
-  read_spef $results_dir/eco.spef
+  extract_wires $results_dir/eco.spef
+  constrain_on_wires
 }
 
-set left [find_timing_paths -path_delay min -from [all_inputs] -scene FF -group_path_count 10000 \
-            -endpoint_path_count 1 -slack_max $port_hold_target]
-puts "after the ECO: [llength $left] port paths under $port_hold_target ps of hold at FF"
+set short [short_hold_paths $port_hold_target $internal_hold_target]
+puts "after the ECO: [expr {[llength $short] / 3}] paths under their hold target at FF"
+report_checks -path_delay max -scene SS -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -from [all_inputs] -format full_clock_expanded -digits 1
 report_stage_timing $corners
 save_stage eco

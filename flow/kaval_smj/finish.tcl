@@ -27,9 +27,7 @@ write_chain_description $results_dir/scan_chains.json 57 $clock_of_chain scan_en
   [file join [file dirname $::env(PIPE_ABSTRACT)] scan_chains.json]
 
 # timing on the extracted wires, after the database is written, since extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+extract_wires $results_dir/final.spef
 set_propagated_clock [all_clocks]
 report_stage_timing $corners
 report_check_types -max_slew -max_capacitance -violators -digits 1

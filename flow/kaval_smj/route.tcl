@@ -15,9 +15,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # the global route's estimate missed nets in the narrow channel south of the pipes by up to four times
 # (103 ps estimated, 409 ps extracted, over 120 um): on the extracted wires, every load over 90% of
 # the 320 ps slew limit gets a buffer halfway from its driver, and the changed nets are routed again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/route.spef
-read_spef $results_dir/route.spef
+extract_wires $results_dir/route.spef
 set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 set slew_limit 320.0

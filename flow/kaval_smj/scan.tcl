@@ -34,12 +34,14 @@ foreach chain [concat $core_chains $ring_chains] {
 }
 
 # the top's chain ports on the south edge, below each chain's first and last flop, or beside the nearest free
-# place where another south pin is already there (ring pins share the edge)
+# place where another south pin is already there (ring pins and the pipes' chain ports share the edge; a first
+# version left the pipes' chain ports out of that list, and a top chain's port landed on one of them, GRT-0080)
 set pin_step 0.432
+set top_chain_ports {48 49 50 51 52 53 54 55 56}
 set block [ord::get_db_block]
 set taken {}
 foreach bterm [$block getBTerms] {
-  if {[string match scan_* [$bterm getName]]} {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction port] && $port in $top_chain_ports} {
     continue
   }
   foreach bpin [$bterm getBPins] {
@@ -67,7 +69,7 @@ proc free_edge_x {x taken step} {
   }
   error "no free place on the south edge near $x um"
 }
-foreach chain [concat $core_chains $ring_chains] port {48 49 50 51 52 53 54 55 56} {
+foreach chain [concat $core_chains $ring_chains] port $top_chain_ports {
   foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] flop [list [lindex $chain 0] [lindex $chain end]] {
     set x [free_edge_x [ord::dbu_to_microns [lindex [cell_center $flop] 0]] $taken $pin_step]
     lappend taken $x

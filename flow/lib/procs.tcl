@@ -78,3 +78,51 @@ proc report_stage_timing {corners} {
   report_tns -min -digits 1
   report_design_area
 }
+
+# Parasitics of the current layout, extracted by the machine's openroad from the layout's DEF with the kit's rules
+# and the kit's via resistances (setRC.tcl gives them in kilohms; the database takes ohms). On layout run 10 of the
+# top, laypnr's own extraction of the same layout and rules read 1% less resistance and 5% more capacitance than
+# this one, which gives the parasitics that sign-off reads net for net, and the ECO's port hold target, met on
+# laypnr's parasitics, came out 9 ps short at FF on sign-off's.
+proc extract_wires {spef} {
+  global platform_dir lef_files
+  set stem [file rootname $spef]
+  set cuts {}
+  set rc [open $platform_dir/setRC.tcl]
+  foreach line [split [read $rc] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      lappend cuts $layer [expr {1000.0 * $kilohms}]
+    }
+  }
+  close $rc
+  if {![llength $cuts]} {
+    error "no via resistance in $platform_dir/setRC.tcl"
+  }
+  write_def $stem.extract.def
+  set script [open $stem.extract.tcl w]
+  puts $script "if {\[catch {"
+  foreach lef $lef_files {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $stem.extract.def]
+  puts $script "foreach {layer ohms} [list $cuts] {"
+  puts $script "  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms"
+  puts $script "}"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+  puts $script [list write_spef $spef]
+  puts $script "} message\]} {"
+  puts $script "  puts \"extraction failed: \$message\""
+  puts $script "  exit 1"
+  puts $script "}"
+  close $script
+  file delete -force $spef
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $stem.extract.tcl >& $stem.extract.log} message]} {
+    error "extraction of $spef failed ($message), see $stem.extract.log"
+  }
+  file delete $stem.extract.def
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef, see $stem.extract.log"
+  }
+  read_spef $spef
+}

@@ -3,16 +3,17 @@ set results_dir $::env(RESULTS_DIR)
 file mkdir $results_dir
 set_thread_count $::env(THREADS)
 
-# technology, cells and macros
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+# technology, cells and macros; the list serves the extraction too (extract_wires)
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
+  lappend lef_files $platform_dir/lef/$macro.lef
 }
-foreach abstract $block_abstracts {
-  read_lef $abstract
+lappend lef_files {*}$block_abstracts
+foreach lef $lef_files {
+  read_lef $lef
 }
 
 # liberty by corner: a stage that times several names them in corners before this file,

@@ -5,9 +5,7 @@ read_db $results_dir/final.odb
 source $platform_dir/setRC.tcl
 
 # parasitics of this corner's session
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/${design}_$view_corner.spef
-read_spef $results_dir/${design}_$view_corner.spef
+extract_wires $results_dir/${design}_$view_corner.spef
 
 # constraints without the driving cell, which would count the slow library's buffer into every arc
 set ::clock_tree_built 1
