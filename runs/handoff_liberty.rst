@@ -3,8 +3,110 @@ Hand-off views
 ==============
 
 Records of the hand-off views and of ``make liberty-check``, newest first:
-release 1.0.1 (layout run 10, commit 013490f), run 9 (release 1.0, commit
-72cc2e9) and run 8 (commit 21d9a37).
+release 1.0.1 (layout run 11, commit 84fce1d), release 1.0.1's first layouts
+(run 10, commit 013490f), run 9 (release 1.0, commit 72cc2e9) and run 8
+(commit 21d9a37).
+
+Release 1.0.1: layout run 11
+============================
+
+``make handoff`` and ``make liberty-check THREADS=4`` in the main build folder
+on 2026-12-21 at 08:30, on the layouts of commit 84fce1d (the final DEF of
+both levels the same as in that commit's ``make signoff`` from an empty build
+folder in a clean clone). From this layout run on, the views' parasitics come
+from the extraction that sign-off uses (``extract_wires`` in the flow), and the
+flat sessions read the same extraction. Same check and ports as below,
+tolerance 5 ps.
+
+SS, PASS, largest difference +1.0 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -236.9        -236.9     -0.0
+   a_data[5]          clk       setup                  fall       -231.1        -231.1     +0.0
+   a_data[5]          clk       hold                   rise       330.2         330.2      +0.0
+   a_data[5]          clk       hold                   fall       330.3         330.3      -0.0
+   b_valid[3]         clk       setup                  rise       -140.5        -140.5     -0.0
+   b_valid[3]         clk       setup                  fall       -138.3        -138.3     +0.0
+   b_valid[3]         clk       hold                   rise       232.4         232.4      -0.0
+   b_valid[3]         clk       hold                   fall       243.8         243.8      +0.0
+   res_tready         clk       setup                  rise       -44.6         -44.6      +0.0
+   res_tready         clk       setup                  fall       -24.2         -24.2      -0.0
+   res_tready         clk       hold                   rise       298.7         298.7      +0.0
+   res_tready         clk       hold                   fall       290.4         290.4      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       30.3          30.3       +0.0
+   ring_in_data[17]   ring_clk  setup                  fall       36.2          36.2       +0.0
+   ring_in_data[17]   ring_clk  hold                   rise       22.0          22.0       +0.0
+   ring_in_data[17]   ring_clk  hold                   fall       22.5          22.5       -0.0
+   a_credit[1]        clk       clock-to-output late   rise       659.9         659.2      +0.6
+   a_credit[1]        clk       clock-to-output late   fall       652.0         651.6      +0.4
+   a_credit[1]        clk       clock-to-output early  rise       577.8         578.0      -0.1
+   a_credit[1]        clk       clock-to-output early  fall       571.3         571.5      -0.2
+   b_ready[2]         clk       clock-to-output late   rise       600.1         599.4      +0.6
+   b_ready[2]         clk       clock-to-output late   fall       592.2         591.4      +0.8
+   b_ready[2]         clk       clock-to-output early  rise       525.1         525.1      -0.0
+   b_ready[2]         clk       clock-to-output early  fall       517.5         517.5      -0.0
+   res_tdata[200]     clk       clock-to-output late   rise       659.9         659.4      +0.5
+   res_tdata[200]     clk       clock-to-output late   fall       646.2         645.8      +0.4
+   res_tdata[200]     clk       clock-to-output early  rise       571.3         571.5      -0.3
+   res_tdata[200]     clk       clock-to-output early  fall       559.0         559.4      -0.5
+   res_tvalid         clk       clock-to-output late   rise       700.4         699.6      +0.8
+   res_tvalid         clk       clock-to-output late   fall       693.9         692.9      +1.0
+   res_tvalid         clk       clock-to-output early  rise       609.7         609.8      -0.1
+   res_tvalid         clk       clock-to-output early  fall       603.2         603.4      -0.2
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       325.9         325.8      +0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       303.6         303.7      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       287.0         287.2      -0.2
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       266.9         267.1      -0.2
+
+   Liberty view against flat timing, kaval_smj func SS: 36 figures of 9 ports, largest difference +1.0 ps (res_tvalid clock-to-output late, fall), tolerance 5 ps: PASS
+
+FF, PASS, largest difference +0.6 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -186.7        -186.7     -0.0
+   a_data[5]          clk       setup                  fall       -189.7        -189.7     +0.0
+   a_data[5]          clk       hold                   rise       245.7         245.7      +0.0
+   a_data[5]          clk       hold                   fall       250.2         250.1      +0.0
+   b_valid[3]         clk       setup                  rise       -131.9        -131.9     +0.0
+   b_valid[3]         clk       setup                  fall       -123.2        -123.2     +0.0
+   b_valid[3]         clk       hold                   rise       191.6         191.6      +0.0
+   b_valid[3]         clk       hold                   fall       192.3         192.3      +0.0
+   res_tready         clk       setup                  rise       -76.2         -76.2      +0.0
+   res_tready         clk       setup                  fall       -71.8         -71.8      +0.0
+   res_tready         clk       hold                   rise       232.7         232.7      -0.0
+   res_tready         clk       hold                   fall       230.5         230.5      -0.0
+   ring_in_data[17]   ring_clk  setup                  rise       -3.0          -3.0       +0.0
+   ring_in_data[17]   ring_clk  setup                  fall       -6.8          -6.8       -0.0
+   ring_in_data[17]   ring_clk  hold                   rise       32.2          32.2       +0.0
+   ring_in_data[17]   ring_clk  hold                   fall       38.6          38.6       +0.0
+   a_credit[1]        clk       clock-to-output late   rise       425.1         424.9      +0.2
+   a_credit[1]        clk       clock-to-output late   fall       421.8         421.6      +0.1
+   a_credit[1]        clk       clock-to-output early  rise       372.8         372.9      -0.2
+   a_credit[1]        clk       clock-to-output early  fall       370.0         370.2      -0.2
+   b_ready[2]         clk       clock-to-output late   rise       384.5         384.1      +0.4
+   b_ready[2]         clk       clock-to-output late   fall       383.1         382.6      +0.5
+   b_ready[2]         clk       clock-to-output early  rise       336.2         336.2      -0.0
+   b_ready[2]         clk       clock-to-output early  fall       334.8         334.8      -0.0
+   res_tdata[200]     clk       clock-to-output late   rise       416.7         416.4      +0.3
+   res_tdata[200]     clk       clock-to-output late   fall       414.3         414.0      +0.3
+   res_tdata[200]     clk       clock-to-output early  rise       361.9         362.1      -0.3
+   res_tdata[200]     clk       clock-to-output early  fall       359.6         359.8      -0.2
+   res_tvalid         clk       clock-to-output late   rise       446.0         445.4      +0.6
+   res_tvalid         clk       clock-to-output late   fall       442.3         441.7      +0.6
+   res_tvalid         clk       clock-to-output early  rise       388.8         388.9      -0.1
+   res_tvalid         clk       clock-to-output early  fall       385.5         385.5      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       175.0         175.1      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       170.5         170.6      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       154.3         154.4      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       150.2         150.3      -0.1
+
+   Liberty view against flat timing, kaval_smj func FF: 36 figures of 9 ports, largest difference +0.6 ps (res_tvalid clock-to-output late, fall), tolerance 5 ps: PASS
+
+The SS view's minimum period of ``clk`` is 863.3 ps (909 ps less the top's
+worst setup on these parasitics, +45.7 ps); release 1.0.1's first layouts
+gave 911.3 ps on laypnr's extraction.
 
 Release 1.0.1: layout run 10
 ============================

@@ -149,3 +149,100 @@ is what the ECO aimed at. The next step is a hold target that holds on the
 sign-off extraction: the ECO's margin for the extraction difference and the
 offset measured, not estimated, for instance from a flat session of the
 routed top and pipes inside the ECO stage.
+
+Release 1.0.1: layout run 11
+============================
+
+Two causes of run 10's shortfall were found by reading the ECO's session
+against the sign-off sessions on the same layout:
+
+- Extraction. laypnr's own extraction of run 10's final layout, with the
+  kit's rules, read 1% less resistance and 5% more capacitance than the
+  extraction that sign-off makes (the machine's openroad, from the layout's
+  DEF, with the kit's via resistances); the second gives sign-off's
+  parasitics net for net. On the top's worst setup path the two read
+  -2.3 ps and +6.4 ps (+6.7 ps in the sign-off run).
+- The budgets' reference register. The SDC picks the register whose clock
+  arrives nearest the mean (``at_mean_arrival``) when it is read. The ECO
+  read it before any parasitics, and timed the port budgets against a
+  register that lay off the mean on the extracted wires; the sign-off
+  sessions and the project's checks read the SDC after the parasitics. On
+  layout run 11d this put the ECO's port hold 15 ps above the top's own
+  figure in the check.
+
+Changes (``flow/lib/procs.tcl``, ``flow/kaval_smj/eco.tcl``,
+``flow/kaval_smj/place.tcl``):
+
+- Every extraction of the top and of the pipe's views is the one that
+  sign-off makes (``extract_wires``), and the ECO reads the SDC again after
+  each one.
+- The ECO's hold rounds take, beside the port paths under the flat target
+  plus the top's lead at FF, every other path under 12 ps at FF; the clock
+  and global-route stages repair hold on estimated wires, and on run 11d
+  scan shift paths of the input stage had -4.5 ps on the extracted ones.
+- Hold buffers of those stages come out of paths under 40 ps of setup at SS
+  where the hold that is left keeps 12 ps: on run 11d the reset's paths into
+  pipe 3's status registers ran through five of them, with 117.6 ps of hold
+  at FF and -7.0 ps of setup at SS.
+- Each pipe's counters sit at its status pins, and the collector's
+  arbitration and the snapshot's handshake in the middle channel (the
+  status paths of run 10, and what moving the counters did to the rest).
+
+Each attempt below is a full layout of the top on the same pipe; the figures
+come from the project's flat sessions (``make port-paths timing-flat``) on the
+layout's own final netlists and view parasitics, which are sign-off's
+extraction from run 11 on (run 10: sign-off's whole runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout run
+     - Change
+     - Flat port hold, FF
+     - Top's port setup, SS
+     - Flat setup, SS
+     - Top's setup, SS
+   * - 10 (release 1.0.1's first)
+     - port register fence, ECO target from laypnr's session
+     - +0.7 ps
+     - +76.3 ps
+     - +21.9 ps
+     - +6.7 ps
+   * - 11a
+     - sign-off's extraction in the flow, counters at the status pins
+     - not run
+     - not run
+     - not run
+     - -2.2 ps (the collector's arbitration, moved to the north strip)
+   * - 11c
+     - arbitration fenced in the middle channel
+     - +12.9 ps
+     - +36.0 ps
+     - +18.0 ps (snapshot acknowledge to pipe 1's counters)
+     - +18.0 ps
+   * - 11d
+     - snapshot handshake fenced beside it
+     - -3.0 ps
+     - +54.6 ps
+     - not run
+     - -7.0 ps (reset through five hold buffers)
+   * - 11e
+     - SDC read after each extraction, hold buffers out under 15 ps, internal hold
+     - +13.2 ps
+     - +54.8 ps
+     - +16.6 ps
+     - +16.6 ps
+   * - 11f (final)
+     - hold buffers out under 40 ps
+     - +13.3 ps
+     - +54.8 ps
+     - +45.7 ps
+     - +45.7 ps
+
+Run 11b stopped twice: at global placement, since the placer counts no free
+area for a fence under the middle channel's soft blockage (GPL-0303; the
+blockage is now cut round the fence), and at global routing on a chain port
+that the scan stage had put on a pipe chain port's place (GRT-0080; the scan
+stage now keeps clear of every other south pin). In run 11f the ECO's estimate of the top's lead over
+the block's mean at FF was 12.3 ps, and flat and top timing of the worst port
+differ by 14.2 ps.
