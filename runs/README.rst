@@ -105,6 +105,14 @@ ones of the kit's deck.
      - 0
      - 0
      - 6,877 um2 of cells, 35.6% with the macros; die 292,337 um2
+   * - top, run 11, release 1.0.1: sign-off's extraction in the flow, counters at the status pins, arbitration and snapshot handshake in the middle channel, ECO on the extracted wires (whole run 08:56 to 09:52 on 2026-12-21, commit 84fce1d; the attempts 11a to 11f in ``port_paths.rst``)
+     - GDS, whole run: SIGNOFF OPEN, only the levels row (a tool row) open
+     - +45.7 ps
+     - 0
+     - +12.1 ps
+     - 0
+     - 0
+     - 7,025 um2 of cells, 35.7% with the macros; die 292,337 um2
    * - top, runs 1 to 8
      - see ``kaval_smj_layout.rst``
      -
@@ -114,11 +122,14 @@ ones of the kit's deck.
      -
      -
 
-Release 1.0.1's whole runs are recorded in ``smj_pipe_signoff.txt`` and
-``kaval_smj_signoff.txt``: the pipe's passed 27 checks (the lock not compared
-in the clean clone) with its mutants row open, its drop from the landings
-0.498% on VDD and 0.512% on VSS; the top's passed 28 with its levels row
-open, its drop 0.65% and 0.70% at its own cells and 0.14% at the landings.
+Release 1.0.1's whole runs on its final layouts (the pipe's run 10, the
+top's run 11; commit 84fce1d, 08:38 to 09:52 on 2026-12-21) are recorded in
+``smj_pipe_signoff.txt`` and ``kaval_smj_signoff.txt``: the pipe's passed 27
+checks (the lock not compared in the clean clone) with its mutants row open,
+its drop from the landings 0.498% on VDD and 0.512% on VSS; the top's passed
+28 with its levels row open, its drop 0.66% and 0.62% at its own cells and
+0.14% at the landings. The runs of the top's run 10 (commit 013490f) gave
+the same verdicts with +6.7 ps of setup at SS and +10.7 ps of hold at FF.
 The text below describes release 1.0.
 
 The pipe's last whole run (17:40 on commit 72cc2e9) passed 28 checks and gave

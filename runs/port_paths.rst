@@ -246,3 +246,45 @@ that the scan stage had put on a pipe chain port's place (GRT-0080; the scan
 stage now keeps clear of every other south pin). In run 11f the ECO's estimate of the top's lead over
 the block's mean at FF was 12.3 ps, and flat and top timing of the worst port
 differ by 14.2 ps.
+
+The final layouts (run 11f, commit 84fce1d) in the sessions of ``make
+signoff``'s own checks, on the whole runs' files from an empty build folder in
+a clean clone (the pipe's run of 08:38 and the top's of 08:56 on
+2026-12-21):
+
+.. code-block:: text
+
+   setup at SS: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     scan_out[19]           66.1     54.8  u_pipe1/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     scan_out[18]           66.8     55.8  u_pipe1/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     scan_out[31]           88.9     56.9  u_pipe2/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     scan_out[30]           89.5     57.8  u_pipe2/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     scan_out[7]            74.1     58.9  u_pipe0/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     scan_out[17]           70.3     59.3  u_pipe1/u_result_fifo.res_data[96]$_SDFF_PP0_/QN
+     scan_out[44]           72.0     60.7  u_pipe3/u_result_fifo.res_end[0]$_SDFF_PP0_/QN
+     scan_out[32]           92.9     61.0  u_pipe2/u_result_fifo.res_end[0]$_SDFF_PP0_/QN
+     scan_out[8]            76.3     61.1  u_pipe0/u_result_fifo.res_end[0]$_SDFF_PP0_/QN
+     scan_out[41]           72.8     61.8  u_pipe3/u_result_fifo.res_data[96]$_SDFF_PP0_/QN
+   hold at FF: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     a_data[30]             13.3     27.5  u_input_a.port_data_q[30]$_DFF_P_/D
+     a_data[495]            13.3     27.6  u_input_a.port_data_q[495]$_DFF_P_/D
+     a_data[358]            13.3     27.6  u_input_a.port_data_q[358]$_DFF_P_/D
+     a_data[260]            13.4     27.6  u_input_a.port_data_q[260]$_DFF_P_/D
+     a_data[222]            13.4     27.6  u_input_a.port_data_q[222]$_DFF_P_/D
+     a_data[309]            13.4     27.6  u_input_a.port_data_q[309]$_DFF_P_/D
+     a_cnt[8]               13.4     27.6  u_input_a.port_cnt_q[8]$_DFF_P_/D
+     a_data[204]            13.4     27.6  u_input_a.port_data_q[204]$_DFF_P_/D
+     b_data[459]            13.4     27.6  u_input_b.port_data_q[459]$_DFF_P_/D
+     b_data[490]            13.5     27.7  u_input_b.port_data_q[490]$_DFF_P_/D
+   flat hold at FF, every port: worst 13.3 ps at a_data[30] (at least 5): PASS
+   top's own setup at SS, every port: worst 54.8 ps at scan_out[19] (at least 13.4): PASS
+   port paths: PASS
+
+Against release 1.0.1's first layouts (run 10, above), the worst flat port
+hold at FF went from +0.7 ps to +13.3 ps (the ten worst within 0.2 ps of
+each other, where the ECO's rounds brought them to its target);
+the top's own setup at SS of the ports went from +76.3 ps to +54.8 ps, now
+on the pipes' chain outputs ``scan_out`` through the top, against release
+1.0's +13.4 ps.

@@ -19,9 +19,11 @@ at the top).
 
 The block is **not signed off**. On the layouts of release 1.0.1 the pipe's
 whole sign-off run gives SIGNOFF OPEN with one open row, its mutants (25 of
-30 caught where 26 are needed), and the top's gives SIGNOFF OPEN with one open row, its levels check, which follows the pipe's verdict; the top's drop now passes. The open
-rows are in `signoff/pending` with their evidence, and each reason starts
-with `tool:`; every other check passes at both levels.
+30 caught where 26 are needed), and the top's gives SIGNOFF OPEN with one
+open row, its levels check, which follows the pipe's verdict. The open rows
+are in `signoff/pending` with their evidence, and each reason starts with
+`tool:`; every other check passes at both levels, and every project check
+passes.
 
 ## Releases
 
@@ -32,11 +34,19 @@ own checks); `make release` adds the release runs.
 | Release | Commit | Date | Pipe: whole run, release run | Top: whole run, release run | Open rows |
 |---|---|---|---|---|---|
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
-| 1.0.1 | d12bd84 (layouts of 013490f) | 2026-12-21 | SIGNOFF OPEN (27 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (30 pass) | pipe: mutants; top: levels |
+| 1.0.1 | 5c6fc93 (layouts of 84fce1d) | 2026-12-21 | SIGNOFF OPEN (27 pass), RELEASE_PIPE | SIGNOFF OPEN (28 pass), RELEASE_TOP | pipe: mutants; top: levels |
+
+Release 1.0.1 was first recorded at commit d12bd84 (layouts of commit
+013490f, layout run 10 of both levels): its whole runs gave the same two
+verdicts (27 and 28 checks passing) and its release runs SIGNOFF FAIL on the
+same two rows (29 and 30 passing), but its flat port hold missed the target
+and its top setup fell below release 1.0's. The row above replaces it; the
+pipe's layout is the same in both (the same final DEF).
 
 Release 1.0.1 changes no RTL. It feeds the pipes where the top delivers
-their supply, and places the input ports' registers at their pins; the flat
-port hold that it aimed at is not met:
+their supply, places the registers of the input ports, of each pipe's status
+outputs and of the result arbitration by the pins they serve, and times the
+layout on the extraction that sign-off uses:
 
 - The pipe's supply pins are short M6 shapes, one at each landing of the
   top's M7 straps (27 columns 5.4 um apart; 1,431 `VDD` and 1,458 `VSS`
@@ -47,34 +57,49 @@ port hold that it aimed at is not met:
   landings every 10.8 um) read 1.57% on both rails; with M6 every 2.7 um and
   landings every 5.4 um it reads 0.498% on VDD and 0.512% on VSS (limit 0.7%).
 - The lane ports' first and last registers sit in a fenced strip at the west
-  edge beside their pins; the ECO balances the top's registers to the pipes'
-  mean and sets its port hold target on the flat timing. The top's port
-  setup at SS went from +13.4 ps to +76.3 ps; the flat port hold at FF went
-  only from +0.3 ps to +0.7 ps on the sign-off parasitics (+8.3 ps on the
-  layout flow's), short of the +5 ps target (`runs/port_paths.rst`).
+  edge beside their pins; each pipe's counters sit in a fenced box at its
+  status pins; the collector's arbitration and the snapshot's handshake sit
+  in a fenced box in the middle channel, at the middle of the four pipes'
+  result pins.
+- Every extraction in the top's flow and in the pipe's views is the one that
+  sign-off makes (the machine's openroad on the layout's DEF, with the kit's
+  via resistances); on the first layouts of this release laypnr's own
+  extraction read 1% less resistance and 5% more capacitance. The ECO reads
+  the constraints again after each extraction, so that the port budgets'
+  reference register is picked on the extracted wires; balances the top's
+  registers to the pipes' mean at SS; sets the port hold target on the flat
+  timing (15 ps flat plus the top's lead over the block's mean at FF); takes
+  out hold buffers of the estimated-wire repair where they cost setup and
+  their hold is not needed; and repairs other paths under 12 ps of hold.
+- Flat port hold at FF went from +0.3 ps (release 1.0) and +0.7 ps (first
+  layouts of this release) to +13.3 ps; the top's port setup at SS is
+  +54.8 ps (release 1.0: +13.4 ps); the top's setup at SS is +45.7 ps and
+  the flat setup +45.7 ps (release 1.0: +13.4 ps and +36.5 ps)
+  (`runs/port_paths.rst`, with each layout attempt).
 - The testbench and the bench's cases are locked from this release on;
   `signoff run` compares them with the lock.
 
-Release 1.0.1's runs, all on the layouts of commit 013490f (the same final
-DEF of both levels in the main build folder and in the clean clone):
+Release 1.0.1's runs, all on the layouts of commit 84fce1d (layout run 11
+of the top; the pipe's layout is run 10's; the same final DEF of both
+levels in the main build folder and in the clean clone):
 `make signoff THREADS=4 LAYOUT_THREADS=8 SIGNOFF_THREADS=10` from an empty
-build folder in a clean clone (03:17 to 04:44 on 2026-12-21: synthesis and layouts to 03:22, the pipe's whole run 03:22 to 03:40, the top's 03:40 to 04:42, then the checks), whose two whole runs
-(each with its own `--out`) recorded `runs/signoff.csv` and whose own checks
-are in `runs/own_checks.txt`; and `signoff run --release` at both levels in a
-clean checkout of commit d12bd84, which records those runs, on that build
-folder (pipe 05:08 to 05:28, top 05:28 to 06:30, `runs/release_1.0.1.txt`):
-the pipe's fails on its mutants alone (29 checks pass), the top's on its
-levels check alone (30 pass), since the release bars allow no pending row. The clean clone lies where no lock is beside it,
-so its whole runs report the lock check not applicable; the release runs
-compare the lock and pass it.
+build folder in a clean clone (08:23 to 09:53 on 2026-12-21: synthesis and
+layouts to 08:38, the pipe's whole run 08:38 to 08:56, the top's 08:56 to
+09:52, then the checks), whose two whole runs (each with its own `--out`)
+recorded `runs/signoff.csv` and whose own checks are in
+`runs/own_checks.txt`; and `signoff run --release` at both levels in a
+clean checkout of commit 5c6fc93, which records those runs, on that build
+folder (RELEASE_TIMES, `runs/release_1.0.1.txt`): RELEASE_SENTENCE The clean
+clone lies where no lock is beside it, so its whole runs report the lock
+check not applicable; the release runs compare the lock.
 
 ## Targets and measured results
 
-Every figure below comes from the layouts of release 1.0.1 (layout run 10 of
-both levels, commit 013490f), built by `make signoff` from an empty build
-folder in a clean clone, and from the runs that it made: the pipe's whole
-sign-off run (03:22 to 03:40 on 2026-12-21, report excerpt in
-`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (03:40 to 04:42,
+Every figure below comes from the layouts of release 1.0.1 (commit 84fce1d:
+layout run 11 of the top, run 10 of the pipe), built by `make signoff` from
+an empty build folder in a clean clone, and from the runs that it made: the
+pipe's whole sign-off run (08:38 to 08:56 on 2026-12-21, report excerpt in
+`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (08:56 to 09:52,
 `runs/kaval_smj_signoff.txt`), both recorded in `runs/signoff.csv`, and the
 project's own checks on the same files (`runs/own_checks.txt`). Release 1.0's
 figure follows each where it differs. Figures through the register files and
@@ -83,27 +108,27 @@ estimates.
 
 | Target | Limit | Pipe | Top, or flat | Where |
 |---|---|---|---|---|
-| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +74.0 ps (1.0: +37.7) | +6.7 ps, on pipe 1's status output `stat_refill_max[1]` into the top's counter (1.0: +13.4 ps on an input lane); ports ++76.3 ps at worst; flat +21.9 ps (1.0: +36.5) | slack check; port paths and flat timing checks |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +7.6 ps (SS +24.5, TT +14.3; 1.0: +3.6) | +10.7 ps (SS +30.0, TT +18.2; 1.0: +9.4); flat +0.7 ps at FF and +24.5 ps at SS; flat port hold at FF +0.7 ps (1.0: +0.3) | as above |
-| Flat port hold at FF; the top's port setup at SS | at least +5 ps; no worse than 1.0's +13.4 ps | | +0.7 ps at `b_data[457]`, not met (1.0: +0.3 ps); +76.3 ps (1.0: +13.4 ps) | port paths check |
-| Clock insertion from the top's `clk` pin, flat | at most 595 ps | | 540.5 ps at SS, 369.5 ps at FF (1.0: 521.2 ps at SS) | flat clock check |
-| Clock skew, flat | at most 100 ps | | 55.5 ps at SS, 55.5 ps at FF (1.0: 61.1 ps at SS) | as above |
-| Static drop per rail | 2% (pipe 0.7%, top 1.3%) | 0.498% VDD, 0.512% VSS from its landings (1.0: 0.48%/0.52% fed along whole straps) | sign-off 0.65% VDD, 0.70% VSS at its own cells, 0.14% at the pipes' landings (1.0: 9.08%/9.03%, open); sum at a pipe's cells 0.638%/0.650% | ir checks; IR split check |
+| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +74.0 ps (1.0: +37.7) | +45.7 ps, from the reset register into pipe 3's status register `keys_a_q[1]` (1.0: +13.4 ps on an input lane); ports +54.8 ps at worst; flat +45.7 ps (1.0: +36.5) | slack check; port paths and flat timing checks |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +7.6 ps (SS +24.5, TT +14.3; 1.0: +3.6) | +12.1 ps (SS +31.7, TT +20.3; 1.0: +9.4); flat +9.9 ps at FF (inside pipe 1) and +24.5 ps at SS; flat port hold at FF +13.3 ps (1.0: +0.3) | as above |
+| Flat port hold at FF; the top's port setup at SS | at least +5 ps; no worse than 1.0's +13.4 ps | | +13.3 ps at `a_data[30]` (1.0: +0.3 ps); +54.8 ps at `scan_out[19]` (1.0: +13.4 ps) | port paths check |
+| Clock insertion from the top's `clk` pin, flat | at most 595 ps | | 522.1 ps at SS, 356.0 ps at FF (1.0: 521.2 ps at SS) | flat clock check |
+| Clock skew, flat | at most 100 ps | | 64.7 ps at SS, 51.4 ps at FF (1.0: 61.1 ps at SS) | as above |
+| Static drop per rail | 2% (pipe 0.7%, top 1.3%) | 0.498% VDD, 0.512% VSS from its landings (1.0: 0.48%/0.52% fed along whole straps) | sign-off 0.66% VDD, 0.62% VSS at its own cells, 0.14% at the pipes' landings (1.0: 9.08%/9.03%, open); sum at a pipe's cells 0.637%/0.650% | ir checks; IR split check |
 | Supply landings | the same in all four pipes, a strap and a via at each pin | 27 columns, 1,431 and 1,458 pins | PASS | landings check |
-| SLVT share | at most 35% of cells | 2.1% | 4.9% of the top, 2.6% flat | cell share check |
+| SLVT share | at most 35% of cells | 2.1% | 4.5% of the top, 2.5% flat | cell share check |
 | Outline (goals) | pipe at most 22,000 um2, top at most 295,000 um2, 2:1 | 21,892 um2 (147.96 um square) | 292,337 um2 (764.64 x 382.32 um) | goals check; floorplan check |
-| Utilization, cells and macros over the core | reported | 62.3% | 35.6% | cell share check |
+| Utilization, cells and macros over the core | reported | 62.3% | 35.7% | cell share check |
 | Channels between pipes | at most 12 um | | 11.448 um and 11.880 um | floorplan check |
 | Signal layers | pipe M1 to M6, top M1 to M7, M8 and M9 power only | routing check passes | routing check passes | routing check |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | drc, lvs checks |
 | Keys per pipe per cycle, workload | at least 7.6, equal to the model | 8.000 (model 8.000) | 8.000 | goals check, workload run |
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4); 4 in each of the refill walk's 32 steps | 4 | as above; run `core_reset` |
-| Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 48,289 placed | size check; placement check |
+| Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 47,621 placed | size check; placement check |
 | Coverage | 90% of lines and branches | 99.3% and 99.0% | 99.6% and 99.4% | coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (open, `tool:` row), 17 of 20 | 27 of 30, 20 of 20 | mutants check |
 | Scan chains | about 1,200 flops a chain at most | 12 chains | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
-| Power on the workload, TT | reported | 257.4 mW | 1,084.2 mW for the block, each pipe at its own 257.4 mW | power check |
-| Sign-off run time | | 18 minutes | 61 minutes | whole runs |
+| Power on the workload, TT | reported | 257.4 mW | 1,085.9 mW for the block, each pipe at its own 257.4 mW | power check |
+| Sign-off run time | | 18 minutes | 56 minutes | whole runs |
 
 ## Status
 
@@ -134,8 +159,12 @@ Closed:
   from the drop map (M6 every 2.7 um, landings every 5.4 um); both levels'
   ir checks pass on that feed and the top's pending drop row is gone
   (`runs/supply_1.0.1.rst`, drop maps in `runs/ir/`).
-- The input ports' registers at their pins: the top's port setup at SS is
-  at least +76.3 ps (`runs/port_paths.rst`).
+- Port paths (release 1.0.1): flat port hold at FF +13.3 ps (at least +5 ps
+  wanted), the top's port setup at SS +54.8 ps, with the input ports', the
+  status outputs' and the result arbitration's registers placed by their
+  pins and the layout timed on sign-off's extraction (`runs/port_paths.rst`).
+- Every figure of release 1.0 held or bettered at both levels and flat, but
+  the flat skew (below).
 - Hand-off views of both levels (`make handoff`), with the top's Liberty
   checked against flat timing on port paths (`runs/handoff_liberty.rst`).
 - The project's own checks on the final layouts (`runs/own_checks.txt`).
@@ -152,27 +181,11 @@ whole runs of release 1.0.1, with the same outcome):
   reach was changed for a mutant.
 - The top's levels check, while the pipe's run is OPEN.
 
-Not met, and not held from release 1.0:
+Not met: nothing among the release's targets. Not held from release 1.0:
 
-- Flat port hold at FF: +0.7 ps at `b_data[457]` (target at least +5 ps;
-  +0.3 ps in release 1.0), on the sign-off parasitics. The ECO set its target
-  on the flat timing, but from its own session: the layout flow's extraction
-  reads these short port paths about 9 ps slower at FF than the sign-off's,
-  and its estimate of the top's lead over the block's register mean at FF
-  (16.9 ps) fell 5 ps short of the flat figure (22.1 ps). The port paths
-  check fails on this release, and `make signoff` stops there unless run
-  with `-k`. One attempt has been made; the next measures the lead in a flat
-  session and takes the extraction difference into the target.
-- The top's setup at SS is +6.7 ps, against +13.4 ps in release 1.0: the
-  worst path now runs from pipe 1's status output `stat_refill_max[1]` to
-  its counter register in the top, 450 ps of wire and repeaters across the
-  die, which the top's own timing and the flat timing (+21.9 ps) both
-  show. The top places each pipe's counters freely; a placement next to
-  their pipe's status pins, as the port registers now have at the ports, is
-  the fix that this release did not make. The lane ports, release 1.0's
-  worst, now have +76.3 ps.
-- The flat timing of release 1.0 met setup by +36.5 ps; release 1.0.1's
-  worst flat path is the same status path (+21.9 ps).
+- Flat clock skew at SS is 64.7 ps, against 61.1 ps in release 1.0 (limit
+  100 ps, so 35 ps of margin stand), and the flat insertion 522.1 ps against
+  521.2 ps (limit 595 ps).
 
 Weak points, not failures:
 
@@ -181,8 +194,17 @@ Weak points, not failures:
   landing pin.
 - The clock balance of the ECO brings the top's registers to the pipes' at
   SS; the pipe's tree and the top's scale differently to FF, where the top's
-  registers stay about 17 ps after the block's mean, which the port hold
-  target takes in.
+  registers stay about 14 ps after the block's mean, which the port hold
+  target takes in (the ECO's estimate of that lead was 12.3 ps).
+- The ring clock's flat insertion at SS is 135.8 to 167.2 ps (31.5 ps of
+  skew), against 60.9 to 63.0 ps on the first layouts of release 1.0.1: two
+  of the ring node's 145 registers, `ring_out_data[3]` and `[6]`, which
+  take snapshot words from the counters now at the pipes, were placed 118
+  and 187 um north of the others at the south edge, and the ring clock
+  reaches them there. The clocks check passes.
+- The ECO's hold buffers (471 on paths short of hold, the port paths among
+  them) and the 38 hold buffers it took out rest on the extraction that
+  sign-off uses; a later change to that extraction moves them.
 - Both levels stand above their first planned cell counts (the plan gives
   the measured sizes), within the limits.
 - The 2^24-key index overflow runs in its own bench
