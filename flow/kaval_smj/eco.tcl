@@ -24,16 +24,19 @@ constrain_on_wires
 
 # Clock balance on the extracted wires. The clock stage balances the top's registers against the pipes' on
 # placement estimates, which put the register tree 67 ps and the pipes' clock pins 51 ps later than the extraction
-# of layout run 8. Here the mean of the top's registers is brought to the mean of the pipes' registers (pin arrival
-# plus the pipe's mean register insertion with the top's tap buffer at its pin), from which the block's port
-# budgets count, at SS, where setup and skew are judged. The pipe's tree and the top's scale differently from SS
-# to FF (the pipes' registers were 16 ps after the top's at SS and 9 ps before them at FF on one layout), so the
-# hold target below takes the difference left at FF. A buffer of RVT cells adds about 30 ps at SS before a root:
-# each step tries a BUFx2 of each threshold voltage before the root of the earlier side, keeps the one that leaves
-# the smallest difference, and stops when none lowers it. Run 9 balanced the middles of the two ranges, memories
-# included, and so clocked the top's registers, the port registers among them, 30 ps after the block's mean at
-# both corners (flat timing of run 9).
+# of layout run 8. Here the two sides are set on the extracted wires at SS, where sign-off judges insertion and
+# skew. Each step tries a BUFx2 of each threshold voltage (about 15 to 30 ps at SS) before the root of either
+# side and keeps the one that leaves the least flat skew, the least flat insertion among equals: the pipes'
+# sinks count at their pin's arrival plus the first and last insertion of the pipe's view session (with the
+# top's tap buffer at its pin), the top's registers and memories at their own arrivals. A step is kept only if it
+# lowers the skew by 1 ps or more, and only while the mean of the top's registers stays within 15 ps of the
+# pipes' register mean at SS, from which, with the top's, the block's port budgets count: the pipes' trees and the
+# top's scale differently from SS to FF, and the hold target below takes the lead of the top's registers left at
+# FF. Layout run 11 brought the two means together instead, one buffer on each side, which left the top's port
+# registers 17.6 ps before the pipes' first register and the pipes' last sink 14.7 ps later than a single buffer
+# before the top's root would have (flat skew 64.7 ps, insertion 522.1 ps at SS).
 set balance_buffers_tried {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set balance_mean_limit 15.0
 set block [ord::get_db_block]
 set sinks [clock_sinks_of clk]
 set top_registers [register_sinks $sinks]
@@ -56,28 +59,52 @@ proc balance_gaps {label} {
   puts $text
   return $gaps
 }
+# flat skew and insertion of clk at SS and the difference of the register means there
+proc flat_clock_spread {label} {
+  upvar sinks sinks top_registers top_registers pipe_clock_pins pipe_clock_pins pipe_insertion_SS insertion
+  set top_arrivals [lmap pin $sinks {scene_arrival $pin SS}]
+  set pin_arrivals [lmap pin $pipe_clock_pins {scene_arrival $pin SS}]
+  set first [expr {min([tcl::mathfunc::min {*}$top_arrivals], [tcl::mathfunc::min {*}$pin_arrivals] + [lindex $insertion 0])}]
+  set last [expr {max([tcl::mathfunc::max {*}$top_arrivals], [tcl::mathfunc::max {*}$pin_arrivals] + [lindex $insertion 1])}]
+  set gap [expr {[mean_scene_arrival $pipe_clock_pins SS] + [lindex $insertion 2] - [mean_scene_arrival $top_registers SS]}]
+  puts [format "%s; SS: top sinks %.1f to %.1f ps, pipe sinks %.1f to %.1f ps flat, skew %.1f ps, insertion %.1f ps, register means %.1f ps apart" \
+    $label [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
+    [expr {[tcl::mathfunc::min {*}$pin_arrivals] + [lindex $insertion 0]}] [expr {[tcl::mathfunc::max {*}$pin_arrivals] + [lindex $insertion 1]}] \
+    [expr {$last - $first}] $last $gap]
+  dict create skew [expr {$last - $first}] insertion $last gap $gap
+}
 set balance_buffers {}
-set gap [dict get [balance_gaps "clock balance 0"] SS]
-for {set step 0} {$step < 4 && abs($gap) >= 5.0} {incr step} {
-  set root [expr {$gap > 0 ? "clock_registers_buffer" : "clock_pipes_buffer"}]
-  set input [lindex [buffer_pins [$block findInst $root]] 0]
-  lassign [term_point $input] root_x root_y
+balance_gaps "clock balance 0"
+set spread [flat_clock_spread "clock balance 0"]
+for {set step 0} {$step < 4} {incr step} {
   set best ""
-  foreach master $balance_buffers_tried {
-    set buffer [insert_before $input $master clock_eco_balance_$step [list $root_x $root_y]]
-    set tried [dict get [balance_gaps "  with a $master before $root"] SS]
-    remove_inserted $buffer $input
-    if {abs($tried) < abs($gap) && ($best eq "" || abs($tried) < abs($best_gap))} {
-      set best $master
-      set best_gap $tried
+  foreach root {clock_registers_buffer clock_pipes_buffer} {
+    set input [lindex [buffer_pins [$block findInst $root]] 0]
+    lassign [term_point $input] root_x root_y
+    foreach master $balance_buffers_tried {
+      set buffer [insert_before $input $master clock_eco_balance_$step [list $root_x $root_y]]
+      set tried [flat_clock_spread "  with a $master before $root"]
+      remove_inserted $buffer $input
+      if {abs([dict get $tried gap]) > $balance_mean_limit || [dict get $tried skew] > [dict get $spread skew] - 1.0} {
+        continue
+      }
+      if {$best eq "" || [dict get $tried skew] < [dict get $best_spread skew] ||
+          ([dict get $tried skew] == [dict get $best_spread skew] && [dict get $tried insertion] < [dict get $best_spread insertion])} {
+        set best [list $root $master]
+        set best_spread $tried
+      }
     }
   }
   if {$best eq ""} {
-    puts "  no buffer lowers the difference"
+    puts "  no buffer lowers the skew by 1 ps with the register means within $balance_mean_limit ps"
     break
   }
-  lappend balance_buffers [insert_before $input $best clock_eco_balance_$step [list $root_x $root_y]]
-  set gap [dict get [balance_gaps "  kept a $best before $root"] SS]
+  lassign $best root master
+  set input [lindex [buffer_pins [$block findInst $root]] 0]
+  lassign [term_point $input] root_x root_y
+  lappend balance_buffers [insert_before $input $master clock_eco_balance_$step [list $root_x $root_y]]
+  set spread [flat_clock_spread "  kept a $master before $root"]
+  balance_gaps "  kept a $master before $root"
 }
 if {[llength $balance_buffers]} {
   place_inserted_cells $balance_buffers
@@ -86,6 +113,7 @@ if {[llength $balance_buffers]} {
   extract_wires $results_dir/eco.spef
   constrain_on_wires
   balance_gaps "clock balance on the new wires"
+  flat_clock_spread "clock balance on the new wires"
 }
 
 # Setup at SS on the extracted wires. The clock and global-route stages repair hold on estimated wires with a
@@ -177,8 +205,9 @@ if {$removed} {
 # every extraction here is now the one that sign-off reads (extract_wires), the pipe's insertion included, and
 # the SDC is read after it. Other paths get the internal target: on layout run 11d, scan shift paths between the
 # input stage's registers had -4.5 ps at FF on the extracted wires after the stages' repair on estimated ones.
-# Each path under its target at FF gets a delay buffer in front of its register, until none is under it or three
-# rounds have passed; a buffer goes in only where the path's setup slack at SS is at least 45 ps, so that after
+# Each path under its target at FF gets a delay buffer, in front of its register or, from a port, in front of the
+# first cell past the port's buffer (hold_buffer_pin), until none is under it or three rounds have passed; a
+# buffer goes in only where the setup slack at SS through that pin is at least 45 ps, so that after
 # one buffer (at most 30 ps at SS) it keeps more than release 1.0's 13.4 ps. In run 9, with the port registers
 # among the other logic, a third round put its buffers among rows that the first two had filled, and the router
 # could not reach ten of their pins (DRT-9910, opens at M1); the port registers now sit in their own strip, and
@@ -192,14 +221,34 @@ puts [format "hold target at FF: %.1f ps flat; top registers' mean %.1f ps, bloc
 set delay_buffer BUFx2_ASAP7_75t_R
 set setup_room 45.0
 set inserted 0
+# The pin before which a path's delay buffer goes: for a path from a port, the first cell input on the path past
+# the port's own buffer, so that the buffer delays the port's path alone; for other paths, the register's input.
+# On layout run 12a the port buffers went before the registers' inputs, where the synchronous reset joins the
+# valid registers' paths, and the reset's path into u_input_a.port_valid_q[3] lost 26 ps of setup at SS.
+proc hold_buffer_pin {end from_port} {
+  if {!$from_port} {
+    return [get_property $end endpoint]
+  }
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    if {$split < 0 || [get_property $pin direction] ne "input" || [string match port_buffer_* [string range $name 0 [expr {$split - 1}]]]} {
+      continue
+    }
+    return $pin
+  }
+  error "no cell input on the hold path from [get_full_name [get_property $end startpoint]]"
+}
 proc short_hold_paths {port_target internal_target} {
   set short {}
   foreach end [find_timing_paths -path_delay min -scene FF -group_path_count 100000 -endpoint_path_count 1 \
                  -slack_max [expr {max($port_target, $internal_target)}]] {
     set start [get_full_name [get_property $end startpoint]]
-    set target [expr {[string first / $start] < 0 ? $port_target : $internal_target}]
+    set from_port [expr {[string first / $start] < 0}]
+    set target [expr {$from_port ? $port_target : $internal_target}]
     if {[get_property $end slack] < $target} {
-      lappend short [get_property $end endpoint] [get_property $end slack] [expr {$target == $port_target}]
+      lappend short [hold_buffer_pin $end $from_port] [get_property $end slack] $from_port
     }
   }
   return $short
@@ -213,13 +262,18 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "round $round: $ports port paths under $port_hold_target ps and [expr {[llength $short] / 3 - $ports}] other paths under $internal_hold_target ps of hold at FF"
   set changed 0
   set buffers {}
+  set buffered {}
   foreach {pin slack from_port} $short {
+    set full [get_full_name $pin]
+    if {[dict exists $buffered $full]} {
+      continue
+    }
+    dict set buffered $full 1
     set setup [get_property $pin slack_max]
     if {$setup < $setup_room} {
       puts [format "  %s: hold %.1f ps, setup %.1f ps at SS leaves no room" [get_full_name $pin] $slack $setup]
       continue
     }
-    set full [get_full_name $pin]
     set split [string last / $full]
     set inst [$block findInst [string range $full 0 [expr {$split - 1}]]]
     set term [$inst findITerm [string range $full [expr {$split + 1}] end]]
