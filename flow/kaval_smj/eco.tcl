@@ -24,18 +24,22 @@ constrain_on_wires
 
 # Clock balance on the extracted wires. The clock stage balances the top's registers against the pipes' on
 # placement estimates, which put the register tree 67 ps and the pipes' clock pins 51 ps later than the extraction
-# of layout run 8. Here the two sides are set on the extracted wires at SS, where sign-off judges insertion and
-# skew. Each step tries a BUFx2 of each threshold voltage (about 15 to 30 ps at SS) before the root of either
-# side and keeps the one that leaves the least flat skew, the least flat insertion among equals: the pipes'
-# sinks count at their pin's arrival plus the first and last insertion of the pipe's view session (with the
-# top's tap buffer at its pin), the top's registers and memories at their own arrivals. A step is kept only if it
-# lowers the skew by 1 ps or more, and only while the mean of the top's registers stays within 15 ps of the
-# pipes' register mean at SS, from which, with the top's, the block's port budgets count: the pipes' trees and the
-# top's scale differently from SS to FF, and the hold target below takes the lead of the top's registers left at
-# FF. Layout run 11 brought the two means together instead, one buffer on each side, which left the top's port
-# registers 17.6 ps before the pipes' first register and the pipes' last sink 14.7 ps later than a single buffer
-# before the top's root would have (flat skew 64.7 ps, insertion 522.1 ps at SS).
-set balance_buffers_tried {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# of layout run 8. Here the two sides are set on the extracted wires at SS and FF. Each step tries a buffer before
+# the root of either side, from a BUFx2 of each threshold voltage (about 20 to 30 ps at SS) down to the larger
+# SLVT buffers, whose delay into the root's large input is smaller, and keeps the one that leaves the least flat
+# skew at the worse of the two corners, the least flat insertion among equals: the pipes' sinks count at their
+# pin's arrival plus the first and last insertion of the pipe's view session at that corner (with the top's tap
+# buffer at its pin), the top's registers and memories at their own arrivals. A step is kept only if it lowers
+# that skew by 0.5 ps or more, and only while the mean of the top's registers stays within 15 ps of the pipes'
+# register mean at SS, from which, with the top's, the block's port budgets count; the hold target below takes
+# the lead of the top's registers left at FF. The pipes' trees and the top's scale differently from SS to FF: the
+# top's registers lie later against the pipes' at FF. Layout run 11 brought the two register means together at
+# SS, one buffer on each side (flat skew 64.7 ps at SS, 51.4 ps at FF); run 12 judged SS alone and kept one
+# BUFx2 before the top's root (48.1 ps at SS, 61.6 ps at FF, against release 1.0's 61.1 and 57.2 ps). A BUFx6f
+# of SLVT is the fastest step before the root (13 ps at SS, 8 ps at FF): on run 12d, swapping the kept buffer for
+# any of 23 other buffers of SLVT or LVT lowered the worse corner's skew by less than 0.5 ps.
+set balance_buffers_tried {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set balance_mean_limit 15.0
 set block [ord::get_db_block]
 set sinks [clock_sinks_of clk]
@@ -59,19 +63,43 @@ proc balance_gaps {label} {
   puts $text
   return $gaps
 }
-# flat skew and insertion of clk at SS and the difference of the register means there
+# flat skew and insertion of clk at each corner, the worse skew, and the difference of the register means at SS
 proc flat_clock_spread {label} {
-  upvar sinks sinks top_registers top_registers pipe_clock_pins pipe_clock_pins pipe_insertion_SS insertion
-  set top_arrivals [lmap pin $sinks {scene_arrival $pin SS}]
-  set pin_arrivals [lmap pin $pipe_clock_pins {scene_arrival $pin SS}]
-  set first [expr {min([tcl::mathfunc::min {*}$top_arrivals], [tcl::mathfunc::min {*}$pin_arrivals] + [lindex $insertion 0])}]
-  set last [expr {max([tcl::mathfunc::max {*}$top_arrivals], [tcl::mathfunc::max {*}$pin_arrivals] + [lindex $insertion 1])}]
-  set gap [expr {[mean_scene_arrival $pipe_clock_pins SS] + [lindex $insertion 2] - [mean_scene_arrival $top_registers SS]}]
-  puts [format "%s; SS: top sinks %.1f to %.1f ps, pipe sinks %.1f to %.1f ps flat, skew %.1f ps, insertion %.1f ps, register means %.1f ps apart" \
-    $label [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
-    [expr {[tcl::mathfunc::min {*}$pin_arrivals] + [lindex $insertion 0]}] [expr {[tcl::mathfunc::max {*}$pin_arrivals] + [lindex $insertion 1]}] \
-    [expr {$last - $first}] $last $gap]
-  dict create skew [expr {$last - $first}] insertion $last gap $gap
+  upvar sinks sinks top_registers top_registers pipe_clock_pins pipe_clock_pins corners corners
+  set spread [dict create worst_skew 0.0]
+  set text $label
+  foreach corner $corners {
+    upvar pipe_insertion_$corner insertion
+    set top_arrivals [lmap pin $sinks {scene_arrival $pin $corner}]
+    set pin_arrivals [lmap pin $pipe_clock_pins {scene_arrival $pin $corner}]
+    set top_first [tcl::mathfunc::min {*}$top_arrivals]
+    set top_last [tcl::mathfunc::max {*}$top_arrivals]
+    set pipe_first [expr {[tcl::mathfunc::min {*}$pin_arrivals] + [lindex $insertion 0]}]
+    set pipe_last [expr {[tcl::mathfunc::max {*}$pin_arrivals] + [lindex $insertion 1]}]
+    set last [expr {max($top_last, $pipe_last)}]
+    set skew [expr {$last - min($top_first, $pipe_first)}]
+    dict set spread skew_$corner $skew
+    dict set spread insertion_$corner $last
+    dict set spread worst_skew [expr {max([dict get $spread worst_skew], $skew)}]
+    append text [format "; %s: top sinks %.1f to %.1f ps, pipe sinks %.1f to %.1f ps flat, skew %.1f ps, insertion %.1f ps" \
+      $corner $top_first $top_last $pipe_first $pipe_last $skew $last]
+  }
+  upvar pipe_insertion_SS insertion_SS
+  dict set spread gap [expr {[mean_scene_arrival $pipe_clock_pins SS] + [lindex $insertion_SS 2] - [mean_scene_arrival $top_registers SS]}]
+  puts [format "%s; register means %.1f ps apart at SS" $text [dict get $spread gap]]
+  return $spread
+}
+# a tried step against the best so far: the worse corner's skew, then the insertion at SS
+proc better_spread {tried best} {
+  if {[dict get $tried worst_skew] != [dict get $best worst_skew]} {
+    return [expr {[dict get $tried worst_skew] < [dict get $best worst_skew]}]
+  }
+  expr {[dict get $tried insertion_SS] < [dict get $best insertion_SS]}
+}
+# a step is kept when it keeps the register means within their limit and lowers the worse skew by 0.5 ps
+proc balance_candidate_ok {tried spread} {
+  upvar balance_mean_limit limit
+  expr {abs([dict get $tried gap]) <= $limit && [dict get $tried worst_skew] <= [dict get $spread worst_skew] - 0.5}
 }
 set balance_buffers {}
 balance_gaps "clock balance 0"
@@ -85,18 +113,14 @@ for {set step 0} {$step < 4} {incr step} {
       set buffer [insert_before $input $master clock_eco_balance_$step [list $root_x $root_y]]
       set tried [flat_clock_spread "  with a $master before $root"]
       remove_inserted $buffer $input
-      if {abs([dict get $tried gap]) > $balance_mean_limit || [dict get $tried skew] > [dict get $spread skew] - 1.0} {
-        continue
-      }
-      if {$best eq "" || [dict get $tried skew] < [dict get $best_spread skew] ||
-          ([dict get $tried skew] == [dict get $best_spread skew] && [dict get $tried insertion] < [dict get $best_spread insertion])} {
+      if {[balance_candidate_ok $tried $spread] && ($best eq "" || [better_spread $tried $best_spread])} {
         set best [list $root $master]
         set best_spread $tried
       }
     }
   }
   if {$best eq ""} {
-    puts "  no buffer lowers the skew by 1 ps with the register means within $balance_mean_limit ps"
+    puts "  no buffer lowers the worse corner's skew by 0.5 ps with the register means within $balance_mean_limit ps"
     break
   }
   lassign $best root master
