@@ -3,9 +3,105 @@ Hand-off views
 ==============
 
 Records of the hand-off views and of ``make liberty-check``, newest first:
-release 1.0.1 (layout run 11, commit 84fce1d), release 1.0.1's first layouts
+release 1.0.1 (layout run 12, commit 0bc2a33), layout run 11 (commit 84fce1d), release 1.0.1's first layouts
 (run 10, commit 013490f), run 9 (release 1.0, commit 72cc2e9) and run 8
 (commit 21d9a37).
+
+Release 1.0.1: layout run 12
+============================
+
+``make handoff`` and ``make liberty-check THREADS=4`` on 2026-12-21 from
+12:10 in the build folder of the clean clone of commit 0bc2a33 whose ``make
+signoff`` records release 1.0.1, on its layouts (layout run 12c of the top,
+run 10 of the pipe). Same check and ports as below, tolerance 5 ps. The SS
+view's minimum period of ``clk`` is 863.4 ps (the 909 ps period less the
+top's worst setup at SS), that of ``ring_clk`` 2,002.7 ps.
+
+SS, PASS, largest difference +1.0 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -207.0        -207.0     -0.0
+   a_data[5]          clk       setup                  fall       -197.4        -197.4     -0.0
+   a_data[5]          clk       hold                   rise       301.7         301.7      -0.0
+   a_data[5]          clk       hold                   fall       298.2         298.2      +0.0
+   b_valid[3]         clk       setup                  rise       -131.1        -131.1     +0.0
+   b_valid[3]         clk       setup                  fall       -129.5        -129.5     -0.0
+   b_valid[3]         clk       hold                   rise       221.4         221.4      -0.0
+   b_valid[3]         clk       hold                   fall       233.2         233.2      +0.0
+   res_tready         clk       setup                  rise       -39.6         -39.6      +0.0
+   res_tready         clk       setup                  fall       -19.2         -19.2      -0.0
+   res_tready         clk       hold                   rise       291.8         291.8      +0.0
+   res_tready         clk       hold                   fall       283.5         283.5      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       53.5          53.5       -0.0
+   ring_in_data[17]   ring_clk  setup                  fall       63.3          63.3       +0.0
+   ring_in_data[17]   ring_clk  hold                   rise       2.0           2.0        +0.0
+   ring_in_data[17]   ring_clk  hold                   fall       -1.2          -1.2       -0.0
+   a_credit[1]        clk       clock-to-output late   rise       652.9         652.3      +0.6
+   a_credit[1]        clk       clock-to-output late   fall       645.0         644.6      +0.4
+   a_credit[1]        clk       clock-to-output early  rise       572.8         573.0      -0.1
+   a_credit[1]        clk       clock-to-output early  fall       566.3         566.4      -0.2
+   b_ready[2]         clk       clock-to-output late   rise       593.1         592.5      +0.6
+   b_ready[2]         clk       clock-to-output late   fall       585.0         584.4      +0.5
+   b_ready[2]         clk       clock-to-output early  rise       520.1         520.1      -0.0
+   b_ready[2]         clk       clock-to-output early  fall       512.5         512.5      -0.0
+   res_tdata[200]     clk       clock-to-output late   rise       653.0         652.5      +0.5
+   res_tdata[200]     clk       clock-to-output late   fall       639.3         638.9      +0.4
+   res_tdata[200]     clk       clock-to-output early  rise       566.3         566.6      -0.3
+   res_tdata[200]     clk       clock-to-output early  fall       554.0         554.5      -0.5
+   res_tvalid         clk       clock-to-output late   rise       693.5         692.7      +0.8
+   res_tvalid         clk       clock-to-output late   fall       687.0         686.0      +1.0
+   res_tvalid         clk       clock-to-output early  rise       604.7         604.8      -0.1
+   res_tvalid         clk       clock-to-output early  fall       598.3         598.5      -0.2
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       326.1         326.0      +0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       303.7         303.8      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       287.2         287.3      -0.2
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       267.1         267.2      -0.2
+
+   Liberty view against flat timing, kaval_smj func SS: 36 figures of 9 ports, largest difference +1.0 ps (res_tvalid clock-to-output late, fall), tolerance 5 ps: PASS
+
+FF, PASS, largest difference +0.6 ps::
+
+   Port               Clock     Figure                 Data edge  Liberty (ps)  Flat (ps)  Difference (ps)
+   -----------------  --------  ---------------------  ---------  ------------  ---------  ---------------
+   a_data[5]          clk       setup                  rise       -172.3        -172.3     -0.0
+   a_data[5]          clk       setup                  fall       -174.4        -174.4     -0.0
+   a_data[5]          clk       hold                   rise       231.9         231.9      +0.0
+   a_data[5]          clk       hold                   fall       235.6         235.6      +0.0
+   b_valid[3]         clk       setup                  rise       -127.1        -127.1     +0.0
+   b_valid[3]         clk       setup                  fall       -118.3        -118.3     -0.0
+   b_valid[3]         clk       hold                   rise       186.0         186.0      +0.0
+   b_valid[3]         clk       hold                   fall       186.5         186.5      +0.0
+   res_tready         clk       setup                  rise       -73.5         -73.5      +0.0
+   res_tready         clk       setup                  fall       -69.2         -69.2      +0.0
+   res_tready         clk       hold                   rise       229.1         229.1      +0.0
+   res_tready         clk       hold                   fall       227.0         227.0      +0.0
+   ring_in_data[17]   ring_clk  setup                  rise       8.4           8.4        +0.0
+   ring_in_data[17]   ring_clk  setup                  fall       5.1           5.1        -0.0
+   ring_in_data[17]   ring_clk  hold                   rise       22.3          22.3       +0.0
+   ring_in_data[17]   ring_clk  hold                   fall       28.2          28.2       +0.0
+   a_credit[1]        clk       clock-to-output late   rise       421.5         421.3      +0.2
+   a_credit[1]        clk       clock-to-output late   fall       418.2         418.0      +0.2
+   a_credit[1]        clk       clock-to-output early  rise       370.0         370.2      -0.1
+   a_credit[1]        clk       clock-to-output early  fall       367.3         367.5      -0.2
+   b_ready[2]         clk       clock-to-output late   rise       381.0         380.5      +0.4
+   b_ready[2]         clk       clock-to-output late   fall       379.5         379.1      +0.5
+   b_ready[2]         clk       clock-to-output early  rise       333.5         333.6      -0.0
+   b_ready[2]         clk       clock-to-output early  fall       332.2         332.2      -0.0
+   res_tdata[200]     clk       clock-to-output late   rise       413.2         412.9      +0.3
+   res_tdata[200]     clk       clock-to-output late   fall       410.8         410.5      +0.3
+   res_tdata[200]     clk       clock-to-output early  rise       359.2         359.5      -0.3
+   res_tdata[200]     clk       clock-to-output early  fall       357.0         357.2      -0.2
+   res_tvalid         clk       clock-to-output late   rise       442.5         441.9      +0.6
+   res_tvalid         clk       clock-to-output late   fall       438.7         438.2      +0.5
+   res_tvalid         clk       clock-to-output early  rise       386.2         386.3      -0.1
+   res_tvalid         clk       clock-to-output early  fall       382.8         382.9      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   rise       175.1         175.2      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output late   fall       170.6         170.7      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  rise       154.4         154.5      -0.1
+   ring_out_data[10]  ring_clk  clock-to-output early  fall       150.3         150.4      -0.1
+
+   Liberty view against flat timing, kaval_smj func FF: 36 figures of 9 ports, largest difference +0.6 ps (res_tvalid clock-to-output late, rise), tolerance 5 ps: PASS
 
 Release 1.0.1: layout run 11
 ============================

@@ -288,3 +288,81 @@ each other, where the ECO's rounds brought them to its target);
 the top's own setup at SS of the ports went from +76.3 ps to +54.8 ps, now
 on the pipes' chain outputs ``scan_out`` through the top, against release
 1.0's +13.4 ps.
+
+Release 1.0.1: layout run 12
+============================
+
+Run 11 held every port figure but left the flat clock skew above release
+1.0's. Its flat sessions put the latest sink at a register file of pipe 3
+(522.1 ps at SS) and the earliest at a port register of the input stage
+(457.4 ps), 17.6 ps before the pipes' own first register: the ECO had
+brought the mean of the top's registers to the pipes' register mean, and
+had taken one buffer before each side's root to do so, which moved every
+pipe sink 14.7 ps later for nothing. Each run below changes only the ECO
+(``flow/kaval_smj/eco.tcl``) and starts from run 11's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout run
+     - Change
+     - Flat skew and insertion, SS
+     - Flat skew and insertion, FF
+     - Flat port hold, FF; top's port setup, SS
+     - Flat setup, SS
+   * - 11f (above)
+     - register means brought together at SS
+     - 64.7 ps, 522.1 ps
+     - 51.4 ps, 356.0 ps
+     - +13.3 ps; +54.8 ps
+     - +45.7 ps
+   * - 12a
+     - the balance keeps the step that leaves the least flat skew at SS (one BUFx2 of SLVT before the top's register root), the register means within 15 ps
+     - 48.1 ps, 505.4 ps
+     - 61.6 ps, 356.0 ps
+     - +13.6 ps; +71.4 ps
+     - +18.8 ps (reset into ``u_input_a.port_valid_q[3]``)
+   * - 12b
+     - a port path's hold buffer goes before the first cell past the port's buffer, not before the register
+     - 48.1 ps, 505.4 ps
+     - 61.6 ps, 356.0 ps
+     - +12.0 ps; +70.8 ps
+     - +45.6 ps
+   * - 12c (final)
+     - the balance judges the worse of SS and FF and tries the larger SLVT buffers too (one BUFx6f of SLVT before the top's register root)
+     - 55.2 ps, 505.8 ps
+     - 57.8 ps, 352.5 ps
+     - +9.7 ps; +66.0 ps
+     - +45.6 ps
+   * - 12d
+     - 12c, and the kept buffer may be swapped for any of 23 other buffers of SLVT or LVT
+     - same choice as 12c
+     - same choice as 12c
+     - not run
+     - not run
+
+In run 12a the port registers' hold target rose with the top's lead over the
+block's mean at FF (35.6 ps in the ECO's session, 27.4 ps in run 11), the
+ECO's first round put a delay buffer before 982 port registers' inputs, and
+in the valid registers that input comes after the synchronous reset's gate:
+the reset's path into ``u_input_a.port_valid_q[3]`` lost 26 ps of setup. From
+run 12b a port path's buffer goes before the first cell input past the port's
+own buffer (``hold_buffer_pin``), so that it delays the port's path alone; it
+took three rounds and 1,372 buffers. Run 12c's balance leaves the top's
+registers 2.6 ps after the pipes' register mean at SS (run 12b: 9.0 ps), its
+port hold target was 32.7 ps, and it took 1,021 buffers. Run 12d was stopped
+once its balance had made run 12c's choice: no swap lowered the worse
+corner's skew by 0.5 ps.
+
+The flat skew at FF, which the clock check reports without judging, stays
+0.6 ps above release 1.0's 57.2 ps in run 12c; every other clock figure of
+release 1.0 is held. Among the three balances (runs 12a, 12c and 12d) the
+least skew at the worse corner is run 12c's. What limits it: the top's own
+tree spreads over 40 ps at FF (its latest sinks are the collector's
+arbitration registers in the middle channel, 330 to 334 ps in run 12b, against
+a bulk of the top's sinks below 325 ps), the pipes' sinks over 41 ps, and the
+two trees scale differently from SS to FF; the fastest step before the top's
+root adds 13 ps at SS and 8 ps at FF, and the skew at FF falls only as the
+skew at SS rises.
+
+FINAL_TABLES

@@ -66,11 +66,15 @@ layout on the extraction that sign-off uses:
   via resistances); on the first layouts of this release laypnr's own
   extraction read 1% less resistance and 5% more capacitance. The ECO reads
   the constraints again after each extraction, so that the port budgets'
-  reference register is picked on the extracted wires; balances the top's
-  registers to the pipes' mean at SS; sets the port hold target on the flat
-  timing (15 ps flat plus the top's lead over the block's mean at FF); takes
-  out hold buffers of the estimated-wire repair where they cost setup and
-  their hold is not needed; and repairs other paths under 12 ps of hold.
+  reference register is picked on the extracted wires; sets the top's clock
+  tree against the pipes' by the buffer before either root that leaves the
+  least flat skew at the worse of SS and FF (the register means within
+  15 ps); sets the port hold target on the flat timing (15 ps flat plus the
+  top's lead over the block's mean at FF) and puts a port path's delay
+  buffer before the first cell past the port's buffer, so that it delays
+  that path alone; takes out hold buffers of the estimated-wire repair where
+  they cost setup and their hold is not needed; and repairs other paths
+  under 12 ps of hold.
 - Flat port hold at FF went from +0.3 ps (release 1.0) and +0.7 ps (first
   layouts of this release) to +13.3 ps; the top's port setup at SS is
   +54.8 ps (release 1.0: +13.4 ps); the top's setup at SS is +45.7 ps and
@@ -183,28 +187,38 @@ whole runs of release 1.0.1, with the same outcome):
 
 Not met: nothing among the release's targets. Not held from release 1.0:
 
-- Flat clock skew at SS is 64.7 ps, against 61.1 ps in release 1.0 (limit
-  100 ps, so 35 ps of margin stand), and the flat insertion 522.1 ps against
-  521.2 ps (limit 595 ps).
+- Flat clock skew at FF, which the clock check reports without judging:
+  57.8 ps against 57.2 ps in release 1.0 (limit 100 ps, judged at SS, where
+  it is 55.2 ps against 61.1 ps). Three balances of the top's tree against
+  the pipes' were laid out (runs 12a, 12c and 12d in
+  `runs/port_paths.rst`); 12c's is the best at the worse corner. What limits
+  it: the top's own tree spreads over 40 ps at FF, with the collector's
+  arbitration registers in the middle channel at its late end, the pipes'
+  sinks over 41 ps, and the two trees scale differently from SS to FF; the
+  fastest step before the top's root moves it 13 ps at SS and 8 ps at FF,
+  and the skew at FF falls only as the skew at SS rises.
 
 Weak points, not failures:
 
 - The top's drop at the landings is the one voltage that its analysis
   reports for each pipe instance; the analysis gives no voltage for each
   landing pin.
-- The clock balance of the ECO brings the top's registers to the pipes' at
-  SS; the pipe's tree and the top's scale differently to FF, where the top's
-  registers stay about 14 ps after the block's mean, which the port hold
-  target takes in (the ECO's estimate of that lead was 12.3 ps).
-- The ring clock's flat insertion at SS is 135.8 to 167.2 ps (31.5 ps of
+- The ECO's clock balance is judged on the extracted wires of the ECO's own
+  session, with each pipe's sinks at its pin's arrival plus the first and
+  last insertion of the pipe's view session; the flat check read 4.4 ps more
+  skew at SS and 3.6 ps more at FF than that estimate on the final layout.
+  After it the top's registers lie about 18 ps after the block's mean at
+  FF, which the port hold target takes in.
+- The ring clock's flat insertion at SS is 135.8 to 167.3 ps (31.4 ps of
   skew), against 60.9 to 63.0 ps on the first layouts of release 1.0.1: two
   of the ring node's 145 registers, `ring_out_data[3]` and `[6]`, which
   take snapshot words from the counters now at the pipes, were placed 118
   and 187 um north of the others at the south edge, and the ring clock
   reaches them there. The clocks check passes.
-- The ECO's hold buffers (471 on paths short of hold, the port paths among
-  them) and the 38 hold buffers it took out rest on the extraction that
-  sign-off uses; a later change to that extraction moves them.
+- The ECO's delay buffers (1,021 on paths short of hold, 999 of them on
+  port paths, in three rounds) and the 38 hold buffers it took out rest on
+  the extraction that sign-off uses; a later change to that extraction
+  moves them.
 - Both levels stand above their first planned cell counts (the plan gives
   the measured sizes), within the limits.
 - The 2^24-key index overflow runs in its own bench
