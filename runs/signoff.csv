@@ -2,7 +2,7 @@ name,figure,value
 kaval_smj,bench_cycles,1117
 kaval_smj,bench_pipe_keys_per_cycle,8
 kaval_smj,bench_refill_latency_cycles,4
-kaval_smj,cell_area_um2,7025.23
+kaval_smj,cell_area_um2,7065.32
 kaval_smj,core_area_um2,282502
 kaval_smj,die_area_um2,292337
 kaval_smj,excepted_endpoints,172
@@ -10,11 +10,11 @@ kaval_smj,exceptions,8
 kaval_smj,hold_slack_ns,0.012096
 kaval_smj,max_delays_ns,1
 kaval_smj,period_ns,0.909
-kaval_smj,power_mw,1085.87
-kaval_smj,setup_slack_ns,0.045674
+kaval_smj,power_mw,1085.89
+kaval_smj,setup_slack_ns,0.045668
 kaval_smj,synth_cells,27380
 kaval_smj,timed_endpoints,41008
-kaval_smj,wire_length_um,1.22628e+06
+kaval_smj,wire_length_um,1.22869e+06
 smj_pipe,bench_cycles,1117
 smj_pipe,bench_pipe_keys_per_cycle,8
 smj_pipe,bench_refill_latency_cycles,4
