@@ -6,7 +6,7 @@ Each run that decided something has a record here: ``smj_pipe_back_end.rst``
 for the pipe after placement, ``kaval_smj_layout.rst`` for the top after
 placement, ``smj_pipe_signoff.txt`` for the pipe's last whole sign-off run,
 ``kaval_smj_signoff.txt`` for the top's last whole run and its run of drc and ir alone,
-``own_checks.txt`` for the project's own checks on the final layouts, ``release_1.0.txt`` and ``release_1.0.1.txt`` for the release runs, ``supply_1.0.1.rst`` for the pipes' supply at the landings, ``port_paths.rst`` for the port paths before and after release 1.0.1, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
+``own_checks.txt`` for the project's own checks on the final layouts, ``release_1.0.txt`` and ``release_1.0.1.txt`` for the release runs, ``supply_1.0.1.rst`` for the pipes' supply at the landings, ``port_paths.rst`` for the port paths and the clock balance before and after release 1.0.1, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
 ``signoff.csv`` for the figures that the sign-off command
 recorded. The pictures are drawn from each stage's DEF. Figures through the
 register files and the result memories rest on their typical-only Liberty and
@@ -113,6 +113,14 @@ ones of the kit's deck.
      - 0
      - 0
      - 7,025 um2 of cells, 35.7% with the macros; die 292,337 um2
+   * - top, run 12c, release 1.0.1: the ECO's clock balance on the worse corner's flat skew, port hold buffers past the port's buffer (whole run 12:46 to 14:41 on 2026-12-21, commit 0bc2a33; the attempts 12a to 12d in ``port_paths.rst``)
+     - GDS, whole run: SIGNOFF OPEN, only the levels row (a tool row) open
+     - +45.7 ps
+     - 0
+     - +12.1 ps
+     - 0
+     - 0
+     - 7,065 um2 of cells, 35.7% with the macros; die 292,337 um2
    * - top, runs 1 to 8
      - see ``kaval_smj_layout.rst``
      -
@@ -123,13 +131,16 @@ ones of the kit's deck.
      -
 
 Release 1.0.1's whole runs on its final layouts (the pipe's run 10, the
-top's run 11; commit 84fce1d, 08:38 to 09:52 on 2026-12-21) are recorded in
-``smj_pipe_signoff.txt`` and ``kaval_smj_signoff.txt``: the pipe's passed 27
-checks (the lock not compared in the clean clone) with its mutants row open,
-its drop from the landings 0.498% on VDD and 0.512% on VSS; the top's passed
-28 with its levels row open, its drop 0.66% and 0.62% at its own cells and
-0.14% at the landings. The runs of the top's run 10 (commit 013490f) gave
-the same verdicts with +6.7 ps of setup at SS and +10.7 ps of hold at FF.
+top's run 12c; commit 0bc2a33, 12:10 to 14:41 on 2026-12-21, in a clean
+clone beside the lock) are recorded in ``smj_pipe_signoff.txt`` and
+``kaval_smj_signoff.txt``: the pipe's passed 28 checks with its mutants row
+open, its drop from the landings 0.498% on VDD and 0.512% on VSS; the top's
+passed 29 with its levels row open, its drop 0.66% and 0.62% at its own
+cells and 0.14% at the landings. The runs of the top's run 11 (commit
+84fce1d, in a clean clone where no lock lay beside it) gave the same
+verdicts with 27 and 28 checks passing, +45.7 ps of setup at SS and
++12.1 ps of hold at FF; those of run 10 (commit 013490f) +6.7 ps and
++10.7 ps.
 The text below describes release 1.0.
 
 The pipe's last whole run (17:40 on commit 72cc2e9) passed 28 checks and gave

@@ -365,4 +365,43 @@ two trees scale differently from SS to FF; the fastest step before the top's
 root adds 13 ps at SS and 8 ps at FF, and the skew at FF falls only as the
 skew at SS rises.
 
-FINAL_TABLES
+The final layouts (run 12c, commit 0bc2a33) in the sessions of ``make
+signoff``'s own checks, on the whole runs' files from an empty build folder in
+a clean clone (the pipe's run of 12:10 and the top's of 12:46 on
+2026-12-21):
+
+.. code-block:: text
+
+   setup at SS: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     scan_out[19]           71.3     66.0  u_pipe1/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     scan_out[18]           72.0     67.0  u_pipe1/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     scan_out[31]           69.4     68.2  u_pipe2/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     scan_out[30]           70.0     69.1  u_pipe2/u_result_fifo.res_data[1]$_SDFF_PP0_/QN
+     scan_out[7]            71.4     70.2  u_pipe0/u_result_fifo.res_data[133]$_SDFF_PP0_/QN
+     scan_out[17]           75.4     70.5  u_pipe1/u_result_fifo.res_data[96]$_SDFF_PP0_/QN
+     scan_out[44]           93.9     71.9  u_pipe3/u_result_fifo.res_end[0]$_SDFF_PP0_/QN
+     scan_out[32]           73.4     72.2  u_pipe2/u_result_fifo.res_end[0]$_SDFF_PP0_/QN
+     scan_out[8]            73.5     72.4  u_pipe0/u_result_fifo.res_end[0]$_SDFF_PP0_/QN
+     scan_out[41]           94.8     73.1  u_pipe3/u_result_fifo.res_data[96]$_SDFF_PP0_/QN
+   hold at FF: the 10 worst ports, slack in ps
+     port                   flat      top  register
+     a_data[111]             9.7     29.2  u_input_a.port_data_q[111]$_DFF_P_/D
+     a_cnt[1]                9.9     29.4  u_input_a.port_cnt_q[1]$_DFF_P_/D
+     b_data[190]            12.1     31.6  u_input_b.port_data_q[190]$_DFF_P_/D
+     a_data[401]            12.3     31.8  u_input_a.port_data_q[401]$_DFF_P_/D
+     a_data[206]            13.1     32.6  u_input_a.port_data_q[206]$_DFF_P_/D
+     b_data[176]            13.2     32.7  u_input_b.port_data_q[176]$_DFF_P_/D
+     a_data[418]            13.3     32.8  u_input_a.port_data_q[418]$_DFF_P_/D
+     b_data[297]            13.3     32.8  u_input_b.port_data_q[297]$_DFF_P_/D
+     b_data[315]            13.4     32.9  u_input_b.port_data_q[315]$_DFF_P_/D
+     b_data[102]            13.5     33.0  u_input_b.port_data_q[102]$_DFF_P_/D
+   flat hold at FF, every port: worst 9.7 ps at a_data[111] (at least 5): PASS
+   top's own setup at SS, every port: worst 66.0 ps at scan_out[19] (at least 13.4): PASS
+   port paths: PASS
+
+Against run 11 the worst flat port hold at FF went from +13.3 ps to +9.7 ps
+(at least +5 ps wanted; the ECO's target in its own session was 32.7 ps, and
+flat and top timing of the worst port differ by 19.5 ps), and the top's own
+setup at SS of the ports from +54.8 ps to +66.0 ps, against release 1.0's
++13.4 ps.

@@ -34,14 +34,19 @@ own checks); `make release` adds the release runs.
 | Release | Commit | Date | Pipe: whole run, release run | Top: whole run, release run | Open rows |
 |---|---|---|---|---|---|
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
-| 1.0.1 | 5c6fc93 (layouts of 84fce1d) | 2026-12-21 | SIGNOFF OPEN (27 pass), RELEASE_PIPE | SIGNOFF OPEN (28 pass), RELEASE_TOP | pipe: mutants; top: levels |
+| 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), RELEASE_PIPE | SIGNOFF OPEN (29 pass), RELEASE_TOP | pipe: mutants; top: levels |
 
 Release 1.0.1 was first recorded at commit d12bd84 (layouts of commit
 013490f, layout run 10 of both levels): its whole runs gave the same two
-verdicts (27 and 28 checks passing) and its release runs SIGNOFF FAIL on the
-same two rows (29 and 30 passing), but its flat port hold missed the target
-and its top setup fell below release 1.0's. The row above replaces it; the
-pipe's layout is the same in both (the same final DEF).
+verdicts (27 and 28 checks passing, the lock not compared in that clone) and
+its release runs SIGNOFF FAIL on the same two rows (29 and 30 passing), but
+its flat port hold missed the target and its top setup fell below release
+1.0's. It was recorded again at commit 5c6fc93 (layouts of commit 84fce1d,
+layout run 11 of the top), whose whole runs gave the same verdicts and whose
+flat skew at SS (64.7 ps) stood above release 1.0's; its pipe release run
+gave SIGNOFF FAIL on the mutants alone (29 pass), and its top release run was
+stopped when layout run 12 replaced it. The row above replaces both; the
+pipe's layout is the same in all three (the same final DEF).
 
 Release 1.0.1 changes no RTL. It feeds the pipes where the top delivers
 their supply, places the registers of the input ports, of each pipe's status
@@ -76,34 +81,35 @@ layout on the extraction that sign-off uses:
   they cost setup and their hold is not needed; and repairs other paths
   under 12 ps of hold.
 - Flat port hold at FF went from +0.3 ps (release 1.0) and +0.7 ps (first
-  layouts of this release) to +13.3 ps; the top's port setup at SS is
-  +54.8 ps (release 1.0: +13.4 ps); the top's setup at SS is +45.7 ps and
-  the flat setup +45.7 ps (release 1.0: +13.4 ps and +36.5 ps)
-  (`runs/port_paths.rst`, with each layout attempt).
+  layouts of this release) to +9.7 ps; the top's port setup at SS is
+  +66.0 ps (release 1.0: +13.4 ps); the top's setup at SS is +45.7 ps and
+  the flat setup +45.6 ps (release 1.0: +13.4 ps and +36.5 ps); the flat
+  clock skew at SS is 55.2 ps and the insertion 505.8 ps (release 1.0:
+  61.1 ps and 521.2 ps) (`runs/port_paths.rst`, with each layout attempt).
 - The testbench and the bench's cases are locked from this release on;
   `signoff run` compares them with the lock.
 
-Release 1.0.1's runs, all on the layouts of commit 84fce1d (layout run 11
-of the top; the pipe's layout is run 10's; the same final DEF of both
-levels in the main build folder and in the clean clone):
+Release 1.0.1's runs, all on the layouts of commit 0bc2a33 (layout run 12c
+of the top; the pipe's layout is run 10's):
 `make signoff THREADS=4 LAYOUT_THREADS=8 SIGNOFF_THREADS=10` from an empty
-build folder in a clean clone (08:23 to 09:53 on 2026-12-21: synthesis and
-layouts to 08:38, the pipe's whole run 08:38 to 08:56, the top's 08:56 to
-09:52, then the checks), whose two whole runs (each with its own `--out`)
-recorded `runs/signoff.csv` and whose own checks are in
-`runs/own_checks.txt`; and `signoff run --release` at both levels in a
-clean checkout of commit 5c6fc93, which records those runs, on that build
-folder (RELEASE_TIMES, `runs/release_1.0.1.txt`): RELEASE_SENTENCE The clean
-clone lies where no lock is beside it, so its whole runs report the lock
-check not applicable; the release runs compare the lock.
+build folder in a clean clone beside the lock (11:39 to 15:00 on
+2026-12-21: synthesis and layouts to 12:10, the pipe's whole run 12:10 to
+12:45, the top's 12:46 to 14:41, then the checks; the runs shared the
+machine with other work and took longer than before), whose two whole runs
+(each with its own `--out`) recorded `runs/signoff.csv` and whose own checks
+are in `runs/own_checks.txt`; and `signoff run --release` at both levels on
+that build folder, the pipe's in a clean checkout of commit c453be6 and the
+top's in one of commit 111c24b, which records the whole runs (the sign-off
+inputs of each level are the same in both commits; RELEASE_TIMES,
+`runs/release_1.0.1.txt`): RELEASE_SENTENCE
 
 ## Targets and measured results
 
-Every figure below comes from the layouts of release 1.0.1 (commit 84fce1d:
-layout run 11 of the top, run 10 of the pipe), built by `make signoff` from
+Every figure below comes from the layouts of release 1.0.1 (commit 0bc2a33:
+layout run 12c of the top, run 10 of the pipe), built by `make signoff` from
 an empty build folder in a clean clone, and from the runs that it made: the
-pipe's whole sign-off run (08:38 to 08:56 on 2026-12-21, report excerpt in
-`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (08:56 to 09:52,
+pipe's whole sign-off run (12:10 to 12:45 on 2026-12-21, report excerpt in
+`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (12:46 to 14:41,
 `runs/kaval_smj_signoff.txt`), both recorded in `runs/signoff.csv`, and the
 project's own checks on the same files (`runs/own_checks.txt`). Release 1.0's
 figure follows each where it differs. Figures through the register files and
@@ -112,11 +118,11 @@ estimates.
 
 | Target | Limit | Pipe | Top, or flat | Where |
 |---|---|---|---|---|
-| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +74.0 ps (1.0: +37.7) | +45.7 ps, from the reset register into pipe 3's status register `keys_a_q[1]` (1.0: +13.4 ps on an input lane); ports +54.8 ps at worst; flat +45.7 ps (1.0: +36.5) | slack check; port paths and flat timing checks |
-| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +7.6 ps (SS +24.5, TT +14.3; 1.0: +3.6) | +12.1 ps (SS +31.7, TT +20.3; 1.0: +9.4); flat +9.9 ps at FF (inside pipe 1) and +24.5 ps at SS; flat port hold at FF +13.3 ps (1.0: +0.3) | as above |
-| Flat port hold at FF; the top's port setup at SS | at least +5 ps; no worse than 1.0's +13.4 ps | | +13.3 ps at `a_data[30]` (1.0: +0.3 ps); +54.8 ps at `scan_out[19]` (1.0: +13.4 ps) | port paths check |
-| Clock insertion from the top's `clk` pin, flat | at most 595 ps | | 522.1 ps at SS, 356.0 ps at FF (1.0: 521.2 ps at SS) | flat clock check |
-| Clock skew, flat | at most 100 ps | | 64.7 ps at SS, 51.4 ps at FF (1.0: 61.1 ps at SS) | as above |
+| Setup at SS, 909 ps, 27 ps uncertainty, 5% derate | slack at least 0 | +74.0 ps (1.0: +37.7) | +45.7 ps, from the reset register into pipe 3's status register `keys_a_q[1]` (1.0: +13.4 ps on an input lane); ports +66.0 ps at worst; flat +45.6 ps, from the reset register into the input stage's `port_valid_q[3]` (1.0: +36.5) | slack check; port paths and flat timing checks |
+| Hold at FF (and SS, TT), 8 ps uncertainty | slack at least 0 | +7.6 ps (SS +24.5, TT +14.3; 1.0: +3.6) | +12.1 ps (SS +31.7, TT +20.3; 1.0: +9.4); flat +9.7 ps at FF (the port `a_data[111]`) and +24.5 ps at SS (inside pipe 1); flat port hold at FF +9.7 ps (1.0: +0.3) | as above |
+| Flat port hold at FF; the top's port setup at SS | at least +5 ps; no worse than 1.0's +13.4 ps | | +9.7 ps at `a_data[111]` (1.0: +0.3 ps); +66.0 ps at `scan_out[19]` (1.0: +13.4 ps) | port paths check |
+| Clock insertion from the top's `clk` pin, flat | at most 595 ps | | 505.8 ps at SS, 352.5 ps at FF (1.0: 521.2 and 354.1 ps) | flat clock check |
+| Clock skew, flat | at most 100 ps | | 55.2 ps at SS, 57.8 ps at FF (1.0: 61.1 and 57.2 ps; FF not held, below) | as above |
 | Static drop per rail | 2% (pipe 0.7%, top 1.3%) | 0.498% VDD, 0.512% VSS from its landings (1.0: 0.48%/0.52% fed along whole straps) | sign-off 0.66% VDD, 0.62% VSS at its own cells, 0.14% at the pipes' landings (1.0: 9.08%/9.03%, open); sum at a pipe's cells 0.637%/0.650% | ir checks; IR split check |
 | Supply landings | the same in all four pipes, a strap and a via at each pin | 27 columns, 1,431 and 1,458 pins | PASS | landings check |
 | SLVT share | at most 35% of cells | 2.1% | 4.5% of the top, 2.5% flat | cell share check |
@@ -127,12 +133,12 @@ estimates.
 | DRC and LVS | no marker beyond a stock block's | pass | pass | drc, lvs checks |
 | Keys per pipe per cycle, workload | at least 7.6, equal to the model | 8.000 (model 8.000) | 8.000 | goals check, workload run |
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4); 4 in each of the refill walk's 32 steps | 4 | as above; run `core_reset` |
-| Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 47,621 placed | size check; placement check |
+| Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 48,170 placed | size check; placement check |
 | Coverage | 90% of lines and branches | 99.3% and 99.0% | 99.6% and 99.4% | coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (open, `tool:` row), 17 of 20 | 27 of 30, 20 of 20 | mutants check |
 | Scan chains | about 1,200 flops a chain at most | 12 chains | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
 | Power on the workload, TT | reported | 257.4 mW | 1,085.9 mW for the block, each pipe at its own 257.4 mW | power check |
-| Sign-off run time | | 18 minutes | 56 minutes | whole runs |
+| Sign-off run time | | 35 minutes, beside other work (18 in the records of commit 5c6fc93) | 115 minutes, beside other work (56) | whole runs |
 
 ## Status
 
@@ -163,12 +169,13 @@ Closed:
   from the drop map (M6 every 2.7 um, landings every 5.4 um); both levels'
   ir checks pass on that feed and the top's pending drop row is gone
   (`runs/supply_1.0.1.rst`, drop maps in `runs/ir/`).
-- Port paths (release 1.0.1): flat port hold at FF +13.3 ps (at least +5 ps
-  wanted), the top's port setup at SS +54.8 ps, with the input ports', the
+- Port paths (release 1.0.1): flat port hold at FF +9.7 ps (at least +5 ps
+  wanted), the top's port setup at SS +66.0 ps, with the input ports', the
   status outputs' and the result arbitration's registers placed by their
   pins and the layout timed on sign-off's extraction (`runs/port_paths.rst`).
 - Every figure of release 1.0 held or bettered at both levels and flat, but
-  the flat skew (below).
+  the flat skew at FF, which the clock check reports without judging
+  (below).
 - Hand-off views of both levels (`make handoff`), with the top's Liberty
   checked against flat timing on port paths (`runs/handoff_liberty.rst`).
 - The project's own checks on the final layouts (`runs/own_checks.txt`).
