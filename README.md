@@ -34,7 +34,7 @@ own checks); `make release` adds the release runs.
 | Release | Commit | Date | Pipe: whole run, release run | Top: whole run, release run | Open rows |
 |---|---|---|---|---|---|
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
-| 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), RELEASE_PIPE | SIGNOFF OPEN (29 pass), RELEASE_TOP | pipe: mutants; top: levels |
+| 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (29 pass), RELEASE_TOP | pipe: mutants; top: levels |
 
 Release 1.0.1 was first recorded at commit d12bd84 (layouts of commit
 013490f, layout run 10 of both levels): its whole runs gave the same two
@@ -92,15 +92,15 @@ layout on the extraction that sign-off uses:
 Release 1.0.1's runs, all on the layouts of commit 0bc2a33 (layout run 12c
 of the top; the pipe's layout is run 10's):
 `make signoff THREADS=4 LAYOUT_THREADS=8 SIGNOFF_THREADS=10` from an empty
-build folder in a clean clone beside the lock (11:39 to 15:00 on
+build folder in a clean clone beside the lock (11:39 to 14:46 on
 2026-12-21: synthesis and layouts to 12:10, the pipe's whole run 12:10 to
 12:45, the top's 12:46 to 14:41, then the checks; the runs shared the
 machine with other work and took longer than before), whose two whole runs
 (each with its own `--out`) recorded `runs/signoff.csv` and whose own checks
 are in `runs/own_checks.txt`; and `signoff run --release` at both levels on
 that build folder, the pipe's in a clean checkout of commit c453be6 and the
-top's in one of commit 111c24b, which records the whole runs (the sign-off
-inputs of each level are the same in both commits; RELEASE_TIMES,
+top's in one of commit 111c24b, which records the whole runs (the pipe's
+sign-off inputs are the same in both commits; RELEASE_TIMES,
 `runs/release_1.0.1.txt`): RELEASE_SENTENCE
 
 ## Targets and measured results
