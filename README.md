@@ -34,7 +34,7 @@ own checks); `make release` adds the release runs.
 | Release | Commit | Date | Pipe: whole run, release run | Top: whole run, release run | Open rows |
 |---|---|---|---|---|---|
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
-| 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (29 pass), RELEASE_TOP | pipe: mutants; top: levels |
+| 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (29 pass), not finished (25 passed and none failed by 15:49) | pipe: mutants; top: levels |
 
 Release 1.0.1 was first recorded at commit d12bd84 (layouts of commit
 013490f, layout run 10 of both levels): its whole runs gave the same two
@@ -100,8 +100,8 @@ machine with other work and took longer than before), whose two whole runs
 are in `runs/own_checks.txt`; and `signoff run --release` at both levels on
 that build folder, the pipe's in a clean checkout of commit c453be6 and the
 top's in one of commit 111c24b, which records the whole runs (the pipe's
-sign-off inputs are the same in both commits; RELEASE_TIMES,
-`runs/release_1.0.1.txt`): RELEASE_SENTENCE
+sign-off inputs are the same in both commits; the pipe's 14:04 to 14:58, the top's from 14:41,
+`runs/release_1.0.1.txt`): the pipe's fails on its mutants alone (29 checks pass), since the release bars allow no pending row; the top's had passed 25 checks, with none failed, when this record was closed at 15:49, and its routing, drc, levels, goals, faults and record checks had not reported. The top's release run on these layouts is open.
 
 ## Targets and measured results
 
@@ -191,6 +191,8 @@ whole runs of release 1.0.1, with the same outcome):
   aside. Survivors 17 and 23 are redundant logic. No design, drawing or bench
   reach was changed for a mutant.
 - The top's levels check, while the pipe's run is OPEN.
+
+Not done: the top's release run on the final layouts, which had passed 25 checks with none failed when these records were closed (Releases, above).
 
 Not met: nothing among the release's targets. Not held from release 1.0:
 
