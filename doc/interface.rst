@@ -150,6 +150,9 @@ register.
      - Scan chains. Chain 12p + c is chain c of pipe p, chains 48 to 55 are
        the top's on ``clk`` and chain 56 the top's on ``ring_clk``.
 
+Operation is specified at these frequencies, at any phase between the two
+clocks.
+
 Port timing
 -----------
 
@@ -213,9 +216,11 @@ that cycle is dropped and raises the credit error.
 
 ``a_ready[k]`` is 0 while the core is in reset and rises when lane k's logic
 can take beats. From then on, and while the pipe is enabled, the block returns
-16 initial credits on each side of the lane, one a cycle. Further credits are
-returned as queue space frees. ``a_ready[k]`` and ``b_ready[k]`` rise and fall
-together for all lanes, since the lanes share the core reset.
+16 initial credits on each side of the lane in 16 consecutive cycles. If
+``a_ready`` is first 1 in cycle r and the pipe is enabled, the first pulse is
+in cycle r + 5. Further credits are returned as queue space frees.
+``a_ready[k]`` and ``b_ready[k]`` rise and fall together for all lanes, since
+the lanes share the core reset.
 
 A sender reset alone loses the credits that the sender held. The block still
 counts them as outstanding, so the lane runs with fewer credits until the
@@ -368,7 +373,8 @@ the error bit set and data 0, and a write response with the error bit set.
      - RW
      - 0
      - Write bit 0 as 1 to request a snapshot. Read: bit 0 pending, bit 1
-       valid, bit 2 core in reset. Other bits read 0.
+       valid, bit 2 core in reset. Other bits read 0. Writes to bits 31:1 are
+       ignored.
    * - 0x03
      - ``ERRORS``
      - RO, snapshot
@@ -384,7 +390,8 @@ the error bit set and data 0, and a write response with the error bit set.
      - ``CYCLES``
      - RO, snapshot
      -
-     - Core cycles since the core reset.
+     - Core cycles since the core reset ended. It is 1 in the cycle in which
+       ``a_ready`` rises.
    * - 0x08 + 8p
      - ``KEYS_A``
      - RO, snapshot
@@ -448,19 +455,21 @@ Resets
 Core reset alone
 ----------------
 
-``rst_n`` must stay low across at least one rising edge of ``clk``. The core
-reset is registered twice after its synchronizer, so it takes effect at the
-second rising edge of ``clk`` after ``rst_n`` falls. In the first two cycles of
-the reset, ``a_credit``, ``b_credit``, ``a_ready``, ``b_ready`` and
-``res_tvalid`` can still be 1, and a result beat shown in those cycles can
-still be taken. From the third cycle of the reset until it ends these outputs
-are 0. The core's inputs are ignored from the first cycle of the reset. The reset discards every
-beat, queue entry and result in the core, including the result buffer, and
-clears the counters, the error bits, the high-water mark, the cycle count and
-the snapshot acknowledge. The ring keeps running. Reads return the last
-snapshot words while valid is 1, ``SNAPSHOT`` bit 2 reads 1 once the reset has
-been synchronized, and ``CONTROL`` keeps its value. A snapshot requested before
-or during the core reset is taken after the reset ends.
+``rst_n`` must stay low across at least one rising edge of ``clk``. Cycles of
+the reset are counted from the first rising edge of ``clk`` that samples
+``rst_n`` low. The core reset is registered twice after its synchronizer, so in
+the first two cycles of the reset ``a_credit``, ``b_credit``, ``a_ready``,
+``b_ready`` and ``res_tvalid`` can still be 1, and a result beat shown in those
+cycles can still be taken. From the third cycle of the reset until it ends
+these outputs are 0. The core's inputs are ignored from the first cycle of the
+reset. The reset discards every beat, queue entry and result in the core,
+including the result buffer, and clears the counters, the error bits, the
+high-water mark, the cycle count and the snapshot acknowledge. The ring keeps
+running. Reads return the last snapshot words while valid is 1, ``SNAPSHOT``
+bit 2 reads 1 once the reset has been synchronized, and ``CONTROL`` keeps its
+value. A core reset in which ``rst_n`` stays low for less than one
+``ring_clk`` period may not show in bit 2. A snapshot requested before or
+during the core reset is taken after the reset ends.
 
 When the reset ends, ``a_ready`` and ``b_ready`` rise one cycle later and the
 initial credits follow. A beat sent in the first cycle after the reset, the
@@ -471,7 +480,12 @@ error. ``res_tvalid`` stays 0 until a new result exists.
 Ring reset alone
 ----------------
 
-While the ring is in reset, ``ring_out_valid`` is 0 and ring input is ignored.
+The ring reset is registered twice after its synchronizer. In the first two
+cycles of the reset, counted as for the core reset, ``ring_out_valid`` can
+still be 1 with flits presented before the reset. From the third cycle until
+the node leaves reset it is 0. Ring input is ignored from the first cycle of
+the reset. The flits of the first two cycles leave as ordinary responses and
+forwarded flits, and a write served in those cycles is cleared by the reset.
 The reset clears ``CONTROL``, the snapshot request, pending and valid. After
 synchronization the core sees every pipe disabled, so the pipes stop returning
 credits but finish the beats already credited, and their results continue to
@@ -479,11 +493,12 @@ leave on the result port. The core drops the acknowledge when it sees the
 request low. The counters keep counting.
 
 The node leaves reset when its synchronized reset has passed its two plain
-registers, at least three ``ring_clk`` edges after ``ring_rst_n`` rises. A flit presented in the first
-cycle after that is taken, and served or forwarded like any other. Flits
-presented earlier are lost, so the ring's neighbours must hold back until the
-ring reset has ended on every node. Snapshot words read 0 until the ring's
-first snapshot after the reset has been taken.
+registers. The node takes the flit presented in the cycle that begins at the
+fourth rising edge of ``ring_clk`` that samples ``ring_rst_n`` high, and loses
+every earlier one. It serves or forwards that flit and every later one like any
+other. The ring's neighbours must therefore hold back until the ring reset has
+ended on every node. Snapshot words read 0 until the ring's first snapshot
+after the reset has been taken.
 
 Enable changes
 ==============

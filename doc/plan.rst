@@ -425,7 +425,8 @@ Clocks and modes
      - 10 ns
      - The ring node and its registers.
 
-The modes are functional (``func``) and scan shift (``shift``). Setup
+Operation is specified at these frequencies, at any phase between the two
+clocks. The modes are functional (``func``) and scan shift (``shift``). Setup
 uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both modes.
 Hold is also checked at the fast corner. The OCV derate is 5%, and 10% on the
 macros because their Liberty has a typical view only.

@@ -96,7 +96,7 @@ reason = "snapshot acknowledge, a level of the four-phase handshake that follows
 scheme = "synchroniser"
 from = ["rst"]
 to = ["u_ring_node.u_core_reset_sync.metastable"]
-reason = "core-in-reset status, the registered core reset, a slow level read by the ring's SNAPSHOT register, through a two-flop synchronizer into ring_clk"
+reason = "core-in-reset status read by the ring's SNAPSHOT register, through a two-flop synchronizer into ring_clk: it is the registered core reset, which can be as short as three clk cycles (2.73 ns, rst_n low across one clk edge), less than one ring_clk period, and is then missed in some resets, as the Kaval-SMJ interface, section Core reset alone, states for SNAPSHOT bit 2"
 
 [[crossing]]
 scheme = "qualified"
