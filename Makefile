@@ -217,6 +217,6 @@ release: layout handoff
 	exit $$status
 
 # what continuous integration runs
-ci: test xcheck reset-stages bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top
+ci: test xcheck reset-stages bench-pipe bench-top place-pipe place-top layout-check eqcheck-pipe-placed early-pipe early-top formal-frontend-busy
 
 FORCE:

@@ -20,14 +20,12 @@ set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # scan mode
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  if {$sdc_mode eq "shift"} {
-    # shift mode: the scan enable is held high for the whole shift
-    set_case_analysis 1 [get_ports scan_en]
-  } else {
-    # functional mode: the scan enable is held low outside test
-    set_case_analysis 0 [get_ports scan_en]
-  }
+# functional mode: the scan enable is held low outside test. In the shift mode
+# scan_en is an ordinary input: it rises before the first shift and falls before
+# the capture, so its paths to every scan flop and to the clock gates' test
+# enables are timed against its port budget below, at the shift period
+if {[info exists ::env(SIGNOFF_MODE)] && $sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -76,6 +74,21 @@ set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+# in the shift mode scan_en also reaches the ring node's scan flops (chain 56)
+# on ring_clk: it is budgeted against each clock that captures it, 40% of that
+# clock's period, so it gets a ring_clk arrival as well
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$ring -max $ring_scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+  # a path from one clock's arrival of scan_en to the other clock's flops
+  # crosses between the clocks, and the capturing clock's own budget above is
+  # the one that binds; it is bounded at one shift period from its launch, in
+  # place of the 1 ns bound of the crossings below, which the 4 ns budget alone
+  # exceeds
+  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  # the same for the ring_clk arrival and the core's flops
+  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 set_input_delay {*}$ring -max $ring_scan_budget [get_ports {scan_in[56]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[56]}]
 set_output_delay {*}$ring -max $ring_scan_budget [get_ports {scan_out[56]}]

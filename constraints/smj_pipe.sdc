@@ -17,14 +17,12 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan mode
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  if {$sdc_mode eq "shift"} {
-    # shift mode: the scan enable is held high for the whole shift
-    set_case_analysis 1 [get_ports scan_en]
-  } else {
-    # functional mode: the scan enable is held low outside test
-    set_case_analysis 0 [get_ports scan_en]
-  }
+# functional mode: the scan enable is held low outside test. In the shift mode
+# scan_en is an ordinary input: it rises before the first shift and falls before
+# the capture, so its paths to every scan flop and to the clock gates' test
+# enables are timed against its port budget below, at the shift period
+if {[info exists ::env(SIGNOFF_MODE)] && $sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads

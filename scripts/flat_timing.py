@@ -35,6 +35,9 @@ def read_session_log(log):
             summary["units"] = words[1]
         elif words[0] == "clock" and len(words) == 6 and words[2] == "sinks" and words[4] == "source":
             summary["clocks"][words[1]] = {"sinks": int(words[3]), "source": float(words[5])}
+        elif words[0] == "scan_enable" and len(words) == 5 and words[1] in ("setup", "hold") and words[2].isdigit():
+            summary.setdefault("scan_enable", {})[words[1]] = {
+                "endpoints": int(words[2]), "worst": None if words[3] == "-" else float(words[3]), "endpoint": words[4]}
         elif words[0] in ("setup", "hold") and len(words) == 7:
             summary["checks"][words[0]] = {"worst": float(words[2]), "total": float(words[4]), "violations": int(words[6])}
         else:
@@ -264,6 +267,11 @@ def paths(arguments):
             good = good and met
             lines.append(f"{summary['top']} {summary['mode']:5} {summary['corner']} {check:5}: worst {figure['worst']:9.1f} ps, "
                          f"total {figure['total']:12.1f} ps, {figure['violations']} endpoints failing; worst {worst}")
+        # reported, not judged: the worst slacks above include these paths
+        for check, figure in summary.get("scan_enable", {}).items():
+            worst = "no path" if figure["worst"] is None else f"worst {figure['worst']:.1f} ps at {figure['endpoint']}"
+            lines.append(f"{summary['top']} {summary['mode']:5} {summary['corner']} {check:5}: from scan_en "
+                         f"{figure['endpoints']} endpoints timed, {worst}")
     print("\n".join(lines))
     if arguments.report:
         Path(arguments.report).write_text("\n".join(lines) + "\n")

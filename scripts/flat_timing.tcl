@@ -142,5 +142,27 @@ foreach {direction option ports} [list input -from [all_inputs -no_clocks] outpu
   }
 }
 close $port_paths
+# paths from the scan enable: how many endpoints each check times from it, and the worst of them
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  foreach {check side} {setup max hold min} {
+    # an endpoint can have a path in each path group (one for each clock's arrival of scan_en): count it once
+    set endpoints [dict create]
+    set worst_slack ""
+    set worst_endpoint -
+    foreach path [find_timing_paths -path_delay $side -from $scan_enable -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set endpoints [get_full_name [get_property $path endpoint]] 1
+      set slack [get_property $path slack]
+      if {$worst_slack eq "" || $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$worst_slack eq ""} {
+      set worst_slack -
+    }
+    puts "flat: scan_enable $check [dict size $endpoints] $worst_slack $worst_endpoint"
+  }
+}
 puts "flat: units [sta::unit_scale_abbreviation time][sta::unit_suffix time]"
 puts "flat: done"

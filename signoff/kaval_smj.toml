@@ -40,6 +40,17 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# a second bench of the same top, beside the locked one: a disabled, idle pipe whose senders hold credits on
+# one side only, for each side (the interface specification, section Enable changes)
+[[extra_bench]]
+top = "kaval_smj_gate_tb"
+files = [
+  "tb/kaval_smj_sender.sv",
+  "tests/kaval_smj_gate_tb.sv",
+]
+plusargs = ["+test=hold_a", "+test=hold_b"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]

@@ -23,6 +23,30 @@ output_ns = [0.0, 0.364]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# a second bench of the same top, beside the locked one: a disabled, idle pipe whose senders hold credits on
+# one side only, for each side (the interface specification, section Enable changes)
+[[extra_bench]]
+top = "kaval_smj_gate_tb"
+files = [
+  "rtl/kaval_check_arm.sv",
+  "rtl/kaval_sync.sv",
+  "rtl/kaval_reset_sync.sv",
+  "rtl/kaval_result_ram.sv",
+  "rtl/kaval_result_buffer.sv",
+  "rtl/kaval_input_stage.sv",
+  "rtl/kaval_collector.sv",
+  "rtl/kaval_axis_out.sv",
+  "rtl/kaval_event_counter.sv",
+  "rtl/kaval_pipe_counters.sv",
+  "rtl/kaval_snapshot.sv",
+  "rtl/kaval_ring_node.sv",
+  "rtl/kaval_smj.sv",
+  "tb/kaval_smj_sender.sv",
+  "tests/kaval_smj_gate_tb.sv",
+]
+plusargs = ["+test=hold_a", "+test=hold_b"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]

@@ -99,8 +99,16 @@ def test_flat_timing_passes_and_writes_worst_paths(tmp_path):
     assert run.returncode == 0, run.stdout
     assert "flat setup and hold over 4 sessions: PASS" in run.stdout
     table = (tmp_path / "flat_timing" / "worst_paths.txt").read_text().splitlines()
-    assert len(table) == 8
+    # a line for each check of each session, and one for each check's paths from scan_en
+    assert len(table) == 16
+    assert "top_case shift SS hold : from scan_en 14 endpoints timed, worst 2.6 ps at u_a/b_reg0/SE" in table
     assert (tmp_path / "flat_timing" / "shift_FF" / "paths_hold.rpt").is_file()
+
+
+def test_flat_timing_reports_no_path_from_a_held_scan_enable(tmp_path):
+    run = flat("timing-flat", tmp_path, sdc="held_scan_en.sdc")
+    assert run.returncode == 0, run.stdout
+    assert "top_case shift FF setup: from scan_en 0 endpoints timed, no path" in run.stdout
 
 
 def test_flat_timing_fails_on_a_missed_period(tmp_path):

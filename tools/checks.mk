@@ -105,3 +105,11 @@ ir-split:
 landings:
 	$(PYTHON) scripts/check_landings.py --def $(TOP_LAYOUT)/final.def --lef $(PIPE_LAYOUT)/smj_pipe_routed.lef \
 	  --master smj_pipe --out $(CHECKS)/landings.txt
+
+# the front ends' busy term is covered by the queues' busy term, so the pipe's clock-gate enable does not depend on
+# it: a k-induction proof on a front end and its queue, made from the RTL at run time
+FORMAL ?= $(BUILD)/formal
+
+.PHONY: formal-frontend-busy
+formal-frontend-busy:
+	$(PYTHON) scripts/formal_frontend_busy.py --out $(FORMAL)/frontend_busy

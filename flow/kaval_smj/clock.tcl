@@ -86,8 +86,7 @@ foreach port {clk ring_clk} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-# scan_en is constant in both modes at sign-off, so its setup at the functional period binds nothing; hold stays timed
-set_false_path -setup -from [get_ports scan_en]
+drop_scan_enable_setup
 estimate_parasitics -placement
 set pipe_insertion [read_pipe_insertion $pipe_views SS]
 puts [format "pipe insertion at SS with the tap buffer at its pin: %.1f to %.1f ps, register mean %.1f ps over %d registers" \

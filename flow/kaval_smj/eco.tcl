@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc constrain_on_wires {} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  set_false_path -setup -from [get_ports scan_en]
+  drop_scan_enable_setup
 }
 extract_wires $results_dir/eco_input.spef
 constrain_on_wires

@@ -7,8 +7,7 @@ open_stage clock
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFHQN*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
-# scan_en is constant in both modes at sign-off, so its setup at the functional period binds nothing; hold stays timed
-set_false_path -setup -from [get_ports scan_en]
+drop_scan_enable_setup
 
 global_route -verbose -congestion_report_file $results_dir/groute_congestion.rpt
 estimate_parasitics -global_routing

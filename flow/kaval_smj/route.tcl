@@ -17,7 +17,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # the 320 ps slew limit gets a buffer halfway from its driver, and the changed nets are routed again
 extract_wires $results_dir/route.spef
 set_propagated_clock [all_clocks]
-set_false_path -setup -from [get_ports scan_en]
+drop_scan_enable_setup
 set slew_limit 320.0
 set load_slew_target [expr {0.9 * $slew_limit}]
 set repeater BUFx4_ASAP7_75t_R

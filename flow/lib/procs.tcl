@@ -126,3 +126,11 @@ proc extract_wires {spef} {
   }
   read_spef $spef
 }
+
+# scan_en is held low in the functional mode; in the shift mode sign-off times it against its port budget (4 ns
+# of the 10 ns shift period) to every scan flop and clock gate. The top's layout times the functional clock with
+# scan_en free, where the setup of its tree to about 66,500 scan flops against the functional budget would bind
+# nothing that any mode times, so only that setup is dropped here; its hold stays timed
+proc drop_scan_enable_setup {} {
+  set_false_path -setup -from [get_ports scan_en]
+}
