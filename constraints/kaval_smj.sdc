@@ -74,21 +74,6 @@ set_input_delay {*}$core -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-# in the shift mode scan_en also reaches the ring node's scan flops (chain 56)
-# on ring_clk: it is budgeted against each clock that captures it, 40% of that
-# clock's period, so it gets a ring_clk arrival as well
-if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$ring -max $ring_scan_budget -add_delay [get_ports scan_en]
-  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-  # a path from one clock's arrival of scan_en to the other clock's flops
-  # crosses between the clocks, and the capturing clock's own budget above is
-  # the one that binds; it is bounded at one shift period from its launch, in
-  # place of the 1 ns bound of the crossings below, which the 4 ns budget alone
-  # exceeds
-  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  # the same for the ring_clk arrival and the core's flops
-  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-}
 set_input_delay {*}$ring -max $ring_scan_budget [get_ports {scan_in[56]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[56]}]
 set_output_delay {*}$ring -max $ring_scan_budget [get_ports {scan_out[56]}]
@@ -102,17 +87,28 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring and core crossings
-# the enables, the snapshot request and acknowledge pass through two-flop
-# synchronizers and the snapshot words are read only behind the synchronized
-# acknowledge, so the two clocks have no timed relation; bound the wire and
-# logic delay of each crossing to keep the synchronizer inputs near their source
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
-# the same bound for the acknowledge, the core-in-reset status and the snapshot words
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
-# the clocks are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# the same in the other direction
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+if {$sdc_mode eq "shift"} {
+  # in the shift mode the tester drives clk and ring_clk in phase at the shift
+  # period, so the two clocks are timed together: scan_en, one input, reaches
+  # the flops of both within its budget, and every chain stays in one clock.
+  # The synchronizers' first flops are scan flops that take their scan input
+  # while scan_en is high, so the functional paths from the ring node into the
+  # core carry no data then, and the ring clock's tree is not balanced against
+  # the core's: their hold check is dropped
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+} else {
+  # the enables, the snapshot request and acknowledge pass through two-flop
+  # synchronizers and the snapshot words are read only behind the synchronized
+  # acknowledge, so the two clocks have no timed relation; bound the wire and
+  # logic delay of each crossing to keep the synchronizer inputs near their source
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
+  # the same bound for the acknowledge, the core-in-reset status and the snapshot words
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
+  # the clocks are asynchronous, so a hold check between them has no meaning
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  # the same in the other direction
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
