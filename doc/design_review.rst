@@ -195,13 +195,15 @@ finding and does not record its result.
      - Already handled in the design: the queue's busy term includes every
        issued credit not yet matched by a beat, so the clock runs until each
        credited beat has been taken, and the valid pin registers on the
-       free-running clock cover a beat without a credit (D4). A probe of the
-       gated clock in this run counted no stopped cycle while a pipe was
-       disabled with credits out. No change; the specification now states
-       the rule.
+       free-running clock cover a beat without a credit (D4). No change;
+       the specification now states the rule.
      - Run ``review`` (in four rounds, pipes disabled while idle with
-       credits held, then back-to-back credited beats), passing on the
-       frozen RTL.
+       credits held on both sides, then back-to-back credited beats) and
+       the runs ``hold_a`` and ``hold_b`` of the second bench
+       (``kaval_smj_gate_tb``: a disabled idle pipe whose sender holds
+       credits on one side only, and the credited beat after an idle
+       spell), all passing on the frozen RTL; ``hold_a`` fails with the A
+       queue's busy term inverted.
    * - R12
      - The plan's job end rode on a tuple or on ``res_avail``'s count of
        tuples (the case of D2): a job such as A = {1}, B = {2} had no result,

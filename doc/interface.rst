@@ -142,7 +142,8 @@ register.
      - in
      - 1
      -
-     - Scan shift enable.
+     - Scan shift enable, 0 outside test. While the chains shift, ``clk``
+       and ``ring_clk`` are driven in phase at 10 ns.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 57

@@ -422,7 +422,7 @@ Clocks and modes
        counters.
    * - ``ring_clk``
      - 5 ns (200 MHz), asynchronous to ``clk``
-     - 10 ns
+     - 10 ns, in phase with ``clk``
      - The ring node and its registers.
 
 Operation is specified at these frequencies, at any phase between the two
@@ -507,7 +507,10 @@ Scan
 
 The block has 57 scan chains. Each pipe has 12, the top 8 on ``clk`` and one
 on ``ring_clk``. ``scan_en`` also drives the test enable of the pipe clock
-gates.
+gates. In the shift mode the tester drives both clocks in phase, so the mode
+times them together, and ``scan_en`` is timed as an input against its port
+budget to every scan flop and clock-gate test enable; the func mode holds it
+at 0.
 
 Budgets
 =======
@@ -674,18 +677,41 @@ Mutant decisions for the pipe (the draw of the frozen RTL):
   one bank of one side, through all 32 of them in every pipe, and compares
   each ``REFILL_MAX`` with the model. It catches this mutant, and a lost flag
   in any of the 128 slots of the four pipes.
-- Survivors 1 and 10, busy terms of the enable of the pipe's clock gate (the
-  A queue's inverted, the B front end's cleared): the other side's queue busy
-  term counts issued credits and keeps the clock running whenever a beat can
-  arrive, so the gate closes only while the pipe holds no work and no port can
-  show either change. The sign-off command replaces a mutant that its proof
-  shows to change no output, but its proofs of these two end undecided at its
-  CPU limit, so they stay survivors; this is a pending item of the tool.
-- Survivor 11, the gate's test enable held at 1: the clock then also runs in
-  the cycles in which the gate would have stopped it, in which the pipe holds
-  no work. The test enable is ``scan_en``, held at 0 outside scan; the
-  command's analysis that sets aside such a mutant does not set this one
-  aside, and it is a pending item of the tool too.
+- Survivor 1, the A queue's busy term inverted: the second bench
+  (``kaval_smj_gate_tb``, beside the locked one and listed as an extra bench
+  at both levels) catches it. Its run ``hold_a`` disables an idle pipe whose
+  A sender still holds 15 credits while B's holds none, waits about 650
+  cycles and then sends the credited A beat: with the term inverted the gate
+  stays closed, the A data pin registers miss the beat, its keys are not
+  counted and the job never ends. Run ``hold_b`` does the same on the B side.
+  The locked bench's run ``review`` disables pipes only while both senders
+  hold credits, and there the other side's term hides this one. The sign-off
+  command counts an extra bench in the whole runs but not at a release, where
+  the design's own bench alone catches 25 of 30.
+- Survivor 10, the B front end's busy term cleared: it changes no output. For
+  each side, the queue's count of reserved credits equals the credits
+  outstanding, plus those in the credit register and its delay line, plus the
+  front end's three stage-valid bits, and the front end's error bits imply its
+  first stage's valid bit; so the front end is busy only while its queue is,
+  and the pipe's busy term is the same with or without the front end's. A
+  k-induction proof on a front end and its queue shows this
+  (``make formal-frontend-busy``, in the test command; a control with one
+  term dropped from the equality fails). The sign-off command's own proof of
+  the mutant ends undecided at its CPU limit, so it stays a survivor in its
+  count.
+- Survivor 11, the gate's test enable held at 1, so that the pipe's clock
+  never stops: it changes no output, by argument and not by proof. A credited
+  beat keeps its queue busy from the credit until the beat has left the front
+  end, so a beat that meets a closed gate has no credit and is dropped, with
+  the credit error raised by the free-running valid register, in both
+  designs. The gate closes only after an edge at which the whole pipe was
+  idle; at such an edge no control register changes, and the registers that
+  do change (the pin and stage data registers, loaded without a qualifier,
+  ``res_pop_q``, ``busy_q``, the banks' age counters) are read only under
+  valid bits that are 0 until an open edge has loaded them again. A
+  side-by-side simulation of the original and the mutated pipe under random
+  inputs, 16 million cycles with the gate closed in about 3% of them, showed
+  no output difference; that simulation is not part of the repository.
 - Survivors 17 (a bank backlog bit above the bank depth) and 23 (a result FIFO
   row write that needs a count the in-flight bound never reaches) are
   redundant logic, which the bar allows for.

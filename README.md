@@ -242,7 +242,7 @@ Weak points, not failures:
 | `rtl/` | SystemVerilog of both levels, one module per file; `kaval_pkg.sv` holds the widths and counts |
 | `tb/` | the self-checking top-level testbench, its sender, the four-state start bench, the index overflow bench and the project's models of the two memories |
 | `model/` | the reference model of the join, the cycle model of a pipe's rate and refill latency, the refill walk's case builder, and the generator of the test cases |
-| `tests/` | pytest tests of the model and of the project's own check scripts; `tests/cases/` holds the generated cases and small check inputs, `tests/faults/` the planted faults |
+| `tests/` | pytest tests of the model and of the project's own check scripts; the second bench `kaval_smj_gate_tb.sv` beside the locked one; the front-end busy proof in `formal/`; `tests/cases/` holds the generated cases and small check inputs, `tests/faults/` the planted faults; `tests/README.rst` describes the bench and the proof |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review table, the rebank note (`rebank.rst`) and the integration guide (`integration.rst`) |
 | `constraints/` | the SDC of each level, by mode (`func`, `shift`) |
 | `flow/` | the layout scripts: a small library and setup, floorplan, power grid, placement, scan, clock, route, ECO (top) and finish files for each level, and the views of each level |
@@ -264,8 +264,9 @@ withdrawn `fakeregfile_64x64`, and fails on any instance of it.
   tests, the four-state start simulation, the reset-stage check of the top's
   synthesized netlist, `signoff run --only lock,design,bench,coverage,mutants,faults`
   at both levels, the pipe's and the top's layouts through placement with the
-  floorplan check, the equivalence check of the pipe's placed netlist, and
-  `signoff run --early` at both levels. `.ci/run` installs what it needs and
+  floorplan check, the equivalence check of the pipe's placed netlist,
+  `signoff run --early` at both levels, and the front-end busy proof
+  (`make formal-frontend-busy`). `.ci/run` installs what it needs and
   calls it.
 - `make layout` builds both levels to GDS with their views (about 5 minutes
   on 8 threads); `make signoff` adds the whole sign-off run of each level,
