@@ -17,13 +17,16 @@ at the top).
 
 ![Routed top with its four pipes](runs/kaval_smj_routed.png)
 
-The block is **not signed off**. On the layouts of release 1.0.1 the pipe's
-whole sign-off run gives SIGNOFF OPEN with one open row, its mutants (25 of
-30 caught where 26 are needed), and the top's gives SIGNOFF OPEN with one
-open row, its levels check, which follows the pipe's verdict. The open rows
-are in `signoff/pending` with their evidence, and each reason starts with
-`tool:`; every other check passes at both levels, and every project check
-passes.
+Both levels pass their whole sign-off runs: on the layouts of release
+1.0.2 the pipe's whole run gives SIGNOFF PASS (29 checks pass) and the
+top's gives SIGNOFF PASS (30 checks pass, its levels check among them, which
+reads the pipe's run). `signoff/pending` is empty, and every project check
+passes. The release bars are not all met: at a release the sign-off command
+counts only the design's own bench for the mutant bars, and that bench, which
+is locked, catches 25 of the pipe's 30 mutants where 26 are needed; the
+second bench beside it catches the 26th but counts in the whole runs only
+(Releases, below). The top's release run passes; the pipe's fails on that
+bar alone.
 
 ## Releases
 
@@ -35,6 +38,7 @@ own checks); `make release` adds the release runs.
 |---|---|---|---|---|---|
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
 | 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (29 pass), not finished (25 passed and none failed by 15:49) | pipe: mutants; top: levels |
+| 1.0.2 | f7cbfdd (layouts of 1.0.1) | 2026-12-22 | SIGNOFF PASS (29 pass), SIGNOFF FAIL (29 pass; mutants 25 of 30 by the design's own bench) | SIGNOFF PASS (30 pass), SIGNOFF PASS (31 pass) | none (release: the pipe's mutants) |
 
 Release 1.0.1 was first recorded at commit d12bd84 (layouts of commit
 013490f, layout run 10 of both levels): its whole runs gave the same two
@@ -47,6 +51,56 @@ flat skew at SS (64.7 ps) stood above release 1.0's; its pipe release run
 gave SIGNOFF FAIL on the mutants alone (29 pass), and its top release run was
 stopped when layout run 12 replaced it. The row above replaces both; the
 pipe's layout is the same in all three (the same final DEF).
+
+Release 1.0.2 changes no RTL and no layout: its layouts, rebuilt from an
+empty build folder, give every figure that the whole runs record in
+`runs/signoff.csv` as release 1.0.1's do, but the timed and excepted
+endpoints and the exceptions, which the shift mode's constraints change. It:
+
+- times `scan_en` in the shift mode at both levels as an ordinary input
+  against its budget, 4 ns of the 10 ns shift period, where both levels'
+  constraints had held it at 1 by case analysis, so that no mode timed its
+  paths. In the shift mode the top times `clk` and `ring_clk` together, as
+  the tester drives them in phase, and drops the hold check from the ring
+  node into the core's synchronizers, whose first flops take their scan
+  input then. Flat, the paths from `scan_en` reach 66,529 endpoints and meet
+  setup by +2,468.8 ps at SS and hold by +189.8 ps at FF; with the case
+  analysis no path from it was timed (`runs/scan_enable.rst`). The hand-off
+  SDC of the shift mode carries the change.
+- adds a second bench beside the locked one (`tests/kaval_smj_gate_tb.sv`,
+  runs `hold_a` and `hold_b`), listed as an extra bench at both levels: a
+  disabled, idle pipe whose sender holds credits on one side only, and the
+  credited beat after an idle spell. It catches the pipe's mutant of the A
+  queue's busy term (survivor 1), which the locked bench's runs cannot show
+  since they disable pipes only while both senders hold credits, and the
+  inverted stall output. The pipe's mutants reach 26 of 30 in its whole run,
+  and the two pending rows (the pipe's mutants, the top's levels check) are
+  gone.
+- proves the pipe's survivor 10, the B front end's busy term cleared, to
+  change no output: a k-induction proof on a front end and its queue
+  (`make formal-frontend-busy`, in the test command). Survivor 11, the clock
+  gate's test enable held at 1, is argued to change no output, not proved
+  (Kaval-SMJ specification, section Verification).
+- states in the interface specification and the integration guide where the
+  cycles of a reset are counted from, the ring reset's first cycles and the
+  first flit after its release, the cycles of the initial credits, what
+  `CYCLES` counts, that writes to `SNAPSHOT` bits 31:1 are ignored, that
+  operation holds at any phase between the two clocks, and that a core reset
+  shorter than a `ring_clk` period may not show in `SNAPSHOT` bit 2.
+
+Release 1.0.2's runs, on the layouts rebuilt by `make layout handoff
+THREADS=4 LAYOUT_THREADS=8` from an empty build folder: the pipe's whole run
+at commit 90c4e3c (23:23 to 23:44 on 2026-12-21, `runs/smj_pipe_signoff.txt`),
+the top's at commit f7cbfdd (00:28 to 01:15 on 2026-12-22,
+`runs/kaval_smj_signoff.txt`; the pipe's sign-off inputs are the same in both
+commits), both recorded in `runs/signoff.csv`; the project's own checks on
+the files of those runs (`runs/own_checks.txt`); and the release runs
+at both levels on the same build folder (`runs/release_1.0.2.txt`): the
+top's (01:15 to 02:04 on 2026-12-22) gives SIGNOFF PASS with 31 checks
+passing, its levels check reading the pipe's whole run; the pipe's (02:04
+to 02:21) gives SIGNOFF FAIL on its mutants alone, 25 of 30 by the design's
+own bench, with the other 29 checks passing. The top's release run of
+release 1.0.1, on the same layouts, did not finish (above).
 
 Release 1.0.1 changes no RTL. It feeds the pipes where the top delivers
 their supply, places the registers of the input ports, of each pipe's status
@@ -101,17 +155,19 @@ are in `runs/own_checks.txt`; and `signoff run --release` at both levels on
 that build folder, the pipe's in a clean checkout of commit c453be6 and the
 top's in one of commit 111c24b, which records the whole runs (the pipe's
 sign-off inputs are the same in both commits; the pipe's 14:04 to 14:58, the top's from 14:41,
-`runs/release_1.0.1.txt`): the pipe's fails on its mutants alone (29 checks pass), since the release bars allow no pending row; the top's had passed 25 checks, with none failed, when this record was closed at 15:49, and its routing, drc, levels, goals, faults and record checks had not reported. The top's release run on these layouts is open.
+`runs/release_1.0.1.txt`): the pipe's fails on its mutants alone (29 checks pass), since the release bars allow no pending row; the top's had passed 25 checks, with none failed, when this record was closed at 15:49, and its routing, drc, levels, goals, faults and record checks had not reported. Release 1.0.2's top release run, on the same layouts, passes.
 
 ## Targets and measured results
 
-Every figure below comes from the layouts of release 1.0.1 (commit 0bc2a33:
-layout run 12c of the top, run 10 of the pipe), built by `make signoff` from
-an empty build folder in a clean clone, and from the runs that it made: the
-pipe's whole sign-off run (12:10 to 12:45 on 2026-12-21, report excerpt in
-`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (12:46 to 14:41,
-`runs/kaval_smj_signoff.txt`), both recorded in `runs/signoff.csv`, and the
-project's own checks on the same files (`runs/own_checks.txt`). Release 1.0's
+Every figure below comes from the runs of release 1.0.2, on its layouts
+(those of release 1.0.1: layout run 12c of the top, run 10 of the pipe),
+rebuilt from an empty build folder: the pipe's whole sign-off run (23:23 to
+23:44 on 2026-12-21, commit 90c4e3c, report excerpt in
+`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (00:28 to 01:15 on
+2026-12-22, commit f7cbfdd, `runs/kaval_smj_signoff.txt`), both recorded in
+`runs/signoff.csv`, and the project's own checks on the same files
+(`runs/own_checks.txt`). These give the same figures as release 1.0.1's runs
+(commit 111c24b) but for the scan enable's, which are new. Release 1.0's
 figure follows each where it differs. Figures through the register files and
 the result memories rest on their typical-only timing views and are
 estimates.
@@ -135,15 +191,16 @@ estimates.
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4); 4 in each of the refill walk's 32 steps | 4 | as above; run `core_reset` |
 | Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 48,170 placed | size check; placement check |
 | Coverage | 90% of lines and branches | 99.3% and 99.0% | 99.6% and 99.4% | coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 25 of 30 (open, `tool:` row), 17 of 20 | 27 of 30, 20 of 20 | mutants check |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 with the second bench; 25 of 30 and 17 of 20 by the design's own bench, which alone counts at a release (not met there) | 27 of 30, 20 of 20 | mutants check |
 | Scan chains | about 1,200 flops a chain at most | 12 chains | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
 | Power on the workload, TT | reported | 257.4 mW | 1,085.9 mW for the block, each pipe at its own 257.4 mW | power check |
-| Sign-off run time | | 35 minutes, beside other work (18 in the records of commit 5c6fc93) | 115 minutes, beside other work (56) | whole runs |
+| Scan enable in shift, 4 ns budget | slack at least 0 | 14,334 endpoints; setup +5,545.4 ps at SS, hold +37.1 ps at FF | 66,529 endpoints flat; setup +2,468.8 ps at SS (the top's run: +2.468 ns), hold +189.8 ps at FF | slack check; flat timing check (`runs/scan_enable.rst`) |
+| Sign-off run time | | 21 minutes (35 in release 1.0.1's records, beside other work) | 47 minutes (115) | whole runs |
 
 ## Status
 
 The RTL is frozen at commit 4fd2f3f (release 1.0 lists its two changes after
-the first freeze); release 1.0.1 changes no RTL. The merge width P is 4: it
+the first freeze); releases 1.0.1 and 1.0.2 change no RTL. The merge width P is 4: it
 equals the bank count of a queue, which the revised memory list fixes at four
 banks of four register files (Kaval-SMJ specification, section Levels and
 names). From release 1.0.1 the testbench (`tb/`) and the bench's cases
@@ -179,22 +236,28 @@ Closed:
 - Hand-off views of both levels (`make handoff`), with the top's Liberty
   checked against flat timing on port paths (`runs/handoff_liberty.rst`).
 - The project's own checks on the final layouts (`runs/own_checks.txt`).
+- Both levels' whole sign-off runs: SIGNOFF PASS (release 1.0.2), with
+  `signoff/pending` empty. The pipe's mutant bar is met with the second
+  bench (`tests/kaval_smj_gate_tb.sv`), which catches the A queue's busy
+  term; the B front end's busy term is proved to change no output
+  (`make formal-frontend-busy`).
+- `scan_en` timed in the shift mode at both levels and in the hand-off SDC
+  (release 1.0.2, `runs/scan_enable.rst`).
 
-Open, each in `signoff/pending` with its evidence (tried again in the
-whole runs of release 1.0.1, with the same outcome):
+Open:
 
-- The pipe's mutants, 25 of 30 (26 needed). Survivors 1 and 10 are busy
-  terms of the enable of the pipe's clock gate, which no port can show; the
-  command's proofs of them end at its fixed CPU limit of 20 s (patience does
-  not raise it), so it does not replace them. Survivor 11 holds the gate's
-  test enable at 1, which the command's set-aside analysis does not set
-  aside. Survivors 17 and 23 are redundant logic. No design, drawing or bench
-  reach was changed for a mutant.
-- The top's levels check, while the pipe's run is OPEN.
+- The pipe's release run: at a release the sign-off command counts only the
+  design's own bench for the mutant bars, and that bench, locked since
+  release 1.0.1, catches 25 of the pipe's 30 mutants (26 needed); the second
+  bench's runs do not count there. The survivors by the own bench are 1 (the
+  A queue's busy term, caught by the second bench), 10 (proved to change no
+  output; the command's own proof ends at its CPU limit), 11 (the clock
+  gate's test enable held at 1: argued, not proved, to change no output;
+  Kaval-SMJ specification, section Verification), and 17 and 23 (redundant
+  logic).
 
-Not done: the top's release run on the final layouts, which had passed 25 checks with none failed when these records were closed (Releases, above).
-
-Not met: nothing among the release's targets. Not held from release 1.0:
+Not met: the pipe's mutant bar at a release (above); nothing else among the
+release's targets. Not held from release 1.0:
 
 - Flat clock skew at FF, which the clock check reports without judging:
   57.8 ps against 57.2 ps in release 1.0 (limit 100 ps, judged at SS, where
@@ -234,6 +297,18 @@ Weak points, not failures:
   (`tb/kaval_smj_overflow_tb.sv`), outside the sign-off runs.
 - Paths through the register files and the result memories rest on their
   typical-only timing views.
+- The top's `scan_en` net is buffered by the layout's slew repair, not built
+  as a balanced tree: its worst path passes 31 buffers after the port buffer
+  and takes 3.37 ns at SS, within its 4 ns budget (`runs/scan_enable.rst`).
+  The top's layout times the functional clock with `scan_en` free and drops
+  only its setup there, so nothing asked for a faster tree.
+- The shift mode times `clk` and `ring_clk` together: the chip's tester must
+  drive them in phase during shift (interface specification, Ports).
+- The second bench copies the locked bench's port list, clocks, ring master
+  and result checks, since the locked bench cannot be split to share them.
+- Survivor 11 of the pipe's mutants (the clock gate's test enable held at
+  1) is argued to change no output, with a side-by-side random simulation of
+  16 million cycles that is not part of the repository; it is not proved.
 
 ## Repository
 
