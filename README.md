@@ -71,9 +71,9 @@ endpoints and the exceptions, which the shift mode's constraints change. It:
   runs `hold_a` and `hold_b`), listed as an extra bench at both levels: a
   disabled, idle pipe whose sender holds credits on one side only, and the
   credited beat after an idle spell. It catches the pipe's mutant of the A
-  queue's busy term (survivor 1), which the locked bench's runs cannot show
-  since they disable pipes only while both senders hold credits, and the
-  inverted stall output. The pipe's mutants reach 26 of 30 in its whole run,
+  queue's busy term (survivor 1), which no run of the locked bench catches
+  (its run `review` disables pipes only while both senders hold credits),
+  and the inverted stall output. The pipe's mutants reach 26 of 30 in its whole run,
   and the two pending rows (the pipe's mutants, the top's levels check) are
   gone.
 - proves the pipe's survivor 10, the B front end's busy term cleared, to
