@@ -233,7 +233,7 @@ def enable_case():
 
 def review_jobs(pipe):
     # directed jobs for the cases of the plan's second review (design review, findings R10 to R12), at least ten
-    # a pipe, so that the bench can stop the senders at a job boundary four times
+    # a pipe, so that the bench can stop the senders at a job boundary four times before the fifth round
     if pipe == 0:
         # R10: a job whose entry total is not a multiple of four, then one whose four keys all match
         return [([5], []), ([10, 20, 30, 40], [10, 20, 30, 40]), ([1, 2, 3], [2]), ([7, 8, 9, 10, 11], [7, 9, 11]),
@@ -258,8 +258,29 @@ def review_jobs(pipe):
     return jobs
 
 
+# the fifth round of the review run (design review, finding R11): the pipe is disabled while idle and its lane holds
+# 16 credits a side. In the first job one side sends a single beat and keeps 15 credits, the other sends sixteen full
+# beats and spends all 16; after an idle spell the side that kept credits sends the next job's single beat while the
+# pipe is still disabled, and the other side sends its beat once the pipe is enabled. The side that keeps credits is A
+# on even pipes and B on odd ones
+SPENT_SIDE_KEYS = 16 * 4
+
+
+def held_credit_side(pipe):
+    return pipe % 2
+
+
+def held_credit_jobs(pipe):
+    base = 1000 * (pipe + 1)
+    spent = [base + key // (1 + pipe % 2) for key in range(SPENT_SIDE_KEYS)]
+    held = [spent[3], spent[17], spent[40], base + 500]
+    first = (held, spent) if held_credit_side(pipe) == 0 else (spent, held)
+    second = ([base + 5, base + 6, base + 7, base + 8], [base + 4, base + 6, base + 8, base + 8])
+    return [first, second]
+
+
 def review_case():
-    return [review_jobs(pipe) for pipe in range(PIPES)]
+    return [review_jobs(pipe) + held_credit_jobs(pipe) for pipe in range(PIPES)]
 
 
 CASES = {

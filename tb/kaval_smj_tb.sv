@@ -1076,20 +1076,45 @@ module kaval_smj_tb;
     end
   endtask
 
-  // every lane stopped at a job boundary: a lane's sender is held once both its sides have sent the given jobs
-  task automatic send_jobs(input int jobs);
+  // every lane stopped at a job boundary: a sender is held once its side has sent the columns of the given jobs
+  task automatic send_columns(input int columns_a [PIPES], input int columns_b [PIPES]);
     bit reached;
     reached = 1'b0;
     while (!reached && cycle < watchdog_cycles) begin
       reached = 1'b1;
       for (int p = 0; p < PIPES; p++) begin
-        hold_a[p] = sent_columns(p, 0, int'(index_a[p])) >= jobs || done_a[p];
-        hold_b[p] = sent_columns(p, 1, int'(index_b[p])) >= jobs || done_b[p];
+        hold_a[p] = sent_columns(p, 0, int'(index_a[p])) >= columns_a[p] || done_a[p];
+        hold_b[p] = sent_columns(p, 1, int'(index_b[p])) >= columns_b[p] || done_b[p];
         if (!hold_a[p] || !hold_b[p]) reached = 1'b0;
       end
       if (!reached) clk_edge();
     end
   endtask
+
+  task automatic send_jobs(input int jobs);
+    int columns [PIPES];
+    for (int p = 0; p < PIPES; p++) columns[p] = jobs;
+    send_columns(columns, columns);
+  endtask
+
+  // beats of one column of a lane, counted from the first beat of the column
+  function automatic int column_beats(int pipe, int side, int column);
+    int beat;
+    int seen;
+    int count;
+    logic [131:0] word;
+    beat = 0;
+    seen = 0;
+    count = 0;
+    while (beat < LANE_DEPTH) begin
+      word = side == 0 ? beats_a[pipe*LANE_DEPTH+beat] : beats_b[pipe*LANE_DEPTH+beat];
+      if (word == END_WORD) break;
+      if (seen == column) count++;
+      if (word[131]) seen++;
+      beat++;
+    end
+    return count;
+  endfunction
 
   // directed jobs of the plan's second review (design review, findings R10 to R12), sent in rounds: each round
   // stops every sender at a job boundary until its pipe has delivered those jobs and gone idle, then disables the
@@ -1127,10 +1152,123 @@ module kaval_smj_tb;
       end
       ring_write(REG_CONTROL, 32'h0000_000f);
     end
+    review_held_credits();
     hold_a = 4'h0;
     hold_b = 4'h0;
     wait_results(watchdog_cycles);
     check_counters(24'd0, 1'b1, 4'hf);
+  endtask
+
+  // fifth round of the review run (R11): the last two jobs of each pipe. The pipe is idle and enabled with 16
+  // credits on each side, and is then disabled. In the first job one side (A on even pipes, B on odd ones) sends
+  // one beat and keeps 15 credits, the other sends sixteen beats and spends all 16; the job's entries must leave.
+  // The lane then stays idle, past two snapshots that must show the same STALLS and REFILL_MAX (no head holds an
+  // entry), and the side that kept its credits sends the next job's beat. A snapshot while the pipe is still
+  // disabled must count the keys of every beat sent, show no error and no entry of the next job; once the pipe
+  // is enabled the other side sends its beat and the run completes with every entry checked
+  localparam int REVIEW_SPENT_BEATS = INITIAL_CREDITS;
+
+  task automatic review_held_credits();
+    int columns_a [PIPES];
+    int columns_b [PIPES];
+    int first [PIPES];
+    int pulses [PIPES];
+    int held [PIPES];
+    int waited;
+    bit credited;
+    logic [31:0] idle_stalls [PIPES];
+    logic [31:0] idle_refill [PIPES];
+    for (int p = 0; p < PIPES; p++) begin
+      first[p] = expected_jobs[p] - 2;
+      held[p] = p % 2;
+      if (column_beats(p, held[p], first[p]) != 1 || column_beats(p, 1 - held[p], first[p]) != REVIEW_SPENT_BEATS
+          || column_beats(p, 0, first[p] + 1) != 1 || column_beats(p, 1, first[p] + 1) != 1)
+        fail($sformatf("case: pipe %0d's last two jobs are not one beat on %s against %0d, then one beat a side", p,
+                       held[p] == 0 ? "A" : "B", REVIEW_SPENT_BEATS));
+      columns_a[p] = first[p];
+      columns_b[p] = first[p];
+    end
+
+    // the jobs before: delivered, the pipe idle and enabled, and every lane back at 16 credits a side
+    send_columns(columns_a, columns_b);
+    for (int p = 0; p < PIPES; p++) begin
+      while (received[p] < entries_through(p, first[p]) && cycle < watchdog_cycles) clk_edge();
+    end
+    credited = 1'b0;
+    for (waited = 0; waited < 300 && !credited; waited++) begin
+      clk_edge();
+      credited = 1'b1;
+      for (int p = 0; p < PIPES; p++) begin
+        if (credits_a[p] != INITIAL_CREDITS || credits_b[p] != INITIAL_CREDITS) credited = 1'b0;
+      end
+    end
+    if (!credited) fail($sformatf("review: the lanes hold fewer than %0d credits a side 300 cycles after their pipes went idle", INITIAL_CREDITS));
+    wait_cycles(60);
+    ring_write(REG_CONTROL, 32'h0000_0000);
+    wait_cycles(40);
+    for (int p = 0; p < PIPES; p++) pulses[p] = int'(pulses_a[p] + pulses_b[p]);
+    $display("review: round 5, pipes idle after %0d, %0d, %0d and %0d jobs with %0d credits a side, disabled at cycle %0d",
+             first[0], first[1], first[2], first[3], INITIAL_CREDITS, cycle);
+
+    // the first job on the credits held: one beat on one side, sixteen on the other
+    for (int p = 0; p < PIPES; p++) begin
+      columns_a[p] = first[p] + 1;
+      columns_b[p] = first[p] + 1;
+    end
+    send_columns(columns_a, columns_b);
+    for (int p = 0; p < PIPES; p++) begin
+      waited = 0;
+      while (received[p] < entries_through(p, first[p] + 1) && waited < 600) begin
+        clk_edge();
+        waited++;
+      end
+      if (received[p] != entries_through(p, first[p] + 1))
+        fail($sformatf("review: pipe %0d delivered %0d entries of a disabled pipe's job, expected %0d", p, received[p], entries_through(p, first[p] + 1)));
+    end
+    wait_cycles(20);
+    for (int p = 0; p < PIPES; p++) begin
+      if (int'(held[p] == 0 ? credits_a[p] : credits_b[p]) != INITIAL_CREDITS - 1 || int'(held[p] == 0 ? credits_b[p] : credits_a[p]) != 0)
+        fail($sformatf("review: lane %0d holds %0d A and %0d B credits after the job, expected %0d on %s and 0 on the other side",
+                       p, credits_a[p], credits_b[p], INITIAL_CREDITS - 1, held[p] == 0 ? "A" : "B"));
+    end
+
+    // idle spell: no head holds an entry, so neither STALLS nor REFILL_MAX may change
+    $display("review: round 5, the job's entries delivered and the idle spell started at cycle %0d", cycle);
+    take_snapshot();
+    for (int p = 0; p < PIPES; p++) begin
+      idle_stalls[p] = snap_pipe[p][STALLS];
+      idle_refill[p] = snap_pipe[p][REFILL_MAX];
+    end
+    wait_cycles(100);
+    take_snapshot();
+    if (snap_errors != 32'd0) fail($sformatf("review: ERRORS %08h in the idle spell", snap_errors));
+    for (int p = 0; p < PIPES; p++) begin
+      if (snap_pipe[p][STALLS] != idle_stalls[p]) fail($sformatf("review: pipe %0d STALLS went from %0d to %0d while no head held an entry", p, idle_stalls[p], snap_pipe[p][STALLS]));
+      if (snap_pipe[p][REFILL_MAX] != idle_refill[p]) fail($sformatf("review: pipe %0d REFILL_MAX went from %0d to %0d at an idle pipe", p, idle_refill[p], snap_pipe[p][REFILL_MAX]));
+      if (snap_pipe[p][JOBS] != 32'(first[p] + 1)) fail($sformatf("review: pipe %0d JOBS %0d in the idle spell, expected %0d", p, snap_pipe[p][JOBS], first[p] + 1));
+    end
+
+    // the credited beat of the next job, from the side that kept its credits, while the pipe is still disabled
+    $display("review: round 5, the sides that kept their credits send at cycle %0d, the pipes disabled", cycle);
+    for (int p = 0; p < PIPES; p++) begin
+      if (held[p] == 0) columns_a[p] = first[p] + 2;
+      else columns_b[p] = first[p] + 2;
+    end
+    send_columns(columns_a, columns_b);
+    wait_cycles(60);
+    take_snapshot();
+    if (snap_errors != 32'd0) fail($sformatf("review: ERRORS %08h after a credited beat reached a disabled idle pipe", snap_errors));
+    for (int p = 0; p < PIPES; p++) begin
+      if (snap_pipe[p][KEYS_A] != 32'(sent_keys(p, 0, int'(index_a[p])))) fail($sformatf("review: pipe %0d KEYS_A %0d after the credited beat, %0d keys were sent", p, snap_pipe[p][KEYS_A], sent_keys(p, 0, int'(index_a[p]))));
+      if (snap_pipe[p][KEYS_B] != 32'(sent_keys(p, 1, int'(index_b[p])))) fail($sformatf("review: pipe %0d KEYS_B %0d after the credited beat, %0d keys were sent", p, snap_pipe[p][KEYS_B], sent_keys(p, 1, int'(index_b[p]))));
+      if (snap_pipe[p][JOBS] != 32'(first[p] + 1)) fail($sformatf("review: pipe %0d JOBS %0d before the last column, expected %0d", p, snap_pipe[p][JOBS], first[p] + 1));
+      if (received[p] != entries_through(p, first[p] + 1)) fail($sformatf("review: pipe %0d delivered %0d entries before the last column, expected %0d", p, received[p], entries_through(p, first[p] + 1)));
+      if (int'(pulses_a[p] + pulses_b[p]) != pulses[p]) fail($sformatf("review: pipe %0d returned %0d credits while disabled", p, int'(pulses_a[p] + pulses_b[p]) - pulses[p]));
+    end
+
+    // enabled again: the other side gets credits and sends its beat, and the job's entries must leave
+    ring_write(REG_CONTROL, 32'h0000_000f);
+    $display("review: round 5, pipes enabled at cycle %0d", cycle);
   endtask
 
   task automatic run_core_reset();

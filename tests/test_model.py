@@ -189,6 +189,23 @@ def test_enable_shape():
         assert any(not a for a, _ in pipe_jobs) and any(not b for _, b in pipe_jobs)
 
 
+def test_review_held_credit_round():
+    # the last two jobs of each pipe: one beat on the side that keeps credits against sixteen full beats, each job
+    # with tuples, then one beat a side; the side that keeps credits is A on some pipes and B on the others
+    held_sides = set()
+    for pipe, pipe_jobs in enumerate(gen_cases.review_case()):
+        assert pipe_jobs[:-2] == gen_cases.review_jobs(pipe)
+        first, second = pipe_jobs[-2:]
+        held = gen_cases.held_credit_side(pipe)
+        held_sides.add(held)
+        assert len(join.column_beats(first[held])) == 1
+        assert len(join.column_beats(first[1 - held])) == 16
+        assert all(len(beat.keys) == 4 for beat in join.column_beats(first[1 - held]))
+        assert [len(join.column_beats(keys)) for keys in second] == [1, 1]
+        assert join.join(*first) and join.join(*second)
+    assert held_sides == {0, 1}
+
+
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_refill_figures_follow_the_specification(name):
     # the dequeue-to-refill path is four cycles; a pipe without a counted replacement reports 0
