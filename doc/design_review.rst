@@ -197,12 +197,13 @@ finding and does not record its result.
        credited beat has been taken, and the valid pin registers on the
        free-running clock cover a beat without a credit (D4). No change;
        the specification now states the rule.
-     - Run ``review`` (in four rounds, pipes disabled while idle with
-       credits held on both sides, then back-to-back credited beats) and
-       the runs ``hold_a`` and ``hold_b`` of the second bench
-       (``kaval_smj_gate_tb``: a disabled idle pipe whose sender holds
-       credits on one side only, and the credited beat after an idle
-       spell), all passing on the frozen RTL; ``hold_a`` fails with the A
+     - Run ``review``: in four rounds, pipes disabled while idle with
+       credits held on both sides, then back-to-back credited beats; in a
+       fifth, a disabled idle pipe whose sender holds credits on one side
+       only (A in pipes 0 and 2, B in pipes 1 and 3), and the credited beat
+       after an idle spell. The runs ``hold_a`` and ``hold_b`` of the second
+       bench (``kaval_smj_gate_tb``) test the same on lane 0. All pass on
+       the frozen RTL; the fifth round and ``hold_a`` fail with the A
        queue's busy term inverted.
    * - R12
      - The plan's job end rode on a tuple or on ``res_avail``'s count of

@@ -677,17 +677,20 @@ Mutant decisions for the pipe (the draw of the frozen RTL):
   one bank of one side, through all 32 of them in every pipe, and compares
   each ``REFILL_MAX`` with the model. It catches this mutant, and a lost flag
   in any of the 128 slots of the four pipes.
-- Survivor 1, the A queue's busy term inverted: the second bench
-  (``kaval_smj_gate_tb``, beside the locked one and listed as an extra bench
-  at both levels) catches it. Its run ``hold_a`` disables an idle pipe whose
-  A sender still holds 15 credits while B's holds none, waits about 650
-  cycles and then sends the credited A beat: with the term inverted the gate
-  stays closed, the A data pin registers miss the beat, its keys are not
-  counted and the job never ends. Run ``hold_b`` does the same on the B side.
-  The locked bench's run ``review`` disables pipes only while both senders
-  hold credits, and there the other side's term hides this one. The sign-off
-  command counts an extra bench in the whole runs but not at a release, where
-  the design's own bench alone catches 25 of 30.
+- Survivor 1, the A queue's busy term inverted: run ``review`` catches it in
+  its fifth round. Each pipe, idle and disabled, has one sender that keeps 15
+  credits while the other has spent all 16; after an idle spell of about
+  1,700 cycles the sender with credits sends a credited beat. With the term
+  inverted on that side the gate stays closed, the data pin registers miss
+  the beat, its keys are not counted and the job never ends. The side that
+  keeps credits is A in pipes 0 and 2 and B in pipes 1 and 3, so the same
+  change on the B queue fails the round too. In the four rounds before it,
+  pipes are disabled only while both senders hold credits, and there the
+  other side's term hides this one. The second bench (``kaval_smj_gate_tb``,
+  listed as an extra bench at both levels) tests the same on lane 0 in its
+  runs ``hold_a`` and ``hold_b``. The round's two snapshots in the idle
+  spell must agree on ``STALLS``, which also catches control survivor 98 (the
+  stall output inverted, so that an idle pipe counts stall cycles).
 - Survivor 10, the B front end's busy term cleared: it changes no output. For
   each side, the queue's count of reserved credits equals the credits
   outstanding, plus those in the credit register and its delay line, plus the
