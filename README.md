@@ -17,16 +17,12 @@ at the top).
 
 ![Routed top with its four pipes](runs/kaval_smj_routed.png)
 
-Both levels pass their whole sign-off runs: on the layouts of release
-1.0.2 the pipe's whole run gives SIGNOFF PASS (29 checks pass) and the
-top's gives SIGNOFF PASS (30 checks pass, its levels check among them, which
-reads the pipe's run). `signoff/pending` is empty, and every project check
-passes. The release bars are not all met: at a release the sign-off command
-counts only the design's own bench for the mutant bars, and that bench, which
-is locked, catches 25 of the pipe's 30 mutants where 26 are needed; the
-second bench beside it catches the 26th but counts in the whole runs only
-(Releases, below). The top's release run passes; the pipe's fails on that
-bar alone.
+Both levels pass their whole sign-off runs and their release runs: on the
+layouts of release 1.0.3 the pipe's whole run gives SIGNOFF PASS (29 checks
+pass) and the top's gives SIGNOFF PASS (30 checks pass, its levels check
+among them, which reads the pipe's run); both release runs give SIGNOFF PASS
+(the top's 31 checks, the pipe's 30, its mutant bars met by the design's own
+bench). `signoff/pending` is empty, and every project check passes.
 
 ## Releases
 
@@ -39,6 +35,7 @@ own checks); `make release` adds the release runs.
 | 1.0 | f7e13cc | 2026-12-20 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | pipe: mutants; top: ir, levels |
 | 1.0.1 | 111c24b (layouts of 0bc2a33) | 2026-12-21 | SIGNOFF OPEN (28 pass), SIGNOFF FAIL (29 pass) | SIGNOFF OPEN (29 pass), not finished (25 passed and none failed by 15:49) | pipe: mutants; top: levels |
 | 1.0.2 | f7cbfdd (layouts of 1.0.1) | 2026-12-22 | SIGNOFF PASS (29 pass), SIGNOFF FAIL (29 pass; mutants 25 of 30 by the design's own bench) | SIGNOFF PASS (30 pass), SIGNOFF PASS (31 pass) | none (release: the pipe's mutants) |
+| 1.0.3 | 083b335 (layouts of 1.0.1) | 2026-12-22 | SIGNOFF PASS (29 pass), SIGNOFF PASS (30 pass) | SIGNOFF PASS (30 pass), SIGNOFF PASS (31 pass) | none |
 
 Release 1.0.1 was first recorded at commit d12bd84 (layouts of commit
 013490f, layout run 10 of both levels): its whole runs gave the same two
@@ -51,6 +48,39 @@ flat skew at SS (64.7 ps) stood above release 1.0's; its pipe release run
 gave SIGNOFF FAIL on the mutants alone (29 pass), and its top release run was
 stopped when layout run 12 replaced it. The row above replaces both; the
 pipe's layout is the same in all three (the same final DEF).
+
+Release 1.0.3 changes no RTL, constraints, flow or layout; it changes the
+design's own bench, whose run `review` gains a fifth round. Each pipe, idle
+and enabled with 16 credits held on each side, is disabled; in its next job
+one side (A in pipes 0 and 2, B in pipes 1 and 3) sends one beat and keeps
+15 credits while the other spends all 16 in sixteen beats, and after an idle
+spell of about 1,700 cycles, with two snapshots that must agree on `STALLS`
+and `REFILL_MAX`, the side that kept its credits sends the next job's beat
+with the pipe still disabled. Its keys must be counted before the pipe is
+enabled, and the job must complete after. The round catches the pipe's
+survivor 1 (the A queue's busy term inverted: the credited A beat is lost,
+`KEYS_A` of pipes 0 and 2 reads 4 short and their last jobs never end) and
+control survivor 98 (the stall output inverted: `STALLS` grows at the idle
+pipes), each applied by hand to a copy of the RTL; the same change on the B
+queue fails it in pipes 1 and 3. By the design's own bench alone the pipe's
+mutants reach 26 of 30 and 18 of 20 (release 1.0.2: 25 and 17). The cases of
+run `review` gain the round's two jobs a pipe, generated from the model.
+
+Release 1.0.3's runs, on the layouts rebuilt by `make layout handoff
+THREADS=4 LAYOUT_THREADS=8` from an empty build folder (every figure that
+the whole runs record in `runs/signoff.csv` equals release 1.0.2's): the
+pipe's whole run (03:20 to 03:46 on 2026-12-22, `runs/smj_pipe_signoff.txt`)
+and the top's (03:46 to 04:37, `runs/kaval_smj_signoff.txt`), both at commit
+083b335 and recorded at 84a050f; the project's own checks on the files of
+those runs (`runs/own_checks.txt`, recorded at c25aead); and the release
+runs at both levels on the same build folder (`runs/release_1.0.3.txt`), the
+top's at commit 84a050f and the pipe's at c25aead, which adds only the own
+checks' record: the top's (04:37 to 05:23 on 2026-12-22) gives SIGNOFF PASS
+with 31 checks passing, its levels check reading the pipe's whole run; the
+pipe's (05:25 to 05:39) gives SIGNOFF PASS with 30 checks passing, its
+mutants 26 of 30 and 18 of 20 by the design's own bench. A `.ci/run` in a
+clean clone of commit c25aead with an empty HOME passed (04:45 to 05:05);
+the later commits change only documents and run records.
 
 Release 1.0.2 changes no RTL and no layout: its layouts, rebuilt from an
 empty build folder, give every figure that the whole runs record in
@@ -71,11 +101,9 @@ endpoints and the exceptions, which the shift mode's constraints change. It:
   runs `hold_a` and `hold_b`), listed as an extra bench at both levels: a
   disabled, idle pipe whose sender holds credits on one side only, and the
   credited beat after an idle spell. It catches the pipe's mutant of the A
-  queue's busy term (survivor 1), which no run of the locked bench catches
-  (its run `review` disables pipes only while both senders hold credits),
-  and the inverted stall output. The pipe's mutants reach 26 of 30 in its whole run,
-  and the two pending rows (the pipe's mutants, the top's levels check) are
-  gone.
+  queue's busy term (survivor 1) and the inverted stall output. The pipe's
+  mutants reach 26 of 30 in its whole run, and the two pending rows (the
+  pipe's mutants, the top's levels check) are gone.
 - proves the pipe's survivor 10, the B front end's busy term cleared, to
   change no output: a k-induction proof on a front end and its queue
   (`make formal-frontend-busy`, in the test command). Survivor 11, the clock
@@ -159,15 +187,17 @@ sign-off inputs are the same in both commits; the pipe's 14:04 to 14:58, the top
 
 ## Targets and measured results
 
-Every figure below comes from the runs of release 1.0.2, on its layouts
+Every figure below comes from the runs of release 1.0.3, on its layouts
 (those of release 1.0.1: layout run 12c of the top, run 10 of the pipe),
-rebuilt from an empty build folder: the pipe's whole sign-off run (23:23 to
-23:44 on 2026-12-21, commit 90c4e3c, report excerpt in
-`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (00:28 to 01:15 on
-2026-12-22, commit f7cbfdd, `runs/kaval_smj_signoff.txt`), both recorded in
-`runs/signoff.csv`, and the project's own checks on the same files
-(`runs/own_checks.txt`). These give the same figures as release 1.0.1's runs
-(commit 111c24b) but for the scan enable's, which are new. Release 1.0's
+rebuilt from an empty build folder: the pipe's whole sign-off run (03:20 to
+03:46 on 2026-12-22, commit 083b335, report excerpt in
+`runs/smj_pipe_signoff.txt`), the top's whole sign-off run (03:46 to 04:37
+on 2026-12-22, commit 083b335, `runs/kaval_smj_signoff.txt`), both recorded
+in `runs/signoff.csv`, the project's own checks on the same files
+(`runs/own_checks.txt`), and the release runs (`runs/release_1.0.3.txt`).
+These give the same figures as release 1.0.2's runs but for the mutants
+caught by the design's own bench, and the same as release 1.0.1's (commit
+111c24b) but for the scan enable's, which release 1.0.2 added. Release 1.0's
 figure follows each where it differs. Figures through the register files and
 the result memories rest on their typical-only timing views and are
 estimates.
@@ -191,20 +221,22 @@ estimates.
 | Dequeue-to-refill latency | at most 4 cycles, equal to the model | 4 (model 4); 4 in each of the refill walk's 32 steps | 4 | as above; run `core_reset` |
 | Cells | limits 54,000 and 32,000 | 48,040 at synthesis; 57,435 placed | 27,380 at synthesis (size check); 48,170 placed | size check; placement check |
 | Coverage | 90% of lines and branches | 99.3% and 99.0% | 99.6% and 99.4% | coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20 with the second bench; 25 of 30 and 17 of 20 by the design's own bench, which alone counts at a release (not met there) | 27 of 30, 20 of 20 | mutants check |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 and 18 of 20, by the design's own bench alone, which alone counts at a release (release 1.0.2: 25 and 17); the second bench catches no more | 27 of 30, 20 of 20 | mutants check |
 | Scan chains | about 1,200 flops a chain at most | 12 chains | 8 chains of 1,130 or 1,131 on `clk`, 1 of 147 on `ring_clk`; all 57 flush | scan flush check |
 | Power on the workload, TT | reported | 257.4 mW | 1,085.9 mW for the block, each pipe at its own 257.4 mW | power check |
 | Scan enable in shift, 4 ns budget | slack at least 0 | 14,334 endpoints; setup +5,545.4 ps at SS, hold +37.1 ps at FF | 66,529 endpoints flat; setup +2,468.8 ps at SS (the top's run: +2.468 ns), hold +189.8 ps at FF | slack check; flat timing check (`runs/scan_enable.rst`) |
-| Sign-off run time | | 21 minutes (35 in release 1.0.1's records, beside other work) | 47 minutes (115) | whole runs |
+| Sign-off run time | | 26 minutes with 6 threads beside the layouts' rebuild (release 1.0.2: 21 with 10) | 51 minutes with 12 threads (release 1.0.2: 47) | whole runs |
 
 ## Status
 
 The RTL is frozen at commit 4fd2f3f (release 1.0 lists its two changes after
-the first freeze); releases 1.0.1 and 1.0.2 change no RTL. The merge width P is 4: it
+the first freeze); releases 1.0.1 to 1.0.3 change no RTL. The merge width P is 4: it
 equals the bank count of a queue, which the revised memory list fixes at four
 banks of four register files (Kaval-SMJ specification, section Levels and
 names). From release 1.0.1 the testbench (`tb/`) and the bench's cases
 (`tests/cases/` of the bench's runs) are locked; new tests go beside them.
+Release 1.0.3's change to run `review` and its cases is the one change to
+them since.
 
 Closed:
 
@@ -236,28 +268,27 @@ Closed:
 - Hand-off views of both levels (`make handoff`), with the top's Liberty
   checked against flat timing on port paths (`runs/handoff_liberty.rst`).
 - The project's own checks on the final layouts (`runs/own_checks.txt`).
-- Both levels' whole sign-off runs: SIGNOFF PASS (release 1.0.2), with
-  `signoff/pending` empty. The pipe's mutant bar is met with the second
-  bench (`tests/kaval_smj_gate_tb.sv`), which catches the A queue's busy
-  term; the B front end's busy term is proved to change no output
-  (`make formal-frontend-busy`).
+- Both levels' whole sign-off runs and both release runs: SIGNOFF PASS
+  (release 1.0.3), with `signoff/pending` empty. The pipe's mutant bars are
+  met by the design's own bench, whose run `review` catches the A queue's
+  busy term and the inverted stall output; the B front end's busy term is
+  proved to change no output (`make formal-frontend-busy`).
 - `scan_en` timed in the shift mode at both levels and in the hand-off SDC
   (release 1.0.2, `runs/scan_enable.rst`).
 
 Open:
 
-- The pipe's release run: at a release the sign-off command counts only the
-  design's own bench for the mutant bars, and that bench, locked since
-  release 1.0.1, catches 25 of the pipe's 30 mutants (26 needed); the second
-  bench's runs do not count there. The survivors by the own bench are 1 (the
-  A queue's busy term, caught by the second bench), 10 (proved to change no
-  output; the command's own proof ends at its CPU limit), 11 (the clock
-  gate's test enable held at 1: argued, not proved, to change no output;
-  Kaval-SMJ specification, section Verification), and 17 and 23 (redundant
-  logic).
+- No target of the release is open. The survivors of the pipe's mutants by
+  the design's own bench are 10 (proved to change no output; the command's
+  own proof ends at its CPU limit), 11 (the clock gate's test enable held at
+  1: argued, not proved, to change no output; Kaval-SMJ specification,
+  section Verification), and 17 and 23 (redundant logic); in control logic
+  90 (the B front end's busy term held at 1, which keeps the pipe's clock
+  running as survivor 11 does) and 94 (the result FIFO's even-row store term
+  held at 1), which are within the control bar and were not analysed
+  further.
 
-Not met: the pipe's mutant bar at a release (above); nothing else among the
-release's targets. Not held from release 1.0:
+Not met: nothing among the release's targets. Not held from release 1.0:
 
 - Flat clock skew at FF, which the clock check reports without judging:
   57.8 ps against 57.2 ps in release 1.0 (limit 100 ps, judged at SS, where
