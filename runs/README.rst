@@ -5,8 +5,8 @@ Runs
 Each run that decided something has a record here: ``smj_pipe_back_end.rst``
 for the pipe after placement, ``kaval_smj_layout.rst`` for the top after
 placement, ``smj_pipe_signoff.txt`` for the pipe's last whole sign-off run,
-``kaval_smj_signoff.txt`` for the top's last whole run and its run of drc and ir alone,
-``own_checks.txt`` for the project's own checks on the final layouts, ``release_1.0.txt``, ``release_1.0.1.txt`` and ``release_1.0.2.txt`` for the release runs, ``scan_enable.rst`` for the timing of ``scan_en`` in the shift mode, ``supply_1.0.1.rst`` for the pipes' supply at the landings, ``port_paths.rst`` for the port paths and the clock balance before and after release 1.0.1, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
+``kaval_smj_signoff.txt`` for the top's last whole run,
+``own_checks.txt`` for the project's own checks on the final layouts, ``release_1.0.txt``, ``release_1.0.1.txt``, ``release_1.0.2.txt`` and ``release_1.0.3.txt`` for the release runs, ``scan_enable.rst`` for the timing of ``scan_en`` in the shift mode, ``supply_1.0.1.rst`` for the pipes' supply at the landings, ``port_paths.rst`` for the port paths and the clock balance before and after release 1.0.1, ``ir/`` for the drop maps, ``handoff_liberty.rst`` for the check of the top's Liberty view, and
 ``signoff.csv`` for the figures that the sign-off command
 recorded. The pictures are drawn from each stage's DEF. Figures through the
 register files and the result memories rest on their typical-only Liberty and
